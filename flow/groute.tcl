@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 read_mode_constraints
 
 # Route on M2 to M7
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $routing_layer_adjustment
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $report_dir/5_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set start [report_stage_timing 5_groute_start]

@@ -15,7 +15,7 @@ global_connect
 check_placement -verbose
 
 # Route
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $report_dir/5_route_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
 

@@ -70,5 +70,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set hold_margin_ps 10
 
 # routing
-set routing_layer_adjustment 0.25
+set routing_layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set clock_min_layer M4
 set route_end_iteration 64
