@@ -210,3 +210,5 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v --report $(LOGS)/3_gplace.log
 	CHECK_REPORT=$(REPORTS)/check_floorplan_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 	STRAP_REPORT=$(REPORTS)/strap_tracks_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/strap_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
+	python3 scripts/track_ir_report.py --straps $(REPORTS)/strap_tracks_6_final.txt --signoff $(CI_OUT)/vcache/report.json \
+	  --limits signoff/vcache.limits.toml --out $(REPORTS)/track_ir.txt

@@ -57,5 +57,5 @@ reason = "the scan flops are swapped in after the floorplan and stitched into 16
 # The chip feeds M7 at both long edges: every M7 strap end on the north and south die edges, in um, as the
 # power grid stage writes them to build/flow/reports/power_sources.txt.
 [power]
-sources.VDD = [["M7", 457.752, 0.000], ["M7", 457.752, 91.800], ["M7", 451.352, 0.000], ["M7", 451.352, 91.800], ["M7", 444.952, 0.000], ["M7", 444.952, 91.800], ["M7", 438.552, 0.000], ["M7", 438.552, 91.800], ["M7", 432.152, 0.000], ["M7", 432.152, 91.800], ["M7", 425.752, 0.000], ["M7", 425.752, 91.800], ["M7", 419.352, 0.000], ["M7", 419.352, 91.800], ["M7", 412.952, 0.000], ["M7", 412.952, 91.800], ["M7", 406.552, 0.000], ["M7", 406.552, 91.800], ["M7", 400.152, 0.000], ["M7", 400.152, 91.800], ["M7", 393.752, 0.000], ["M7", 393.752, 91.800], ["M7", 387.352, 0.000], ["M7", 387.352, 91.800], ["M7", 380.952, 0.000], ["M7", 380.952, 91.800], ["M7", 374.552, 0.000], ["M7", 374.552, 91.800], ["M7", 368.152, 0.000], ["M7", 368.152, 91.800], ["M7", 361.752, 0.000], ["M7", 361.752, 91.800], ["M7", 355.352, 0.000], ["M7", 355.352, 91.800], ["M7", 348.952, 0.000], ["M7", 348.952, 91.800], ["M7", 342.552, 0.000], ["M7", 342.552, 91.800], ["M7", 336.152, 0.000], ["M7", 336.152, 91.800], ["M7", 329.752, 0.000], ["M7", 329.752, 91.800], ["M7", 323.352, 0.000], ["M7", 323.352, 91.800], ["M7", 316.952, 0.000], ["M7", 316.952, 91.800], ["M7", 310.552, 0.000], ["M7", 310.552, 91.800], ["M7", 304.152, 0.000], ["M7", 304.152, 91.800], ["M7", 297.752, 0.000], ["M7", 297.752, 91.800], ["M7", 291.352, 0.000], ["M7", 291.352, 91.800], ["M7", 284.952, 0.000], ["M7", 284.952, 91.800], ["M7", 278.552, 0.000], ["M7", 278.552, 91.800], ["M7", 272.152, 0.000], ["M7", 272.152, 91.800], ["M7", 265.752, 0.000], ["M7", 265.752, 91.800], ["M7", 259.352, 0.000], ["M7", 259.352, 91.800], ["M7", 252.952, 0.000], ["M7", 252.952, 91.800], ["M7", 246.552, 0.000], ["M7", 246.552, 91.800], ["M7", 240.152, 0.000], ["M7", 240.152, 91.800], ["M7", 233.752, 0.000], ["M7", 233.752, 91.800], ["M7", 227.352, 0.000], ["M7", 227.352, 91.800], ["M7", 220.952, 0.000], ["M7", 220.952, 91.800], ["M7", 214.552, 0.000], ["M7", 214.552, 91.800], ["M7", 208.152, 0.000], ["M7", 208.152, 91.800], ["M7", 201.752, 0.000], ["M7", 201.752, 91.800], ["M7", 195.352, 0.000], ["M7", 195.352, 91.800], ["M7", 188.952, 0.000], ["M7", 188.952, 91.800], ["M7", 182.552, 0.000], ["M7", 182.552, 91.800], ["M7", 176.152, 0.000], ["M7", 176.152, 91.800], ["M7", 169.752, 0.000], ["M7", 169.752, 91.800], ["M7", 163.352, 0.000], ["M7", 163.352, 91.800], ["M7", 156.952, 0.000], ["M7", 156.952, 91.800], ["M7", 150.552, 0.000], ["M7", 150.552, 91.800], ["M7", 144.152, 0.000], ["M7", 144.152, 91.800], ["M7", 137.752, 0.000], ["M7", 137.752, 91.800], ["M7", 131.352, 0.000], ["M7", 131.352, 91.800], ["M7", 124.952, 0.000], ["M7", 124.952, 91.800], ["M7", 118.552, 0.000], ["M7", 118.552, 91.800], ["M7", 112.152, 0.000], ["M7", 112.152, 91.800], ["M7", 105.752, 0.000], ["M7", 105.752, 91.800], ["M7", 99.352, 0.000], ["M7", 99.352, 91.800], ["M7", 92.952, 0.000], ["M7", 92.952, 91.800], ["M7", 86.552, 0.000], ["M7", 86.552, 91.800], ["M7", 80.152, 0.000], ["M7", 80.152, 91.800], ["M7", 73.752, 0.000], ["M7", 73.752, 91.800], ["M7", 67.352, 0.000], ["M7", 67.352, 91.800], ["M7", 60.952, 0.000], ["M7", 60.952, 91.800], ["M7", 54.552, 0.000], ["M7", 54.552, 91.800], ["M7", 48.152, 0.000], ["M7", 48.152, 91.800], ["M7", 41.752, 0.000], ["M7", 41.752, 91.800], ["M7", 35.352, 0.000], ["M7", 35.352, 91.800], ["M7", 28.952, 0.000], ["M7", 28.952, 91.800], ["M7", 22.552, 0.000], ["M7", 22.552, 91.800], ["M7", 16.152, 0.000], ["M7", 16.152, 91.800], ["M7", 9.752, 0.000], ["M7", 9.752, 91.800], ["M7", 3.352, 0.000], ["M7", 3.352, 91.800]]
-sources.VSS = [["M7", 457.080, 0.000], ["M7", 457.080, 91.800], ["M7", 450.680, 0.000], ["M7", 450.680, 91.800], ["M7", 444.280, 0.000], ["M7", 444.280, 91.800], ["M7", 437.880, 0.000], ["M7", 437.880, 91.800], ["M7", 431.480, 0.000], ["M7", 431.480, 91.800], ["M7", 425.080, 0.000], ["M7", 425.080, 91.800], ["M7", 418.680, 0.000], ["M7", 418.680, 91.800], ["M7", 412.280, 0.000], ["M7", 412.280, 91.800], ["M7", 405.880, 0.000], ["M7", 405.880, 91.800], ["M7", 399.480, 0.000], ["M7", 399.480, 91.800], ["M7", 393.080, 0.000], ["M7", 393.080, 91.800], ["M7", 386.680, 0.000], ["M7", 386.680, 91.800], ["M7", 380.280, 0.000], ["M7", 380.280, 91.800], ["M7", 373.880, 0.000], ["M7", 373.880, 91.800], ["M7", 367.480, 0.000], ["M7", 367.480, 91.800], ["M7", 361.080, 0.000], ["M7", 361.080, 91.800], ["M7", 354.680, 0.000], ["M7", 354.680, 91.800], ["M7", 348.280, 0.000], ["M7", 348.280, 91.800], ["M7", 341.880, 0.000], ["M7", 341.880, 91.800], ["M7", 335.480, 0.000], ["M7", 335.480, 91.800], ["M7", 329.080, 0.000], ["M7", 329.080, 91.800], ["M7", 322.680, 0.000], ["M7", 322.680, 91.800], ["M7", 316.280, 0.000], ["M7", 316.280, 91.800], ["M7", 309.880, 0.000], ["M7", 309.880, 91.800], ["M7", 303.480, 0.000], ["M7", 303.480, 91.800], ["M7", 297.080, 0.000], ["M7", 297.080, 91.800], ["M7", 290.680, 0.000], ["M7", 290.680, 91.800], ["M7", 284.280, 0.000], ["M7", 284.280, 91.800], ["M7", 277.880, 0.000], ["M7", 277.880, 91.800], ["M7", 271.480, 0.000], ["M7", 271.480, 91.800], ["M7", 265.080, 0.000], ["M7", 265.080, 91.800], ["M7", 258.680, 0.000], ["M7", 258.680, 91.800], ["M7", 252.280, 0.000], ["M7", 252.280, 91.800], ["M7", 245.880, 0.000], ["M7", 245.880, 91.800], ["M7", 239.480, 0.000], ["M7", 239.480, 91.800], ["M7", 233.080, 0.000], ["M7", 233.080, 91.800], ["M7", 226.680, 0.000], ["M7", 226.680, 91.800], ["M7", 220.280, 0.000], ["M7", 220.280, 91.800], ["M7", 213.880, 0.000], ["M7", 213.880, 91.800], ["M7", 207.480, 0.000], ["M7", 207.480, 91.800], ["M7", 201.080, 0.000], ["M7", 201.080, 91.800], ["M7", 194.680, 0.000], ["M7", 194.680, 91.800], ["M7", 188.280, 0.000], ["M7", 188.280, 91.800], ["M7", 181.880, 0.000], ["M7", 181.880, 91.800], ["M7", 175.480, 0.000], ["M7", 175.480, 91.800], ["M7", 169.080, 0.000], ["M7", 169.080, 91.800], ["M7", 162.680, 0.000], ["M7", 162.680, 91.800], ["M7", 156.280, 0.000], ["M7", 156.280, 91.800], ["M7", 149.880, 0.000], ["M7", 149.880, 91.800], ["M7", 143.480, 0.000], ["M7", 143.480, 91.800], ["M7", 137.080, 0.000], ["M7", 137.080, 91.800], ["M7", 130.680, 0.000], ["M7", 130.680, 91.800], ["M7", 124.280, 0.000], ["M7", 124.280, 91.800], ["M7", 117.880, 0.000], ["M7", 117.880, 91.800], ["M7", 111.480, 0.000], ["M7", 111.480, 91.800], ["M7", 105.080, 0.000], ["M7", 105.080, 91.800], ["M7", 98.680, 0.000], ["M7", 98.680, 91.800], ["M7", 92.280, 0.000], ["M7", 92.280, 91.800], ["M7", 85.880, 0.000], ["M7", 85.880, 91.800], ["M7", 79.480, 0.000], ["M7", 79.480, 91.800], ["M7", 73.080, 0.000], ["M7", 73.080, 91.800], ["M7", 66.680, 0.000], ["M7", 66.680, 91.800], ["M7", 60.280, 0.000], ["M7", 60.280, 91.800], ["M7", 53.880, 0.000], ["M7", 53.880, 91.800], ["M7", 47.480, 0.000], ["M7", 47.480, 91.800], ["M7", 41.080, 0.000], ["M7", 41.080, 91.800], ["M7", 34.680, 0.000], ["M7", 34.680, 91.800], ["M7", 28.280, 0.000], ["M7", 28.280, 91.800], ["M7", 21.880, 0.000], ["M7", 21.880, 91.800], ["M7", 15.480, 0.000], ["M7", 15.480, 91.800], ["M7", 9.080, 0.000], ["M7", 9.080, 91.800], ["M7", 2.680, 0.000], ["M7", 2.680, 91.800]]
+sources.VDD = [["M7", 457.752, 0.000], ["M7", 457.752, 92.340], ["M7", 451.352, 0.000], ["M7", 451.352, 92.340], ["M7", 444.952, 0.000], ["M7", 444.952, 92.340], ["M7", 438.552, 0.000], ["M7", 438.552, 92.340], ["M7", 432.152, 0.000], ["M7", 432.152, 92.340], ["M7", 425.752, 0.000], ["M7", 425.752, 92.340], ["M7", 419.352, 0.000], ["M7", 419.352, 92.340], ["M7", 412.952, 0.000], ["M7", 412.952, 92.340], ["M7", 406.552, 0.000], ["M7", 406.552, 92.340], ["M7", 400.152, 0.000], ["M7", 400.152, 92.340], ["M7", 393.752, 0.000], ["M7", 393.752, 92.340], ["M7", 387.352, 0.000], ["M7", 387.352, 92.340], ["M7", 380.952, 0.000], ["M7", 380.952, 92.340], ["M7", 374.552, 0.000], ["M7", 374.552, 92.340], ["M7", 368.152, 0.000], ["M7", 368.152, 92.340], ["M7", 361.752, 0.000], ["M7", 361.752, 92.340], ["M7", 355.352, 0.000], ["M7", 355.352, 92.340], ["M7", 348.952, 0.000], ["M7", 348.952, 92.340], ["M7", 342.552, 0.000], ["M7", 342.552, 92.340], ["M7", 336.152, 0.000], ["M7", 336.152, 92.340], ["M7", 329.752, 0.000], ["M7", 329.752, 92.340], ["M7", 323.352, 0.000], ["M7", 323.352, 92.340], ["M7", 316.952, 0.000], ["M7", 316.952, 92.340], ["M7", 310.552, 0.000], ["M7", 310.552, 92.340], ["M7", 304.152, 0.000], ["M7", 304.152, 92.340], ["M7", 297.752, 0.000], ["M7", 297.752, 92.340], ["M7", 291.352, 0.000], ["M7", 291.352, 92.340], ["M7", 284.952, 0.000], ["M7", 284.952, 92.340], ["M7", 278.552, 0.000], ["M7", 278.552, 92.340], ["M7", 272.152, 0.000], ["M7", 272.152, 92.340], ["M7", 265.752, 0.000], ["M7", 265.752, 92.340], ["M7", 259.352, 0.000], ["M7", 259.352, 92.340], ["M7", 252.952, 0.000], ["M7", 252.952, 92.340], ["M7", 246.552, 0.000], ["M7", 246.552, 92.340], ["M7", 240.152, 0.000], ["M7", 240.152, 92.340], ["M7", 233.752, 0.000], ["M7", 233.752, 92.340], ["M7", 227.352, 0.000], ["M7", 227.352, 92.340], ["M7", 220.952, 0.000], ["M7", 220.952, 92.340], ["M7", 214.552, 0.000], ["M7", 214.552, 92.340], ["M7", 208.152, 0.000], ["M7", 208.152, 92.340], ["M7", 201.752, 0.000], ["M7", 201.752, 92.340], ["M7", 195.352, 0.000], ["M7", 195.352, 92.340], ["M7", 188.952, 0.000], ["M7", 188.952, 92.340], ["M7", 182.552, 0.000], ["M7", 182.552, 92.340], ["M7", 176.152, 0.000], ["M7", 176.152, 92.340], ["M7", 169.752, 0.000], ["M7", 169.752, 92.340], ["M7", 163.352, 0.000], ["M7", 163.352, 92.340], ["M7", 156.952, 0.000], ["M7", 156.952, 92.340], ["M7", 150.552, 0.000], ["M7", 150.552, 92.340], ["M7", 144.152, 0.000], ["M7", 144.152, 92.340], ["M7", 137.752, 0.000], ["M7", 137.752, 92.340], ["M7", 131.352, 0.000], ["M7", 131.352, 92.340], ["M7", 124.952, 0.000], ["M7", 124.952, 92.340], ["M7", 118.552, 0.000], ["M7", 118.552, 92.340], ["M7", 112.152, 0.000], ["M7", 112.152, 92.340], ["M7", 105.752, 0.000], ["M7", 105.752, 92.340], ["M7", 99.352, 0.000], ["M7", 99.352, 92.340], ["M7", 92.952, 0.000], ["M7", 92.952, 92.340], ["M7", 86.552, 0.000], ["M7", 86.552, 92.340], ["M7", 80.152, 0.000], ["M7", 80.152, 92.340], ["M7", 73.752, 0.000], ["M7", 73.752, 92.340], ["M7", 67.352, 0.000], ["M7", 67.352, 92.340], ["M7", 60.952, 0.000], ["M7", 60.952, 92.340], ["M7", 54.552, 0.000], ["M7", 54.552, 92.340], ["M7", 48.152, 0.000], ["M7", 48.152, 92.340], ["M7", 41.752, 0.000], ["M7", 41.752, 92.340], ["M7", 35.352, 0.000], ["M7", 35.352, 92.340], ["M7", 28.952, 0.000], ["M7", 28.952, 92.340], ["M7", 22.552, 0.000], ["M7", 22.552, 92.340], ["M7", 16.152, 0.000], ["M7", 16.152, 92.340], ["M7", 9.752, 0.000], ["M7", 9.752, 92.340], ["M7", 3.352, 0.000], ["M7", 3.352, 92.340]]
+sources.VSS = [["M7", 457.080, 0.000], ["M7", 457.080, 92.340], ["M7", 450.680, 0.000], ["M7", 450.680, 92.340], ["M7", 444.280, 0.000], ["M7", 444.280, 92.340], ["M7", 437.880, 0.000], ["M7", 437.880, 92.340], ["M7", 431.480, 0.000], ["M7", 431.480, 92.340], ["M7", 425.080, 0.000], ["M7", 425.080, 92.340], ["M7", 418.680, 0.000], ["M7", 418.680, 92.340], ["M7", 412.280, 0.000], ["M7", 412.280, 92.340], ["M7", 405.880, 0.000], ["M7", 405.880, 92.340], ["M7", 399.480, 0.000], ["M7", 399.480, 92.340], ["M7", 393.080, 0.000], ["M7", 393.080, 92.340], ["M7", 386.680, 0.000], ["M7", 386.680, 92.340], ["M7", 380.280, 0.000], ["M7", 380.280, 92.340], ["M7", 373.880, 0.000], ["M7", 373.880, 92.340], ["M7", 367.480, 0.000], ["M7", 367.480, 92.340], ["M7", 361.080, 0.000], ["M7", 361.080, 92.340], ["M7", 354.680, 0.000], ["M7", 354.680, 92.340], ["M7", 348.280, 0.000], ["M7", 348.280, 92.340], ["M7", 341.880, 0.000], ["M7", 341.880, 92.340], ["M7", 335.480, 0.000], ["M7", 335.480, 92.340], ["M7", 329.080, 0.000], ["M7", 329.080, 92.340], ["M7", 322.680, 0.000], ["M7", 322.680, 92.340], ["M7", 316.280, 0.000], ["M7", 316.280, 92.340], ["M7", 309.880, 0.000], ["M7", 309.880, 92.340], ["M7", 303.480, 0.000], ["M7", 303.480, 92.340], ["M7", 297.080, 0.000], ["M7", 297.080, 92.340], ["M7", 290.680, 0.000], ["M7", 290.680, 92.340], ["M7", 284.280, 0.000], ["M7", 284.280, 92.340], ["M7", 277.880, 0.000], ["M7", 277.880, 92.340], ["M7", 271.480, 0.000], ["M7", 271.480, 92.340], ["M7", 265.080, 0.000], ["M7", 265.080, 92.340], ["M7", 258.680, 0.000], ["M7", 258.680, 92.340], ["M7", 252.280, 0.000], ["M7", 252.280, 92.340], ["M7", 245.880, 0.000], ["M7", 245.880, 92.340], ["M7", 239.480, 0.000], ["M7", 239.480, 92.340], ["M7", 233.080, 0.000], ["M7", 233.080, 92.340], ["M7", 226.680, 0.000], ["M7", 226.680, 92.340], ["M7", 220.280, 0.000], ["M7", 220.280, 92.340], ["M7", 213.880, 0.000], ["M7", 213.880, 92.340], ["M7", 207.480, 0.000], ["M7", 207.480, 92.340], ["M7", 201.080, 0.000], ["M7", 201.080, 92.340], ["M7", 194.680, 0.000], ["M7", 194.680, 92.340], ["M7", 188.280, 0.000], ["M7", 188.280, 92.340], ["M7", 181.880, 0.000], ["M7", 181.880, 92.340], ["M7", 175.480, 0.000], ["M7", 175.480, 92.340], ["M7", 169.080, 0.000], ["M7", 169.080, 92.340], ["M7", 162.680, 0.000], ["M7", 162.680, 92.340], ["M7", 156.280, 0.000], ["M7", 156.280, 92.340], ["M7", 149.880, 0.000], ["M7", 149.880, 92.340], ["M7", 143.480, 0.000], ["M7", 143.480, 92.340], ["M7", 137.080, 0.000], ["M7", 137.080, 92.340], ["M7", 130.680, 0.000], ["M7", 130.680, 92.340], ["M7", 124.280, 0.000], ["M7", 124.280, 92.340], ["M7", 117.880, 0.000], ["M7", 117.880, 92.340], ["M7", 111.480, 0.000], ["M7", 111.480, 92.340], ["M7", 105.080, 0.000], ["M7", 105.080, 92.340], ["M7", 98.680, 0.000], ["M7", 98.680, 92.340], ["M7", 92.280, 0.000], ["M7", 92.280, 92.340], ["M7", 85.880, 0.000], ["M7", 85.880, 92.340], ["M7", 79.480, 0.000], ["M7", 79.480, 92.340], ["M7", 73.080, 0.000], ["M7", 73.080, 92.340], ["M7", 66.680, 0.000], ["M7", 66.680, 92.340], ["M7", 60.280, 0.000], ["M7", 60.280, 92.340], ["M7", 53.880, 0.000], ["M7", 53.880, 92.340], ["M7", 47.480, 0.000], ["M7", 47.480, 92.340], ["M7", 41.080, 0.000], ["M7", 41.080, 92.340], ["M7", 34.680, 0.000], ["M7", 34.680, 92.340], ["M7", 28.280, 0.000], ["M7", 28.280, 92.340], ["M7", 21.880, 0.000], ["M7", 21.880, 92.340], ["M7", 15.480, 0.000], ["M7", 15.480, 92.340], ["M7", 9.080, 0.000], ["M7", 9.080, 92.340], ["M7", 2.680, 0.000], ["M7", 2.680, 92.340]]
