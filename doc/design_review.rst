@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and got only the requirements and the plan.
 Each finding below has its failing case, its severity, the fix now in the specification, and the bench run, model or
-flow run that covers it. Bench runs are named by their ``+test=`` argument. Findings R12 and later came from reading the
-plan while writing the specification, from the protocol models and from the first layout runs.
+flow run that covers it. Bench runs are named by their ``+test=`` argument, and a phase of a run by its own name.
+Findings R12 and later came from reading the plan while writing the specification, from the protocol models and from the
+first layout runs. Findings R16 to R20 came from a second reading of the plan against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ plan while writing the specification, from the protocol models and from the firs
        sets, the batch never reaches 32 and no set is full, so nothing launches and the block deadlocks.
      - serious
      - The open batch closes when the oldest window entry waits on it, on any scanner stall, on ``idx_last``, on a
-       configuration beat and after an idle count.
+       configuration beat and after an idle count. R13 and R18 later changed the first two rules.
      - ``window_hits``, the depth runs at 96, 128 and 176, slot life cycle model
    * - R4
      - Beats (0, 1), (2, -), configuration, (0, 1). A clear at decode is undone by older pairs still in L1 and L2, and
@@ -116,3 +117,38 @@ plan while writing the specification, from the protocol models and from the firs
      - serious
      - Port registers are never behind a clock gate. Those that hold take a load enable on ``clk``.
      - flow run N1, sign-off clocks check
+   * - R16
+     - A list triangle leaves the window at A1 and goes out at A3. If its window pins fell at A1 and its triangle pins
+       rose only at A3, a slot used once would be unpinned for two clocks, longer with ``tri_ready`` low, and a miss in
+       its set could evict it while the triangle still names it.
+     - serious
+     - The clock that retires the entries also raises the triangle pins and counts the triangle as open.
+     - ``set_pinned`` (phase ``slot_hold``), slot life cycle model with the assembly stages
+   * - R17
+     - Setup holds a triangle and a read when ``rst_n`` falls. After reset its release would lower pins and the
+       open-triangle count below zero, and the read would never be answered.
+     - serious
+     - Setup drops its triangles, reads and pending releases during reset, as the crossbar drops its launches. A release
+       of a triangle that is not open is a protocol error.
+     - ``reset_midway`` (phase ``reset_held``)
+   * - R18
+     - In a long strip of new vertices the window and the slots fill, and the index input then stalls every other
+       clock. A batch closed on every stall holds one or two vertices, so the shaders run up to sixteen times as many
+       launches.
+     - serious
+     - A stall closes the batch only when a miss waits on a full set that holds a slot of the open batch. The idle count
+       closes anything left.
+     - ``bank_conflicts`` (phase ``batch_sizes``), slot life cycle model
+   * - R19
+     - Draw A (16 attributes) still has launches waiting when draw B's configuration (4 attributes) passes. A launch
+       beat with only index and slot leaves the shader unable to tell which draw and how many return beats it means.
+     - serious
+     - The launch beat carries the attribute count and a draw number, both captured at lookup. The testbench shader
+       uses only those fields.
+     - ``config_midway`` (phase ``draw_fields``)
+   * - R20
+     - A draw whose last index forms no triangle, such as a list tail or a list of two indices, gives setup no beat with
+       ``tri_last``, so setup cannot tell where the next draw's state begins.
+     - serious
+     - Every draw ends with an end-of-draw beat of its own that carries ``tri_last`` and no triangle.
+     - ``config_midway`` (phase ``draw_ends``)

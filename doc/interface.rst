@@ -126,13 +126,20 @@ Bits           Field of ``launch_data``
 38:32          the slot that the vertex will return to
 39             zero
 43:40          attribute count minus one, from the configuration in force at the lookup
-63:44          zero
+51:44          draw number of the lookup, modulo 256
+63:52          zero
 =============  =========================================================================
+
+The draw number is 0 for the first draw after reset and steps by one at each draw's end (see Triangles). The launch
+beat alone tells the shader what to do, so a shader must take the attribute count and the draw from these fields and
+never from the configuration beats it may have seen. Every launched vertex holds its slot until its final beat has
+returned, so at most 128 draws have vertices in flight and 8 bits tell them apart.
 
 ``launch_last`` is high on the last vertex of a batch. A batch holds 1 to ``BATCH_SIZE`` vertices. The open batch is
 closed by a full batch, by ``idx_last``, by a configuration packet, when assembly waits for a vertex of the open
-batch, when the index input has not accepted a beat for a clock while a vertex waits in the batch, and after
-``BATCH_IDLE`` clocks with no new miss. A closed batch is never held back for more misses, so a draw with few misses
+batch, when a miss waits for a free slot in a set that holds a vertex of the open batch, and after ``BATCH_IDLE``
+clocks with no new miss. Other stalls of the index input, such as a full window, do not close the batch, so a long run
+of misses still fills batches of ``BATCH_SIZE``. A closed batch is never held back for more misses, so a draw with few misses
 makes progress whatever its window depth.
 
 Return and credits
@@ -167,9 +174,15 @@ winding of the first.
 A triangle whose vertices repeat a slot (a degenerate triangle) is emitted like any other.
 
 ``tri_valid`` rises only when all three vertices are shaded. ``tri_slots`` gives their slots and ``tri_pos`` their
-attribute 0. ``tri_last`` is high on the triangle whose newest vertex is the draw's last index (the index on the beat
-with ``idx_last``). A draw whose last index completes no triangle ends without ``tri_last``. A draw ends at ``idx_last``
-or at a configuration packet.
+attribute 0.
+
+A draw ends at a beat with ``idx_last``, or at a configuration packet when index beats, empty ones included, have been
+accepted since the last draw end or reset. After the draw's last triangle the cache sends one end-of-draw beat, on which ``tri_valid`` and
+``tri_last`` are high and which carries no triangle. ``tri_slots`` and ``tri_pos`` are undefined on it, it is
+transferred with ``tri_ready`` like a triangle, and it opens no triangle, needs no release and is sent even while
+``MAX_OPEN_TRIANGLES`` triangles are open. Every draw ends with exactly one such beat, including a draw that forms no
+triangle, such as a list of two indices or a lone beat with ``idx_last`` and no index. ``tri_last`` is never high on a
+beat that carries a triangle. A draw cut by reset ends without one.
 
 Triangles appear in draw order, and a triangle is held until ``tri_ready``. When ``MAX_OPEN_TRIANGLES`` triangles have
 been emitted and not released, the next one waits.
@@ -231,8 +244,9 @@ A reset empties the cache. Every tag, pin, window entry, batch, open triangle co
 and the configuration returns to its reset value. The attribute and position memories keep their contents, which are
 meaningless.
 
-The crossbar drops this cache's launches in flight and zeroes its credits while ``rst_n`` is low, and the setup unit
-drops the triangles it holds. The cache grants its credits only once all of its logic has left reset. ``ret_credit`` is
+The crossbar drops this cache's launches in flight and zeroes its credits while ``rst_n`` is low. The setup unit drops
+the triangles it holds, its outstanding attribute reads and its pending releases, and it never releases a triangle that
+was emitted before the reset. The cache grants its credits only once all of its logic has left reset. ``ret_credit`` is
 high in cycles E+1 to E+``RET_CREDITS``, one credit each, so the first return beat may come in cycle E+2. ``idx_ready``
 and ``attr_req_ready`` may be high from cycle E+1, so the first index beat and the first attribute request may be
 accepted at the edge that ends cycle E+1.

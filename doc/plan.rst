@@ -139,8 +139,8 @@ references.
 Window
 ------
 
-``vc_window`` is a ring of ``WINDOW_DEPTH`` entries. Each entry holds a kind (vertex, restart, draw end or configuration),
-a slot and the draw-end flag. The topology travels with the configuration entry. L2 writes up to two entries a clock,
+``vc_window`` is a ring of ``WINDOW_DEPTH`` entries. Each entry holds a kind (vertex, restart or configuration), a slot
+and the draw-end flag. The topology travels with the configuration entry. L2 writes up to two entries a clock,
 assembly reads the three oldest and retires up to three a clock. Room for the pairs in L1 and L2 is reserved, so a pair
 that has left the index input always finds a place. The count of held and reserved entries is registered, so the window
 stops the index input once that count passes ``WINDOW_DEPTH - 4``. A blocked assembly therefore sees between
@@ -150,12 +150,22 @@ Launch
 ------
 
 ``vc_batch`` keeps the misses in order and sends one a clock on ``launch_``. A batch closes when it is full, on
-``idx_last``, on a configuration beat, when assembly waits for a slot of the open batch, when the index input stalls
-while the batch holds a vertex, and after ``BATCH_IDLE`` clocks with no new miss. The unit keeps a bit per slot for the
-open batch and checks the up to three vertices of the triangle that assembly is forming, not only the oldest entry. A
-triangle whose oldest vertex is shaded can wait on its newest one, which a rule on the oldest entry alone would miss.
+``idx_last``, on a configuration beat, when assembly waits for a slot of the open batch, when a miss in L2 waits on a
+full set that holds a slot of the open batch, and after ``BATCH_IDLE`` clocks with no new miss. The unit keeps a bit per
+slot for the open batch and checks the up to three vertices of the triangle that assembly is forming, not only the
+oldest entry. A triangle whose oldest vertex is shaded can wait on its newest one, which a rule on the oldest entry
+alone would miss.
+
+A stall of the index input for any other reason leaves the batch open. In a long strip of new vertices the window and
+the slots fill, and the index input then stalls every other clock because assembly retires one entry a clock. A batch
+closed on every stall would hold one or two vertices, and the shaders would run sixteen times as many launches. Such a
+stall either waits on a vertex that is already launched, which will return without help, or on one in the open batch,
+which the assembly and full-set rules close. The idle count closes anything left.
+
 The newest vertex of the open batch is held back until the unit knows whether it ends the batch, so that it can carry
-``launch_last``.
+``launch_last``. Each batch entry holds the index, the slot, the attribute count and the draw number, all captured in
+L2. The draw number counts draw ends since reset, modulo 256, at the same entries that give assembly its end-of-draw
+beats.
 
 The closing rules remove a deadlock of a plain batch of 32. A list draw with one miss in six fills the window with about
 21 misses (16 at a depth of 96, 29 at 176) spread over different sets. That batch never fills and no set is full, so
@@ -222,8 +232,17 @@ A3
 
 A list takes three entries for a triangle. A strip keeps the last two vertices and takes one entry a triangle, and
 every odd triangle swaps its first two vertices to keep the winding. A restart marker or the end of a draw drops any
-incomplete triangle. An entry is retired, lowering its window pin, once assembly no longer needs it. The triangle pins of
-an emitted triangle are raised in the same clock, so no slot is free between the two.
+incomplete triangle.
+
+An entry is retired, lowering its window pin, once assembly no longer needs it. The triangle pins of an emitted
+triangle are raised in the same clock, so no slot is free between the two.
+
+The draw-end flag marks the last entry of a beat with ``idx_last`` and a configuration entry that cuts a draw. When the
+flagged entry is the oldest, A1 retires it and forms an end-of-draw beat in place of a triangle, with no slots, no pins
+and no open-triangle count. A triangle whose newest vertex is flagged leaves that vertex in the window, so the beat
+leaves on ``tri_`` with ``tri_last`` high one clock after the draw's last triangle at the earliest. Setup therefore sees
+the end of every draw, also of one whose last index completes no triangle. The return-to-triangle latency is unchanged,
+because the beat follows the last triangle instead of riding on it.
 
 ``tri_valid`` waits while ``MAX_OPEN_TRIANGLES`` triangles are open. A triangle opens when it is emitted and closes with
 its release.
@@ -255,7 +274,10 @@ Reset
 Data registers and the memories are not reset. Every port ready and valid is low until the reset register has cleared,
 and credits are granted only once all the logic has left reset. The crossbar drops this cache's launches in flight and
 zeroes its credits while ``rst_n`` is low, which is what makes a mid-traffic reset safe. Without that, beats in flight
-during reset would be lost with their credits, and stale beats could later write slots of the next draw.
+during reset would be lost with their credits, and stale beats could later write slots of the next draw. Setup drops
+its triangles, reads and pending releases in the same way. A release of a triangle from before the reset would lower
+pins and the open-triangle count below zero, so it is a protocol error, like any release of a triangle that is not
+open.
 
 Clocking and test
 -----------------

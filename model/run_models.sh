@@ -4,8 +4,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/model"
-threads=2
+out=${MODEL_DIR:-"$root/build/model"}
+threads=4
 limit=300
 failures=0
 
@@ -49,11 +49,10 @@ verify() {
   return "$status"
 }
 
-# Run a model as written, which must pass
-clean() {
+# Check a model that must pass
+passes() {
   local name=$1
   local deadlock=$2
-  cp "$root/model/$name.m" "$out/$name.m"
   verify "$name" "$deadlock" "$threads"
   local status=$?
   if [ "$status" -eq 0 ] && grep -q "No error found" "$out/$name.log"; then
@@ -62,6 +61,30 @@ clean() {
     [ "$status" -eq 125 ] || echo "FAIL  $name: $(grep -m1 -A2 'error trace for\|violated' "$out/$name.log" | tr -s '\n\t ' ' ')"
     failures=$((failures + 1))
   fi
+}
+
+# Run a model as written
+clean() {
+  local name=$1
+  local deadlock=$2
+  cp "$root/model/$name.m" "$out/$name.m"
+  passes "$name" "$deadlock"
+}
+
+# Run a copy with other closing rules, which must still pass
+variant() {
+  local name=$1
+  local model=$2
+  local deadlock=$3
+  shift 3
+
+  sed "$@" "$root/model/$model.m" > "$out/$name.m"
+  if cmp -s "$root/model/$model.m" "$out/$name.m"; then
+    echo "FAIL  $name: the edit matched nothing"
+    failures=$((failures + 1))
+    return
+  fi
+  passes "$name" "$deadlock"
 }
 
 # Run a copy with a seeded bug, which must fail with the expected error
@@ -100,6 +123,7 @@ one_pin=(
   -e '/^procedure lower_window_pin/,/^end;/{/assert\|:=/d}'
   -e '/^procedure raise_triangle_pin/,/^end;/{/:=/d}'
   -e '/^procedure release_pin/,/^end;/s/triangle_pin/window_pin/g'
+  -e '/^invariant "slot named by a window entry/,/;$/d'
 )
 seeded slot_lifecycle_one_pin_leak slot_lifecycle stuck "deadlock" "${one_pin[@]}"
 
@@ -108,9 +132,23 @@ seeded slot_lifecycle_one_pin_reuse slot_lifecycle off \
   'invariant "window entry names a slot that holds its index" failed' \
   "${one_pin[@]}" -e '/^liveness/,$d'
 
-# Close the batch only when full, on the draw end, on a configuration and on the oldest entry
-seeded slot_lifecycle_no_stall_close slot_lifecycle stuck "deadlock" \
-  -e 's/oldest_waits_on_batch() | scanner_stalled() | input_idle()/oldest_waits_on_batch() | input_idle()/'
+# Raise the triangle pins when the triangle leaves on tri_, after its entries have retired
+seeded slot_lifecycle_late_triangle_pin slot_lifecycle off \
+  'invariant "slot named by a window entry or an unreleased triangle is not free" failed' \
+  -e '/^rule "A1 forms a triangle"/,/^end;/{/pin_triangle(t);/d}' \
+  -e '/^rule "A3 sends on tri_"/,/^end;/s/^\( *\)received_count := received_count + 1;/&\n\1pin_triangle(a3.triangle);/'
+
+# Close the batch only when full, on the draw end, on a configuration, on assembly and at the end of input
+seeded slot_lifecycle_no_full_set_close slot_lifecycle stuck "deadlock" \
+  -e 's/assembly_waits_on_batch() | miss_waits_on_batch() | input_idle()/assembly_waits_on_batch() | input_idle()/'
+
+# Close the batch on assembly only when the oldest entry waits on it
+seeded slot_lifecycle_oldest_only slot_lifecycle stuck "deadlock" \
+  -e 's/p < window_count & slots\[window\[p\]\.slot\]\.phase = Batched/p = 0 \& slots[window[p].slot].phase = Batched/'
+
+# Drop the assembly and full-set closes, and let the idle count run through a stall
+variant slot_lifecycle_idle_count slot_lifecycle stuck \
+  -e 's/assembly_waits_on_batch() | miss_waits_on_batch() | input_idle()/input_idle() | (pending_valid \& !can_accept())/'
 
 # Two-stage lookup pipeline
 clean lookup_pipeline off

@@ -1,30 +1,33 @@
 -- Vertex cache slot life cycle
 
+-- Model one set of three ways. With two ways, the two vertices that a waiting assembly keeps in the window would fill
+-- the set, and the model would deadlock where the real four ways do not. The indices are a scalarset, which the
+-- checker reduces by symmetry.
 const
-  NUM_SETS : 2;
-  NUM_WAYS : 2;
-  NUM_SLOTS : NUM_SETS * NUM_WAYS;
-  NUM_INDICES : 3;
-  WINDOW_DEPTH : 4;
+  NUM_WAYS : 3;
+  NUM_INDICES : 4;
+  WINDOW_DEPTH : 3;
   BATCH_SIZE : 2;
   MAX_OPEN_TRIANGLES : 2;
-  INPUT_LENGTH : 7;
+  INPUT_LENGTH : 8;
+  EXPECTED_DEPTH : WINDOW_DEPTH + 2;
 
 type
-  IndexValue : 0..NUM_INDICES - 1;
-  SetId : 0..NUM_SETS - 1;
-  WayId : 0..NUM_WAYS - 1;
-  WayChoice : 0..NUM_WAYS;
-  SlotId : 0..NUM_SLOTS - 1;
+  IndexValue : scalarset(NUM_INDICES);
+  SlotId : 0..NUM_WAYS - 1;
+  SlotChoice : 0..NUM_WAYS;
   WindowPosition : 0..WINDOW_DEPTH - 1;
   WindowCount : 0..WINDOW_DEPTH;
   OpenPosition : 0..MAX_OPEN_TRIANGLES - 1;
   OpenCount : 0..MAX_OPEN_TRIANGLES;
+  ExpectedPosition : 0..EXPECTED_DEPTH - 1;
+  ExpectedCount : 0..EXPECTED_DEPTH;
   Corner : 0..2;
   Topology : enum {List, Strip};
   Phase : enum {Unused, Batched, Launched, Shaded};
   EntryKind : enum {Vertex, Restart, DrawEnd, Configuration};
   ItemKind : enum {IndexItem, RestartItem, LastItem, ListItem, StripItem, StopItem};
+  BeatKind : enum {NoBeat, TriangleBeat, EndBeat};
 
   Slot : record
     valid : boolean;
@@ -50,6 +53,7 @@ type
     slot : SlotId;
     index : IndexValue;
     topology : Topology;
+    ends_draw : boolean;
   end;
 
   Triangle : record
@@ -57,7 +61,15 @@ type
     indices : array [Corner] of IndexValue;
   end;
 
-  Expected : array [Corner] of IndexValue;
+  Beat : record
+    kind : BeatKind;
+    triangle : Triangle;
+  end;
+
+  Expected : record
+    kind : BeatKind;
+    indices : array [Corner] of IndexValue;
+  end;
 
 var
   slots : array [SlotId] of Slot;
@@ -67,33 +79,28 @@ var
   pending_valid : boolean;
   pending : Item;
   inputs_left : 0..INPUT_LENGTH;
+  draw_started : boolean;
 
   window : array [WindowPosition] of Entry;
   window_count : WindowCount;
   topology : Topology;
   parity : 0..1;
-
-  open_triangles : array [OpenPosition] of Triangle;
   open_count : OpenCount;
+
+  a2 : Beat;
+  a3 : Beat;
+
+  received : array [OpenPosition] of Triangle;
+  received_count : OpenCount;
 
   reference_topology : Topology;
   reference_run : array [0..1] of IndexValue;
   reference_run_length : 0..2;
   reference_parity : 0..1;
-  expected : array [WindowPosition] of Expected;
-  expected_count : WindowCount;
+  expected : array [ExpectedPosition] of Expected;
+  expected_count : ExpectedCount;
 
 -- Tag store
-
-function set_of(i : IndexValue) : SetId;
-begin
-  return i % NUM_SETS;
-end;
-
-function slot_of(set : SetId; way : WayId) : SlotId;
-begin
-  return set * NUM_WAYS + way;
-end;
 
 function is_free(s : SlotId) : boolean;
 begin
@@ -103,27 +110,27 @@ begin
        & slots[s].phase != Launched;
 end;
 
-function hit_way(i : IndexValue) : WayChoice;
+function hit_slot(i : IndexValue) : SlotChoice;
 begin
-  for w : WayId do
-    if slots[slot_of(set_of(i), w)].valid & slots[slot_of(set_of(i), w)].tag = i then
-      return w;
+  for s : SlotId do
+    if slots[s].valid & slots[s].tag = i then
+      return s;
     endif;
   endfor;
   return NUM_WAYS;
 end;
 
-function victim_way(set : SetId) : WayChoice;
+function victim_slot() : SlotChoice;
 begin
   -- Prefer an invalid free way, then the lowest-numbered free way
-  for w : WayId do
-    if is_free(slot_of(set, w)) & !slots[slot_of(set, w)].valid then
-      return w;
+  for s : SlotId do
+    if is_free(s) & !slots[s].valid then
+      return s;
     endif;
   endfor;
-  for w : WayId do
-    if is_free(slot_of(set, w)) then
-      return w;
+  for s : SlotId do
+    if is_free(s) then
+      return s;
     endif;
   endfor;
   return NUM_WAYS;
@@ -153,6 +160,13 @@ begin
   slots[s].triangle_pin := slots[s].triangle_pin - 1;
 end;
 
+procedure pin_triangle(t : Triangle);
+begin
+  for k : Corner do
+    raise_triangle_pin(t.slots[k]);
+  endfor;
+end;
+
 -- Launch batch
 
 procedure close_batch();
@@ -170,16 +184,25 @@ end;
 
 -- Window
 
-procedure push_entry(kind : EntryKind; s : SlotId; i : IndexValue; t : Topology);
+procedure push_vertex(s : SlotId; i : IndexValue);
+begin
+  window[window_count].kind := Vertex;
+  window[window_count].slot := s;
+  window[window_count].index := i;
+  window_count := window_count + 1;
+end;
+
+procedure push_marker(kind : EntryKind);
 begin
   window[window_count].kind := kind;
-  if kind = Vertex then
-    window[window_count].slot := s;
-    window[window_count].index := i;
-  endif;
-  if kind = Configuration then
-    window[window_count].topology := t;
-  endif;
+  window_count := window_count + 1;
+end;
+
+procedure push_configuration(t : Topology; ends : boolean);
+begin
+  window[window_count].kind := Configuration;
+  window[window_count].topology := t;
+  window[window_count].ends_draw := ends;
   window_count := window_count + 1;
 end;
 
@@ -197,19 +220,61 @@ begin
   return p < window_count & window[p].kind != Vertex;
 end;
 
+function is_vertex(p : WindowPosition) : boolean;
+begin
+  return p < window_count & window[p].kind = Vertex;
+end;
+
 function is_shaded_vertex(p : WindowPosition) : boolean;
 begin
-  return p < window_count & window[p].kind = Vertex & slots[window[p].slot].phase = Shaded;
+  return is_vertex(p) & slots[window[p].slot].phase = Shaded;
+end;
+
+function sends_end_beat(p : WindowPosition) : boolean;
+begin
+  return window[p].kind = DrawEnd | (window[p].kind = Configuration & window[p].ends_draw);
+end;
+
+-- Slots that entries and unreleased triangles name
+
+function triangle_names(t : Triangle; s : SlotId) : boolean;
+begin
+  return exists k : Corner do t.slots[k] = s endexists;
+end;
+
+function is_named(s : SlotId) : boolean;
+begin
+  return (exists p : WindowPosition do is_vertex(p) & window[p].slot = s endexists)
+       | (a2.kind = TriangleBeat & triangle_names(a2.triangle, s))
+       | (a3.kind = TriangleBeat & triangle_names(a3.triangle, s))
+       | (exists n : OpenPosition do n < received_count & triangle_names(received[n], s) endexists);
+end;
+
+function holds_triangle(t : Triangle) : boolean;
+begin
+  return forall k : Corner do
+           slots[t.slots[k]].phase = Shaded
+           & slots[t.slots[k]].tag = t.indices[k]
+           & slots[t.slots[k]].data = t.indices[k]
+         endforall;
 end;
 
 -- Reference assembly in draw order
 
 procedure expect_triangle(a : IndexValue; b : IndexValue; c : IndexValue);
 begin
-  assert expected_count < WINDOW_DEPTH "expected triangle queue overflow";
-  expected[expected_count][0] := a;
-  expected[expected_count][1] := b;
-  expected[expected_count][2] := c;
+  assert expected_count < EXPECTED_DEPTH "expected beat queue overflow";
+  expected[expected_count].kind := TriangleBeat;
+  expected[expected_count].indices[0] := a;
+  expected[expected_count].indices[1] := b;
+  expected[expected_count].indices[2] := c;
+  expected_count := expected_count + 1;
+end;
+
+procedure expect_end();
+begin
+  assert expected_count < EXPECTED_DEPTH "expected beat queue overflow";
+  expected[expected_count].kind := EndBeat;
   expected_count := expected_count + 1;
 end;
 
@@ -242,38 +307,43 @@ end;
 
 -- Batch closing conditions
 
-function oldest_waits_on_batch() : boolean;
+-- Check every vertex of the triangle that assembly forms, not only the oldest entry
+function assembly_waits_on_batch() : boolean;
 begin
-  return window_count > 0
-       & window[0].kind = Vertex
-       & slots[window[0].slot].phase = Batched;
+  if !is_vertex(0) | is_marker(1) | (is_vertex(1) & is_marker(2)) then
+    return false;
+  endif;
+  return exists p : Corner do
+           p < window_count & slots[window[p].slot].phase = Batched
+         endexists;
+end;
+
+function miss_waits_on_batch() : boolean;
+begin
+  return pending_valid
+       & pending.kind = IndexItem
+       & window_count < WINDOW_DEPTH
+       & hit_slot(pending.index) = NUM_WAYS
+       & victim_slot() = NUM_WAYS
+       & exists s : SlotId do slots[s].phase = Batched endexists;
+end;
+
+-- Stand in for the idle count once index fetch has no more to send
+-- A stall never counts as idle here, so the other rules alone must close a batch that a stall waits on.
+function input_idle() : boolean;
+begin
+  return !pending_valid & inputs_left = 0;
 end;
 
 function can_accept() : boolean;
-var
-  i : IndexValue;
 begin
-  if pending.kind = StopItem then
-    return true;
-  endif;
   if window_count = WINDOW_DEPTH then
     return false;
   endif;
   if pending.kind != IndexItem then
     return true;
   endif;
-  i := pending.index;
-  return hit_way(i) < NUM_WAYS | victim_way(set_of(i)) < NUM_WAYS;
-end;
-
-function scanner_stalled() : boolean;
-begin
-  return pending_valid & !can_accept();
-end;
-
-function input_idle() : boolean;
-begin
-  return !pending_valid & inputs_left = 0;
+  return hit_slot(pending.index) < NUM_WAYS | victim_slot() < NUM_WAYS;
 end;
 
 -- End state
@@ -283,6 +353,9 @@ begin
   return input_idle()
        & batch_count = 0
        & open_count = 0
+       & a2.kind = NoBeat
+       & a3.kind = NoBeat
+       & expected_count = 0
        & (forall s : SlotId do !shader[s].busy endforall)
        & (forall p : WindowPosition do !is_marker(p) endforall)
        & window_count < 3
@@ -306,14 +379,21 @@ begin
   pending_valid := false;
   undefine pending;
   inputs_left := INPUT_LENGTH;
+  draw_started := false;
 
   undefine window;
   window_count := 0;
   topology := List;
   parity := 0;
-
-  undefine open_triangles;
   open_count := 0;
+
+  undefine a2;
+  a2.kind := NoBeat;
+  undefine a3;
+  a3.kind := NoBeat;
+
+  undefine received;
+  received_count := 0;
 
   reference_topology := List;
   undefine reference_run;
@@ -323,11 +403,23 @@ begin
   expected_count := 0;
 end;
 
--- Index fetch offers the next item
+-- Index fetch offers the next item or stops
 
-ruleset kind : ItemKind; i : IndexValue do
+ruleset i : IndexValue do
+  rule "offer index"
+    !pending_valid & inputs_left > 0
+  ==>
+  begin
+    pending_valid := true;
+    pending.kind := IndexItem;
+    pending.index := i;
+    inputs_left := inputs_left - 1;
+  end;
+endruleset;
+
+ruleset kind : ItemKind do
   rule "offer"
-    !pending_valid & inputs_left > 0 & (kind = IndexItem | i = 0)
+    !pending_valid & inputs_left > 0 & kind != IndexItem
   ==>
   begin
     if kind = StopItem then
@@ -335,9 +427,6 @@ ruleset kind : ItemKind; i : IndexValue do
     else
       pending_valid := true;
       pending.kind := kind;
-      if kind = IndexItem then
-        pending.index := i;
-      endif;
       inputs_left := inputs_left - 1;
     endif;
   end;
@@ -350,47 +439,55 @@ rule "accept"
 ==>
 var
   i : IndexValue;
-  way : WayChoice;
+  choice : SlotChoice;
   s : SlotId;
 begin
   switch pending.kind
   case IndexItem:
     i := pending.index;
-    way := hit_way(i);
-    if way < NUM_WAYS then
-      s := slot_of(set_of(i), way);
-    else
-      way := victim_way(set_of(i));
-      s := slot_of(set_of(i), way);
+    choice := hit_slot(i);
+    if choice = NUM_WAYS then
+      choice := victim_slot();
+      s := choice;
       assert slots[s].phase != Batched & slots[s].phase != Launched "allocation of a slot awaiting its return";
       slots[s].valid := true;
       slots[s].tag := i;
       slots[s].phase := Batched;
       undefine slots[s].data;
       batch_count := batch_count + 1;
+    else
+      s := choice;
     endif;
     raise_window_pin(s);
-    push_entry(Vertex, s, i, List);
+    push_vertex(s, i);
     reference_index(i);
+    draw_started := true;
     if batch_count = BATCH_SIZE then
       close_batch();
     endif;
   case RestartItem:
-    push_entry(Restart, 0, 0, List);
+    push_marker(Restart);
     reference_restart();
+    draw_started := true;
   case LastItem:
-    push_entry(DrawEnd, 0, 0, List);
+    push_marker(DrawEnd);
     reference_restart();
+    expect_end();
+    draw_started := false;
     close_batch();
   case ListItem, StripItem:
     if pending.kind = ListItem then
-      push_entry(Configuration, 0, 0, List);
+      push_configuration(List, draw_started);
       reference_topology := List;
     else
-      push_entry(Configuration, 0, 0, Strip);
+      push_configuration(Strip, draw_started);
       reference_topology := Strip;
     endif;
     reference_restart();
+    if draw_started then
+      expect_end();
+    endif;
+    draw_started := false;
     for s2 : SlotId do
       slots[s2].valid := false;
     endfor;
@@ -403,7 +500,7 @@ end;
 -- Launch closes the open batch
 
 rule "close batch"
-  batch_count > 0 & (oldest_waits_on_batch() | scanner_stalled() | input_idle())
+  batch_count > 0 & (assembly_waits_on_batch() | miss_waits_on_batch() | input_idle())
 ==>
 begin
   close_batch();
@@ -424,12 +521,17 @@ ruleset s : SlotId do
   end;
 endruleset;
 
--- Assembly retires markers
+-- A1 retires a marker, sending an end-of-draw beat for a draw end
 
-rule "retire marker"
-  window_count > 0 & window[0].kind != Vertex
+rule "A1 retires a marker"
+  window_count > 0
+  & window[0].kind != Vertex
+  & (!sends_end_beat(0) | a2.kind = NoBeat)
 ==>
 begin
+  if sends_end_beat(0) then
+    a2.kind := EndBeat;
+  endif;
   if window[0].kind = Configuration then
     topology := window[0].topology;
   endif;
@@ -437,24 +539,22 @@ begin
   pop_entry();
 end;
 
--- Assembly drops vertices that a marker leaves without a triangle
+-- A1 drops vertices that a marker leaves without a triangle
 
-rule "drop vertex"
-  window_count > 1
-  & window[0].kind = Vertex
-  & (is_marker(1) | (window[1].kind = Vertex & is_marker(2)))
+rule "A1 drops a vertex"
+  is_vertex(0) & (is_marker(1) | (is_vertex(1) & is_marker(2)))
 ==>
 begin
   lower_window_pin(window[0].slot);
   pop_entry();
 end;
 
--- Assembly emits a triangle
+-- A1 forms a triangle and hands it to A2
 
-rule "emit triangle"
-  window_count >= 3
-  & is_shaded_vertex(0) & is_shaded_vertex(1) & is_shaded_vertex(2)
+rule "A1 forms a triangle"
+  is_shaded_vertex(0) & is_shaded_vertex(1) & is_shaded_vertex(2)
   & open_count < MAX_OPEN_TRIANGLES
+  & a2.kind = NoBeat
 ==>
 var
   order : array [Corner] of WindowPosition;
@@ -468,29 +568,14 @@ begin
     order[0] := 1;
     order[1] := 0;
   endif;
-
-  -- Check data and draw order
-  assert expected_count > 0 "triangle that the draw does not form";
   for k : Corner do
     t.slots[k] := window[order[k]].slot;
     t.indices[k] := window[order[k]].index;
-    assert slots[t.slots[k]].data = t.indices[k] "triangle vertex holds another index";
-    assert expected[0][k] = t.indices[k] "triangle out of draw order";
   endfor;
-  for e := 0 to WINDOW_DEPTH - 2 do
-    expected[e] := expected[e + 1];
-  endfor;
-  undefine expected[WINDOW_DEPTH - 1];
-  expected_count := expected_count - 1;
 
-  -- Raise triangle pins before the window pins fall
-  for k : Corner do
-    raise_triangle_pin(t.slots[k]);
-  endfor;
-  open_triangles[open_count] := t;
-  open_count := open_count + 1;
-
-  -- Retire the entries that no later triangle needs
+  -- Pin the triangle in the clock that retires its entries
+  -- The counts take both steps from one register, so the slot shows no free clock between them.
+  pin_triangle(t);
   if topology = List then
     for k : Corner do
       lower_window_pin(window[0].slot);
@@ -501,25 +586,71 @@ begin
     pop_entry();
     parity := 1 - parity;
   endif;
+
+  open_count := open_count + 1;
+  a2.kind := TriangleBeat;
+  a2.triangle := t;
 end;
 
--- Setup releases an open triangle
+-- A2 reads the positions and loads the tri_ register
+
+rule "A2 loads A3"
+  a2.kind != NoBeat & a3.kind = NoBeat
+==>
+begin
+  a3 := a2;
+  undefine a2;
+  a2.kind := NoBeat;
+end;
+
+-- A3 sends on tri_ once setup raises tri_ready
+
+rule "A3 sends on tri_"
+  a3.kind != NoBeat
+==>
+begin
+  -- Check data and draw order
+  assert expected_count > 0 "beat that the draws do not form";
+  assert expected[0].kind = a3.kind "end-of-draw beat out of place";
+  if a3.kind = TriangleBeat then
+    for k : Corner do
+      assert slots[a3.triangle.slots[k]].data = a3.triangle.indices[k] "triangle vertex holds another index";
+      assert expected[0].indices[k] = a3.triangle.indices[k] "triangle out of draw order";
+    endfor;
+  endif;
+  for e := 0 to EXPECTED_DEPTH - 2 do
+    expected[e] := expected[e + 1];
+  endfor;
+  undefine expected[EXPECTED_DEPTH - 1];
+  expected_count := expected_count - 1;
+
+  -- Hand a triangle to setup
+  if a3.kind = TriangleBeat then
+    received[received_count] := a3.triangle;
+    received_count := received_count + 1;
+  endif;
+  undefine a3;
+  a3.kind := NoBeat;
+end;
+
+-- Setup releases a triangle it has received
 
 ruleset n : OpenPosition do
   rule "release"
-    n < open_count
+    n < received_count
   ==>
   begin
     for k : Corner do
-      release_pin(open_triangles[n].slots[k]);
+      release_pin(received[n].slots[k]);
     endfor;
     for m : OpenPosition do
-      if m >= n & m + 1 < open_count then
-        open_triangles[m] := open_triangles[m + 1];
+      if m >= n & m + 1 < received_count then
+        received[m] := received[m + 1];
       endif;
     endfor;
+    received_count := received_count - 1;
+    undefine received[received_count];
     open_count := open_count - 1;
-    undefine open_triangles[open_count];
   end;
 endruleset;
 
@@ -538,21 +669,20 @@ invariant "window entry names a slot that holds its index"
     p >= window_count | window[p].kind != Vertex | slots[window[p].slot].tag = window[p].index
   endforall;
 
-invariant "open triangle names a shaded slot that holds its index"
-  forall n : OpenPosition do
-    n >= open_count
-    | forall k : Corner do
-        slots[open_triangles[n].slots[k]].phase = Shaded
-        & slots[open_triangles[n].slots[k]].tag = open_triangles[n].indices[k]
-        & slots[open_triangles[n].slots[k]].data = open_triangles[n].indices[k]
-      endforall
+invariant "unreleased triangle names a shaded slot that holds its index"
+  (a2.kind != TriangleBeat | holds_triangle(a2.triangle))
+  & (a3.kind != TriangleBeat | holds_triangle(a3.triangle))
+  & forall n : OpenPosition do n >= received_count | holds_triangle(received[n]) endforall;
+
+invariant "slot named by a window entry or an unreleased triangle is not free"
+  forall s : SlotId do
+    !is_named(s) | !is_free(s)
   endforall;
 
 invariant "no two valid ways of a set hold one index"
   forall s1 : SlotId do
     forall s2 : SlotId do
       s1 >= s2
-      | s1 / NUM_WAYS != s2 / NUM_WAYS
       | !slots[s1].valid
       | !slots[s2].valid
       | slots[s1].tag != slots[s2].tag

@@ -18,7 +18,9 @@ KIND_BARRIER = 0x03
 KIND_LOOKUP = 0x10
 KIND_TRIANGLE = 0x20
 KIND_TRIANGLE_LOOKUPS = 0x21
+KIND_DRAW_END = 0x22
 KIND_PARAMETER = 0x30
+KIND_PHASE = 0x31
 
 # Values of the enumerated parameters
 RETURN_RANDOM, RETURN_IN_ORDER, RETURN_SERIAL = 0, 1, 2
@@ -27,12 +29,15 @@ FIGURE_NONE, FIGURE_LIST, FIGURE_STRIP, FIGURE_LATENCY = 0, 1, 2, 3
 
 # Transfer that a mid-traffic reset is timed against
 # A reset in a return burst falls at a return beat, or 50 cycles late without one. Every other reset falls so that the
-# first edge that samples rst_n low comes its offset of clocks after the edge that made the transfer.
-RESET_IN_BURST, RESET_AFTER_REQUEST, RESET_AFTER_RETURN, RESET_AFTER_INDEX, RESET_AFTER_LAUNCH, RESET_AFTER_TRIANGLE = \
-    range(6)
+# first edge that samples rst_n low comes its offset of clocks after the edge that made the transfer. A phase end falls
+# once the phase before it has drained, and the next phase starts from it as a run starts from power-on.
+RESET_IN_BURST, RESET_AFTER_REQUEST, RESET_AFTER_RETURN, RESET_AFTER_INDEX, RESET_AFTER_LAUNCH, RESET_AFTER_TRIANGLE, \
+    RESET_PHASE_END = range(7)
+PHASE_NAME_BYTES = 14
 
-# Launch batch that a lookup must close, in an exact batch region
-BATCH_FREE, BATCH_INSIDE, BATCH_FULL, BATCH_REGION_END = 0, 1, 2, 3
+# Launch batch that a lookup must close, in an exact batch region, or a miss of a steady region
+# A launch batch that holds only misses of a steady region must be full.
+BATCH_FREE, BATCH_INSIDE, BATCH_FULL, BATCH_REGION_END, BATCH_STEADY = 0, 1, 2, 3, 4
 BATCH_SIZE = 32
 
 # Bench parameters, in the order of their numbers
@@ -74,6 +79,14 @@ PARAMETERS = [
     ("keep_from_triangle", MASK32),
     ("keep_triangles", 0),
     ("keep_until_triangle", 0),
+    ("launch_hold_from_beat", 0),
+    ("launch_hold_until_beat", 0),
+    ("tri_hold_triangle", MASK32),
+    ("tri_hold_cycles", 0),
+    ("tri_hold_every", 1),
+    ("tri_hold_count", 0),
+    ("min_long_waits", 0),
+    ("min_steady_batches", 0),
 ]
 
 
@@ -104,6 +117,7 @@ class Beat:
     gap: int = 0
     exact: bool = False
     exact_start: bool = False
+    steady: bool = False
 
 
 @dataclasses.dataclass(frozen=True)
@@ -135,9 +149,10 @@ class Lookup:
 class Triangle:
     indices: tuple
     lookups: tuple
-    last: bool
     attributes: int
     segment: int
+    draw_end: bool = False
+    draw: int = 0
 
 
 # Attribute data of the shader model
@@ -151,12 +166,12 @@ def mix32(value):
     return value
 
 
-def attribute_word(index, attribute, word):
-    return mix32(index * 0x9E3779B1 + (attribute * 4 + word) * 0x632BE5AB + 0x2545F491)
+def attribute_word(index, draw, attribute, word):
+    return mix32(index * 0x9E3779B1 + (attribute * 4 + word) * 0x632BE5AB + (draw & 0xFF) * 0x85EBCA77 + 0x2545F491)
 
 
-def attribute_data(index, attribute):
-    return sum(attribute_word(index, attribute, word) << 32 * word for word in range(4))
+def attribute_data(index, draw, attribute):
+    return sum(attribute_word(index, draw, attribute, word) << 32 * word for word in range(4))
 
 
 class Model:
@@ -167,7 +182,6 @@ class Model:
         self.triangles = []
         self.segment = 0
         self.epoch = 0
-        self.draw = 0
         self.exact_misses = []
         self.reset_state()
 
@@ -175,20 +189,30 @@ class Model:
         self.config = Configuration()
         self.seen = set()
         self.vertices = []
+        self.draw = 0
+        self.draw_open = False
 
     def reset(self):
         self.segment += 1
         self.epoch += 1
         self.reset_state()
 
-    def configure(self, data):
+    def end_draw(self):
+        """Ends the draw with its end-of-draw beat, which follows the draw's last triangle."""
+        self.triangles.append(Triangle((0, 0, 0), (0, 0, 0), self.config.attributes, self.segment, True, self.draw))
         self.vertices = []
         self.draw += 1
+        self.draw_open = False
+
+    def configure(self, data):
+        if self.draw_open:
+            self.end_draw()
+        self.vertices = []
         self.config = Configuration.from_packet(data)
         self.epoch += 1
         self.seen = set()
 
-    def index(self, value, draw_last):
+    def index(self, value):
         config = self.config
         if config.index16:
             value &= 0xFFFF
@@ -205,15 +229,15 @@ class Model:
             first = count - 3
             newest = self.vertices[first:]
             order = newest if first % 2 == 0 else [newest[1], newest[0], newest[2]]
-            self.triangle(order, draw_last)
+            self.triangle(order)
         elif not config.strip and count == 3:
-            self.triangle(self.vertices, draw_last)
+            self.triangle(self.vertices)
             self.vertices = []
         return 1
 
-    def triangle(self, lookups, draw_last):
+    def triangle(self, lookups):
         indices = tuple(self.lookups[position].index for position in lookups)
-        self.triangles.append(Triangle(indices, tuple(lookups), draw_last, self.config.attributes, self.segment))
+        self.triangles.append(Triangle(indices, tuple(lookups), self.config.attributes, self.segment, False, self.draw))
 
     def beat(self, beat):
         """Returns the number of indices of the beat that are looked up."""
@@ -222,19 +246,22 @@ class Model:
             return 0
         lanes = [lane for lane in (0, 1) if beat.keep >> lane & 1]
         looked_up = 0
+        self.draw_open = True
         if beat.exact_start:
             self.exact_misses = []
         for lane in lanes:
             value = beat.data >> 32 * lane & MASK32
             first_use = value not in self.seen
-            looked_up += self.index(value, beat.last and lane == lanes[-1])
+            looked = self.index(value)
+            looked_up += looked
             if beat.exact and first_use:
                 self.exact_misses.append(len(self.lookups) - 1)
+            if beat.steady and first_use and looked:
+                self.lookups[-1] = dataclasses.replace(self.lookups[-1], batch=BATCH_STEADY)
         if beat.exact and beat.last:
             self.mark_exact_batches()
         if beat.last:
-            self.vertices = []
-            self.draw += 1
+            self.end_draw()
         return looked_up
 
     def mark_exact_batches(self):
@@ -278,6 +305,16 @@ class Stream:
             self.items.append(Beat(data=data, keep=keep, last=position == len(pairs) - 1, exact=True,
                                    exact_start=position == 0))
 
+    def steady_draw(self, values, first, last):
+        """A draw whose misses from its value at position first to the one before last form a steady region."""
+        values = list(values)
+        for position in range(0, len(values), 2):
+            pair = values[position:position + 2] + [None]
+            keep = (pair[0] is not None) | (pair[1] is not None) << 1
+            data = (pair[0] or 0) & MASK32 | ((pair[1] or 0) & MASK32) << 32
+            self.items.append(Beat(data=data, keep=keep, last=position + 2 >= len(values),
+                                   steady=first <= position and position + 2 <= last))
+
     def reset(self, at_cycle, length, timing=RESET_IN_BURST, offset=0):
         self.items.append(Reset(at_cycle, length, timing, offset))
 
@@ -296,28 +333,39 @@ def expand(stream):
             model.reset()
             counts.append(0)
         else:
-            counts.append(sum(1 for triangle in model.triangles if triangle.segment == model.segment))
+            counts.append(sum(1 for entry in model.triangles if entry.segment == model.segment))
     return model.lookups, model.triangles, counts
 
 
-def case_text(name, stream, parameters):
-    lookups, triangles, counts = expand(stream)
+def case_text(name, phases):
+    """Case file of a run, from its phases, each a name, a stream and its parameters."""
+    stream = Stream()
     lines = [HEADER.format(name=name)]
-    values = dict(PARAMETERS) | parameters
+    for number, (phase_name, phase_stream, parameters) in enumerate(phases):
+        values = dict(PARAMETERS) | parameters
+        if len(phase_name) > PHASE_NAME_BYTES:
+            raise ValueError(f"case {name}: phase name {phase_name} is longer than {PHASE_NAME_BYTES} characters")
 
-    # Check that kept triangles are numbered in a run without a reset, as setup counts them
-    if values["keep_triangles"] and any(isinstance(item, Reset) for item in stream.items):
-        raise ValueError(f"case {name} keeps triangles open across a reset")
+        # Check that kept triangles are numbered in a phase without a reset, as setup counts them
+        if values["keep_triangles"] and any(isinstance(item, Reset) for item in phase_stream.items):
+            raise ValueError(f"case {name} keeps triangles open across a reset in phase {phase_name}")
 
-    for number, (key, _) in enumerate(PARAMETERS):
-        lines.append(f"{KIND_PARAMETER:02x}{number:02x}{0:020x}{values[key] & MASK32:08x} // {key}")
+        lines.append(f"{KIND_PHASE:02x}{number:02x}{int.from_bytes(phase_name.encode(), 'big'):028x} // {phase_name}")
+        for key_number, (key, _) in enumerate(PARAMETERS):
+            lines.append(f"{KIND_PARAMETER:02x}{key_number:02x}{number:02x}{0:018x}{values[key] & MASK32:08x}"
+                         f" // {phase_name} {key}")
+        if number > 0:
+            stream.reset(at_cycle=0, length=values["power_on_reset_cycles"], timing=RESET_PHASE_END)
+        stream.items += phase_stream.items
+
+    lookups, triangles, counts = expand(stream)
     for item, count in zip(stream.items, counts):
         if isinstance(item, Beat):
             flags = int(item.config) | item.keep << 1 | int(item.last) << 3 | count << 4
             region = int(item.exact) | int(item.exact_start) << 1
             lines.append(f"{KIND_BEAT:02x}{item.gap:04x}{flags:02x}{region:08x}{item.data:016x}")
         elif isinstance(item, Reset):
-            if item.timing != RESET_IN_BURST and not 1 <= item.offset <= 255:
+            if item.timing not in (RESET_IN_BURST, RESET_PHASE_END) and not 1 <= item.offset <= 255:
                 raise ValueError(f"case {name} times a reset at offset {item.offset}, outside 1 to 255")
             lines.append(f"{KIND_RESET:02x}{0:010x}{item.offset:02x}{item.timing:02x}{item.length:08x}"
                          f"{item.at_cycle:08x}")
@@ -328,15 +376,20 @@ def case_text(name, stream, parameters):
                      f"{lookup.attributes - 1:02x}{lookup.batch:02x}{0:02x}{lookup.draw & MASK32:08x}"
                      f"{lookup.index:08x}")
     for triangle in triangles:
+        if triangle.draw_end:
+            lines.append(f"{KIND_DRAW_END:02x}{triangle.segment:02x}{0:020x}{triangle.draw & MASK32:08x}")
+            continue
         first, second, third = triangle.indices
-        lines.append(f"{KIND_TRIANGLE:02x}{triangle.segment:02x}{int(triangle.last):02x}{triangle.attributes - 1:02x}"
+        lines.append(f"{KIND_TRIANGLE:02x}{triangle.segment:02x}{0:02x}{triangle.attributes - 1:02x}"
                      f"{third:08x}{second:08x}{first:08x}")
         first, second, third = triangle.lookups
         lines.append(f"{KIND_TRIANGLE_LOOKUPS:02x}{0:06x}{third:08x}{second:08x}{first:08x}")
     if any(len(line.split()[0]) != 32 for line in lines[1:]):
         raise ValueError(f"case {name} has a record that is not 128 bits")
-    summary = (f"{sum(isinstance(item, Beat) for item in stream.items)} beats, {len(lookups)} lookups, "
-               f"{len(triangles)} triangles, {sum(isinstance(item, Reset) for item in stream.items)} resets")
+    ends = sum(triangle.draw_end for triangle in triangles)
+    resets = sum(isinstance(item, Reset) and item.timing != RESET_PHASE_END for item in stream.items)
+    summary = (f"{len(phases)} phases, {sum(isinstance(item, Beat) for item in stream.items)} beats, "
+               f"{len(lookups)} lookups, {len(triangles) - ends} triangles, {ends} draw ends, {resets} resets")
     return "\n".join(lines) + "\n", summary
 
 
@@ -381,7 +434,7 @@ def triangles_so_far(stream):
     """Triangles of the stream's last segment so far."""
     _, triangles, _ = expand(stream)
     segment = triangles[-1].segment if triangles else 0
-    return sum(1 for triangle in triangles if triangle.segment == segment)
+    return sum(1 for triangle in triangles if triangle.segment == segment and not triangle.draw_end)
 
 
 def exact_batch_region(stream, slow_index, fresh, lone_last_lane, pairs):
@@ -460,7 +513,7 @@ def set_fill(stream, sets, tag):
     return tag
 
 
-def case_workload(rng):
+def phase_workload(rng):
     stream = Stream()
     stream.configure(Configuration(strip=True, restart=True, attributes=4))
     rows = list(range(6))
@@ -478,7 +531,7 @@ def case_workload(rng):
     return stream, dict(seed=11, max_cycles=8000, shader_delay_min=10, shader_delay_max=30, setup_mode=SETUP_READ_NEWEST)
 
 
-def case_hit_list(rng):
+def phase_hit_list(rng):
     stream = Stream()
     stream.configure(Configuration(attributes=1))
     stream.indices(grid_list(8, 8) * 10)
@@ -486,7 +539,7 @@ def case_hit_list(rng):
                         figure_kind=FIGURE_LIST, figure_from_triangle=300, figure_triangles=600)
 
 
-def case_hit_strip(rng):
+def phase_hit_strip(rng):
     stream = Stream()
     stream.configure(Configuration(strip=True, attributes=4))
     stream.indices(value % 64 for value in range(1600))
@@ -494,7 +547,7 @@ def case_hit_strip(rng):
                         figure_kind=FIGURE_STRIP, figure_from_triangle=200, figure_triangles=1200)
 
 
-def case_latency(rng):
+def phase_latency(rng):
     stream = Stream()
     base = 0
     for attributes in (16, 4, 9, 1, 16, 13, 5):
@@ -506,7 +559,7 @@ def case_latency(rng):
                         return_spacing=30, setup_mode=SETUP_RELEASE, figure_kind=FIGURE_LATENCY)
 
 
-def case_restart_tails(rng):
+def phase_restart_tails(rng):
     stream = Stream()
     strip = Configuration(strip=True, restart=True, attributes=4)
     stream.configure(strip)
@@ -566,7 +619,7 @@ def case_restart_tails(rng):
                         **keep)
 
 
-def case_degenerate(rng):
+def phase_degenerate(rng):
     stream = Stream()
     stream.configure(Configuration(attributes=2))
     stream.indices([5, 5, 5, 5, 5, 6, 6, 5, 5, 7, 8, 7, 9, 9, 10])
@@ -609,7 +662,7 @@ def case_degenerate(rng):
                         setup_read_percent=50, request_gap_percent=30, release_delay_max=30, **keep)
 
 
-def case_evictions(rng):
+def phase_evictions(rng):
     stream = Stream()
     stream.configure(Configuration(attributes=1))
     stream.indices([3, 35, 67, 99, 7, 8])
@@ -665,7 +718,7 @@ def case_evictions(rng):
                         release_delay_max=3, slow_index=32, slow_delay=100, **keep)
 
 
-def case_window_hits(rng):
+def phase_window_hits(rng):
     stream = Stream()
     stream.configure(Configuration(attributes=1))
     stream.indices(grid_list(8, 8), last=False)
@@ -704,7 +757,7 @@ def case_window_hits(rng):
                         slow_index=slow, slow_delay=250)
 
 
-def case_config_midway(rng):
+def phase_config_midway(rng):
     stream = Stream()
     stream.configure(Configuration(attributes=4))
     stream.beat(0, 1)
@@ -760,7 +813,7 @@ def case_config_midway(rng):
                         setup_mode=SETUP_READ_RANDOM, setup_read_percent=60, release_delay_max=20, **keep)
 
 
-def case_reset_midway(rng):
+def phase_reset_midway(rng):
     stream = Stream()
     stream.configure(Configuration(strip=True, attributes=16))
     stream.indices(range(300))
@@ -797,18 +850,26 @@ def case_reset_midway(rng):
                         setup_read_percent=40, release_delay_max=10, reset_junk=1, fast_first_return=1)
 
 
-def case_bank_conflicts(rng):
+def phase_bank_conflicts(rng):
     stream = Stream()
     stream.configure(Configuration(strip=True, attributes=4))
     stream.indices(range(300))
     stream.barrier(gap=20)
     stream.configure(Configuration(strip=True, attributes=3))
     stream.indices(4096 + 2 * step for step in range(150))
-    return stream, dict(seed=21, max_cycles=6000, shader_delay_min=2, shader_delay_max=2, return_order=RETURN_IN_ORDER,
-                        setup_mode=SETUP_READ_RANDOM, setup_read_percent=100)
+
+    # One-beat vertices in sets 0, 2, 4 and 6 alone, a strip and then a list
+    # Every return beat and every read is on half 0, and the sixteen ways of these sets hold each miss back until a
+    # release frees one, so returns come back to back while setup reads the same half.
+    for strip_draw, base in ((True, 8192), (False, 16384)):
+        stream.barrier(gap=20)
+        stream.configure(Configuration(strip=strip_draw, attributes=4))
+        stream.indices(base + set_number + 32 * tag for tag in range(60) for set_number in (0, 2, 4, 6))
+    return stream, dict(seed=21, max_cycles=12000, shader_delay_min=2, shader_delay_max=2, return_order=RETURN_IN_ORDER,
+                        setup_mode=SETUP_READ_RANDOM, setup_read_percent=100, min_long_waits=60)
 
 
-def case_set_pinned(rng):
+def phase_set_pinned(rng):
     stream = Stream()
     stream.configure(Configuration(attributes=4))
     stream.indices([5, 37, 69, 101, 5, 37, 133, 6, 7, 6, 7, 8, 8, 9, 10])
@@ -840,27 +901,162 @@ def case_set_pinned(rng):
                         group_hold_cycles=PIN_PERIOD + 14)
 
 
-CASES = {
-    "workload": case_workload,
-    "hit_list": case_hit_list,
-    "hit_strip": case_hit_strip,
-    "latency": case_latency,
-    "restart_tails": case_restart_tails,
-    "degenerate": case_degenerate,
-    "evictions": case_evictions,
-    "window_hits": case_window_hits,
-    "config_midway": case_config_midway,
-    "reset_midway": case_reset_midway,
-    "bank_conflicts": case_bank_conflicts,
-    "set_pinned": case_set_pinned,
+def phase_batch_sizes(rng):
+    stream = Stream()
+    stream.configure(Configuration(strip=True, attributes=1))
+    stream.steady_draw(range(1600), 256, 1504)
+    return stream, dict(seed=23, max_cycles=8000, shader_delay_min=2, shader_delay_max=8, return_order=RETURN_IN_ORDER,
+                        setup_mode=SETUP_RELEASE, min_steady_batches=30)
+
+
+def phase_slot_hold(rng):
+    """A list triangle with one vertex used once, held on tri_ while four misses come in that vertex's set, with the
+    single-use vertex in each position of the triangle in turn."""
+    stream = Stream()
+    for position in range(3):
+        stream.barrier()
+        stream.configure(Configuration(attributes=1))
+        set_number = 5 + 4 * position
+        fillers = [20 + 32 * tag + position for tag in range(4)]
+        corners = fillers[:2]
+        corners.insert(position, set_number)
+        misses = [set_number + 32 * tag for tag in range(1, 5)]
+        stream.indices(corners + [misses[0], misses[1], fillers[2], misses[2], misses[3], fillers[3]])
+    return stream, dict(seed=25, max_cycles=6000, shader_delay_min=2, shader_delay_max=6, setup_mode=SETUP_READ_RANDOM,
+                        setup_read_percent=50, tri_hold_triangle=0, tri_hold_cycles=300, tri_hold_every=3,
+                        tri_hold_count=3)
+
+
+def phase_reset_held(rng):
+    """Resets while setup holds its triangles open and a read is in flight, on strips over 40 indices that open many
+    triangles and on a fresh strip that keeps vertices in flight, then a fresh strip that runs to the end."""
+    stream = Stream()
+    base = 0
+    for repeat, timing, at_cycle, offset in ((40, RESET_AFTER_REQUEST, 150, 1), (None, RESET_AFTER_TRIANGLE, 80, 2),
+                                             (40, RESET_AFTER_REQUEST, 150, 3)):
+        stream.configure(Configuration(strip=True, attributes=8))
+        stream.indices(base + (value % repeat if repeat else value) for value in range(300))
+        stream.reset(at_cycle=at_cycle, length=2, timing=timing, offset=offset)
+        base += 1000
+    stream.configure(Configuration(strip=True, attributes=8))
+    stream.indices(range(base, base + 300))
+    return stream, dict(seed=24, max_cycles=12000, shader_delay_min=4, shader_delay_max=20,
+                        setup_mode=SETUP_READ_RANDOM, setup_read_percent=50, release_delay_max=10, hold1_triangle=0,
+                        hold1_cycles=700, expected_open_peak=64)
+
+
+def phase_draw_fields(rng):
+    stream = Stream()
+    stream.configure(Configuration(attributes=16))
+    stream.indices([0, 1, 2])
+    hold_until = sum(isinstance(item, Beat) for item in stream.items) + 2
+    stream.configure(Configuration(attributes=4))
+    stream.indices([0, 1, 2, 33, 34, 35, 3, 0, 33])
+    stream.indices([0, 1, 2, 3, 33, 34])
+    stream.configure(Configuration(strip=True, attributes=13))
+    stream.indices([0, 1, 2, 3, 4, 5, 6], last=False)
+    stream.configure(Configuration(strip=True, attributes=7))
+    stream.indices([0, 1, 2, 3, 4, 5, 6])
+    stream.indices([6, 5, 4, 3, 2, 1, 0])
+    return stream, dict(seed=26, max_cycles=4000, shader_delay_min=4, shader_delay_max=30, setup_mode=SETUP_READ_RANDOM,
+                        setup_read_percent=100, launch_hold_from_beat=0, launch_hold_until_beat=hold_until)
+
+
+def phase_draw_ends(rng):
+    stream = Stream()
+    stream.configure(Configuration(attributes=2))
+
+    # A list draw of four indices whose first triangle is in before the fourth index comes
+    stream.indices([0, 1, 2], last=False)
+    stream.barrier()
+    stream.beat(3, last=True)
+
+    # A list draw of two indices, a lone empty beat with idx_last, a draw cut by a configuration packet, a strip draw
+    stream.indices([4, 5])
+    stream.beat(last=True)
+    stream.indices([6, 7, 8, 9], last=False)
+    stream.configure(Configuration(strip=True, attributes=3))
+    stream.indices([10, 11, 12, 13, 14, 15])
+
+    # Configuration packets that cut no draw
+    stream.configure(Configuration(attributes=2))
+    stream.configure(Configuration(attributes=2))
+    stream.indices([16, 17, 18, 4, 5, 6])
+
+    # A draw of 64 triangles that setup holds open, so its end-of-draw beat comes with every triangle open
+    stream.barrier()
+    stream.configure(Configuration(attributes=1))
+    hold = triangles_so_far(stream)
+    values = []
+    for _ in range(64):
+        values += rng.sample(range(20), 3)
+    stream.indices(values)
+
+    # Draws enough to wrap the draw number, with misses in some of them
+    stream.barrier()
+    stream.configure(Configuration(attributes=3))
+    fresh = 1000
+    for draw in range(300):
+        kind = rng.randrange(6)
+        if kind == 0:
+            stream.beat(last=True)
+        elif kind == 1:
+            stream.indices(rng.sample(range(24), 2))
+        elif kind == 2:
+            stream.indices([fresh, fresh + 1, rng.randrange(24), fresh + 2])
+            fresh += 3
+        else:
+            stream.indices(rng.sample(range(24), 3) + ([fresh] if kind == 3 else []))
+            fresh += kind == 3
+    return stream, dict(seed=27, max_cycles=12000, shader_delay_min=2, shader_delay_max=20, tri_ready_percent=70,
+                        setup_mode=SETUP_READ_RANDOM, setup_read_percent=30, release_delay_max=10,
+                        hold1_triangle=hold, hold1_cycles=400)
+
+
+PHASES = {
+    "workload": phase_workload,
+    "hit_list": phase_hit_list,
+    "hit_strip": phase_hit_strip,
+    "latency": phase_latency,
+    "restart_tails": phase_restart_tails,
+    "degenerate": phase_degenerate,
+    "evictions": phase_evictions,
+    "window_hits": phase_window_hits,
+    "config_midway": phase_config_midway,
+    "reset_midway": phase_reset_midway,
+    "bank_conflicts": phase_bank_conflicts,
+    "set_pinned": phase_set_pinned,
+    "batch_sizes": phase_batch_sizes,
+    "slot_hold": phase_slot_hold,
+    "reset_held": phase_reset_held,
+    "draw_fields": phase_draw_fields,
+    "draw_ends": phase_draw_ends,
+}
+
+# Phases of each run, in order
+# Each phase draws from its own random numbers and starts after a reset, so it makes the same stimulus in any run.
+RUNS = {
+    "workload": ["workload"],
+    "hit_list": ["hit_list"],
+    "hit_strip": ["hit_strip"],
+    "latency": ["latency"],
+    "restart_tails": ["restart_tails"],
+    "degenerate": ["degenerate"],
+    "evictions": ["evictions"],
+    "window_hits": ["window_hits"],
+    "config_midway": ["config_midway", "draw_fields", "draw_ends"],
+    "reset_midway": ["reset_midway", "reset_held"],
+    "bank_conflicts": ["bank_conflicts", "batch_sizes"],
+    "set_pinned": ["set_pinned", "slot_hold"],
 }
 
 
 def attribute_vectors(rng):
     lines = ["// Generated by model/vcache_model.py (attribute data). Regenerate with the model, never edit by hand."]
-    samples = [(0, 0), (MASK32, 15), (12, 3), (0xFFFF, 7)] + [(rng.getrandbits(32), rng.randrange(16)) for _ in range(28)]
-    for index, attribute in samples:
-        lines.append(f"{attribute:08x}{index:08x}{attribute_data(index, attribute):032x}")
+    samples = [(0, 0, 0), (MASK32, 255, 15), (12, 1, 3), (0xFFFF, 128, 7)]
+    samples += [(rng.getrandbits(32), rng.randrange(256), rng.randrange(16)) for _ in range(28)]
+    for index, draw, attribute in samples:
+        lines.append(f"{draw:08x}{attribute:08x}{index:08x}{attribute_data(index, draw, attribute):032x}")
     return "\n".join(lines) + "\n"
 
 
@@ -874,37 +1070,53 @@ def self_check():
         print(f"model check {what}: {'ok' if seen == wanted else 'MISMATCH'}")
 
     def triangles_of(stream):
-        return [(triangle.indices, triangle.last) for triangle in expand(stream)[1]]
+        return ["end" if triangle.draw_end else triangle.indices for triangle in expand(stream)[1]]
 
     stream = Stream()
     stream.configure(Configuration(strip=True))
     stream.indices([10, 11, 12, 13, 14])
-    expect("strip winding", triangles_of(stream), [((10, 11, 12), False), ((12, 11, 13), False), ((12, 13, 14), True)])
+    expect("strip winding", triangles_of(stream), [(10, 11, 12), (12, 11, 13), (12, 13, 14), "end"])
 
     stream = Stream()
     stream.indices([1, 2, 3, 4, 5])
-    expect("list tail", triangles_of(stream), [((1, 2, 3), False)])
+    expect("list tail", triangles_of(stream), [(1, 2, 3), "end"])
 
     stream = Stream()
     stream.configure(Configuration(restart=True, restart_index=9))
     stream.indices([1, 2, 9, 3, 4, 5, 6, 7, 8])
-    expect("list restart", triangles_of(stream), [((3, 4, 5), False), ((6, 7, 8), True)])
+    expect("list restart", triangles_of(stream), [(3, 4, 5), (6, 7, 8), "end"])
 
     stream = Stream()
     stream.configure(Configuration(strip=True, restart=True))
     stream.indices([1, 2, 3, MASK32, 4, 5, 6, 7])
-    expect("strip restart", triangles_of(stream), [((1, 2, 3), False), ((4, 5, 6), False), ((6, 5, 7), True)])
+    expect("strip restart", triangles_of(stream), [(1, 2, 3), (4, 5, 6), (6, 5, 7), "end"])
 
     stream = Stream()
     stream.configure(Configuration(index16=True, restart=True, restart_index=0x1234FFFF))
     stream.indices([0xAAAA0001, 0xBBBB0002, 0xCCCC0003, 0x0000FFFF, 0x00010004])
-    expect("16-bit masking", triangles_of(stream), [((1, 2, 3), False)])
+    expect("16-bit masking", triangles_of(stream), [(1, 2, 3), "end"])
     expect("16-bit lookups", [lookup.index for lookup in expand(stream)[0]], [1, 2, 3, 4])
 
     stream = Stream()
     stream.indices([1, 2, 3], last=False)
     stream.beat(last=True)
-    expect("empty last beat", triangles_of(stream), [((1, 2, 3), False)])
+    expect("empty last beat", triangles_of(stream), [(1, 2, 3), "end"])
+
+    stream = Stream()
+    stream.configure(Configuration())
+    stream.indices([1, 2])
+    stream.configure(Configuration())
+    stream.beat(last=True)
+    stream.indices([4, 5, 6, 7], last=False)
+    stream.configure(Configuration(strip=True))
+    stream.configure(Configuration())
+    stream.indices([8, 9, 10], last=False)
+    stream.reset(100, 2)
+    stream.configure(Configuration())
+    stream.indices([11, 12, 13])
+    expect("draw ends", triangles_of(stream), ["end", "end", (4, 5, 6), "end", (8, 9, 10), (11, 12, 13), "end"])
+    expect("draw numbers", [(lookup.index, lookup.draw) for lookup in expand(stream)[0]],
+           [(1, 0), (2, 0), (4, 2), (5, 2), (6, 2), (7, 2), (8, 3), (9, 3), (10, 3), (11, 0), (12, 0), (13, 0)])
 
     stream = Stream()
     stream.configure(Configuration(attributes=4))
@@ -928,7 +1140,7 @@ def self_check():
     stream = Stream()
     stream.indices([5, 6, 7])
     stream.reset(20, 2, RESET_AFTER_LAUNCH, 3)
-    records = case_text("timed reset", stream, {})[0].splitlines()
+    records = case_text("timed reset", [("timed reset", stream, {})])[0].splitlines()
     expect("timed reset record", [line for line in records if line.startswith(f"{KIND_RESET:02x}")],
            [f"{KIND_RESET:02x}{0:010x}03040000000200000014"])
 
@@ -939,7 +1151,8 @@ def self_check():
     expect("exact batch ends", batches, [(1, BATCH_FREE, 0), (2, BATCH_FREE, 0), (3, BATCH_FREE, 0), (131, BATCH_FULL, 1),
                                          (100, BATCH_FREE, 1), (134, BATCH_REGION_END, 1)])
 
-    expect("attribute word", attribute_word(1, 0, 0), mix32(0x9E3779B1 + 0x2545F491))
+    expect("attribute word", attribute_word(1, 0, 0, 0), mix32(0x9E3779B1 + 0x2545F491))
+    expect("attribute word of draw 257", attribute_word(1, 257, 0, 0), mix32(0x9E3779B1 + 0x85EBCA77 + 0x2545F491))
     return failures
 
 
@@ -960,10 +1173,9 @@ def main():
     if arguments.write:
         folder = pathlib.Path(arguments.write)
         folder.mkdir(parents=True, exist_ok=True)
-        for name, build in CASES.items():
-            rng = random.Random(name)
-            stream, parameters = build(rng)
-            text, summary = case_text(name, stream, parameters)
+        for name, phase_names in RUNS.items():
+            phases = [(phase_name, *PHASES[phase_name](random.Random(phase_name))) for phase_name in phase_names]
+            text, summary = case_text(name, phases)
             (folder / f"{name}.hex").write_text(text)
             print(f"wrote {folder / name}.hex: {summary}")
         (folder / "attribute_data.hex").write_text(attribute_vectors(random.Random("attribute data")))

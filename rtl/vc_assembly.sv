@@ -82,16 +82,20 @@ module vc_assembly #(
   logic                        broken;
   logic                        candidate;
   logic                        shaded;
+  logic                        triangle_ready;
+  logic                        ending;
   logic                        stage_free;
   logic                        emit;
+  logic                        finish;
   logic                        drop;
   logic [1:0]                  consume;
-  logic [1:0]                  consume_idle;
+  logic [1:0]                  consume_busy;
+  logic [1:0]                  consume_free;
   logic [1:0]                  consume_emit;
-  logic [2:0]                  head_after_emit;
-  logic [2:0]                  head_without_emit;
-  logic [3:0]                  count_after_emit;
-  logic [3:0]                  count_without_emit;
+  logic [2:0]                  head_when_busy;
+  logic [2:0]                  head_when_free;
+  logic [3:0]                  count_when_busy;
+  logic [3:0]                  count_when_free;
   logic [2:0][6:0]             triangle_slot;
 
   // Open triangles
@@ -203,19 +207,26 @@ module vc_assembly #(
   assign candidate = chain_1 && front_vertex[2];
   assign shaded = front_ready[0] && front_ready[1] && front_ready[2];
 
-  // Emit when A2 is free
+  // Find the end of a draw, which the entry with the draw-end flag marks
+  assign ending = front_present[0] && front_last[0];
+
+  // Emit a triangle or the end-of-draw beat when A2 is free
   assign output_load = a2_valid && (!output_valid || tri_ready);
   assign stage_free = !a2_valid || output_load;
-  assign emit = candidate && shaded && open_space && stage_free;
+  assign triangle_ready = candidate && shaded && open_space;
+  assign emit = triangle_ready && stage_free;
+  assign finish = ending && stage_free;
 
-  // Retire a lone entry, or the entries of an emitted triangle
-  assign drop = front_present[0] && (!front_vertex[0] || front_last[0] || broken);
-  assign consume_idle = drop ? 2'd1 : 2'd0;
-  assign consume_emit = topology ? 2'd1 : 2'd3;
-  assign consume = emit ? consume_emit : consume_idle;
-  assign retire_valid[0] = emit || (drop && front_vertex[0]);
-  assign retire_valid[1] = emit && !topology;
-  assign retire_valid[2] = emit && !topology;
+  // Retire a lone entry, or the entries of an emitted triangle.
+  // Keep the draw's last vertex after its triangle, so that the end-of-draw beat follows in the next clock.
+  assign drop = front_present[0] && !front_last[0] && (!front_vertex[0] || broken);
+  assign consume_emit = front_last[2] ? 2'd2 : (topology ? 2'd1 : 2'd3);
+  assign consume_busy = drop ? 2'd1 : 2'd0;
+  assign consume_free = triangle_ready ? consume_emit : 2'(drop || ending);
+  assign consume = stage_free ? consume_free : consume_busy;
+  assign retire_valid[0] = emit || ((drop || finish) && front_vertex[0]);
+  assign retire_valid[1] = emit && (!topology || front_last[2]);
+  assign retire_valid[2] = emit && !topology && !front_last[2];
 
   assign retire_count = consume;
   assign retire_slot = front_slot;
@@ -244,21 +255,21 @@ module vc_assembly #(
     if (reset) begin
       topology <= 1'b0;
       parity <= 1'b0;
-    end else if (drop && front_kind[0] == KIND_CONFIG) begin
+    end else if ((drop || finish) && front_kind[0] == KIND_CONFIG) begin
       topology <= front_slot[0][0];
       parity <= 1'b0;
-    end else if (drop) begin
+    end else if (drop || finish) begin
       parity <= 1'b0;
     end else if (emit) begin
       parity <= !parity;
     end
   end
 
-  // Move the queue pointers, both outcomes ready before emit selects one
-  assign head_after_emit = queue_head + 3'(consume_emit);
-  assign head_without_emit = queue_head + 3'(consume_idle);
-  assign count_after_emit = queue_count + 4'(take_count) - 4'(consume_emit);
-  assign count_without_emit = queue_count + 4'(take_count) - 4'(consume_idle);
+  // Move the queue pointers, both outcomes ready before the free stage selects one
+  assign head_when_busy = queue_head + 3'(consume_busy);
+  assign head_when_free = queue_head + 3'(consume_free);
+  assign count_when_busy = queue_count + 4'(take_count) - 4'(consume_busy);
+  assign count_when_free = queue_count + 4'(take_count) - 4'(consume_free);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -266,9 +277,9 @@ module vc_assembly #(
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_head <= emit ? head_after_emit : head_without_emit;
+      queue_head <= stage_free ? head_when_free : head_when_busy;
       queue_tail <= queue_tail + 3'(take_count);
-      queue_count <= emit ? count_after_emit : count_without_emit;
+      queue_count <= stage_free ? count_when_free : count_when_busy;
     end
   end
 
@@ -307,7 +318,7 @@ module vc_assembly #(
   always_ff @(posedge clk) begin
     if (reset) begin
       a2_valid <= 1'b0;
-    end else if (emit) begin
+    end else if (emit || finish) begin
       a2_valid <= 1'b1;
     end else if (output_load) begin
       a2_valid <= 1'b0;
@@ -317,7 +328,13 @@ module vc_assembly #(
   always_ff @(posedge clk) begin
     if (emit) begin
       a2_slots <= pos_read_slots;
-      a2_last <= front_last[2];
+    end
+  end
+
+  // Mark the end-of-draw beat, which carries no triangle
+  always_ff @(posedge clk) begin
+    if (emit || finish) begin
+      a2_last <= finish;
     end
   end
 

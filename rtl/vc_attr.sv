@@ -181,9 +181,20 @@ module vc_attr (
     end
   end
 
+  // Start checking at the first reset, since simulation may start the flops at random values
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that each half has one user a clock
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(bank_from_buffer[0] && read_on_half[0]));
       assert (!(bank_from_buffer[1] && read_on_half[1]));
       assert (!(beat_write && beat_on_half[0] && (bank_from_buffer[0] || read_on_half[0])));

@@ -14,13 +14,15 @@ module vc_batch #(
   input  logic [1:0][31:0] miss_index,
   input  logic [1:0][6:0]  miss_slot,
   input  logic [3:0]       miss_attribute_count,
+  input  logic [7:0]       miss_draw,
   input  logic             draw_close,
   output logic             batch_space,
 
   // closing causes
-  input  logic             index_accepted,
   input  logic [2:0]       wait_valid,
   input  logic [2:0][6:0]  wait_slot,
+  input  logic [1:0]       blocked_valid,
+  input  logic [1:0][4:0]  blocked_set,
 
   // launch port
   output logic             launch_valid,
@@ -37,6 +39,7 @@ module vc_batch #(
   logic [QUEUE_DEPTH-1:0][31:0] queue_index;
   logic [QUEUE_DEPTH-1:0][6:0]  queue_slot;
   logic [QUEUE_DEPTH-1:0][3:0]  queue_attribute_count;
+  logic [QUEUE_DEPTH-1:0][7:0]  queue_draw;
   logic [QUEUE_DEPTH-1:0]       queue_last;
   logic [2:0]                   queue_write;
   logic [2:0]                   queue_read;
@@ -48,6 +51,7 @@ module vc_batch #(
   logic [SIZE_WIDTH-1:0]        open_next;
   logic [IDLE_WIDTH-1:0]        idle_count;
   logic [127:0]                 open_member;
+  logic [31:0]                  open_set;
   logic [127:0]                 first_bit;
   logic [127:0]                 second_bit;
 
@@ -62,6 +66,7 @@ module vc_batch #(
   logic                         first_last;
   logic                         second_last;
   logic                         wait_search;
+  logic                         blocked_search;
   logic                         wait_hit;
   logic                         idle_expired;
   logic                         close;
@@ -81,11 +86,20 @@ module vc_batch #(
   assign second_index = miss_index[1];
   assign second_slot = miss_slot[1];
 
+  // Find the sets that hold a slot of the open batch
+  for (genvar s = 0; s < 32; s++) begin : g_open_set
+    assign open_set[s] = |open_member[4 * s +: 4];
+  end
+
   // Find the closing causes, registering the search of the open batch a clock ahead of its use
   always_comb begin
     wait_search = 1'b0;
     for (int k = 0; k < 3; k++) begin
       wait_search = wait_search | (wait_valid[k] & open_member[wait_slot[k]]);
+    end
+    blocked_search = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      blocked_search = blocked_search | (blocked_valid[k] & open_set[blocked_set[k]]);
     end
   end
 
@@ -93,12 +107,12 @@ module vc_batch #(
     if (reset) begin
       wait_hit <= 1'b0;
     end else begin
-      wait_hit <= wait_search;
+      wait_hit <= wait_search || blocked_search;
     end
   end
 
   assign idle_expired = (push_count == 2'd0) && (idle_count == IDLE_WIDTH'(BATCH_IDLE - 1));
-  assign close = draw_close || wait_hit || !index_accepted || idle_expired;
+  assign close = draw_close || wait_hit || idle_expired;
 
   // Close a full batch
   assign first_full = (open_count == SIZE_WIDTH'(BATCH_SIZE - 1));
@@ -176,6 +190,7 @@ module vc_batch #(
     logic [31:0] stored_index;
     logic [6:0]  stored_slot;
     logic [3:0]  stored_attribute_count;
+    logic [7:0]  stored_draw;
 
     assign write_first = (push_count != 2'd0) && queue_write == 3'(e);
     assign write_second = (push_count == 2'd2) && queue_write + 3'd1 == 3'(e);
@@ -191,11 +206,13 @@ module vc_batch #(
       stored_index <= write_first ? first_index : second_index;
       stored_slot <= write_first ? first_slot : second_slot;
       stored_attribute_count <= miss_attribute_count;
+      stored_draw <= miss_draw;
     end
 
     assign queue_index[e] = stored_index;
     assign queue_slot[e] = stored_slot;
     assign queue_attribute_count[e] = stored_attribute_count;
+    assign queue_draw[e] = stored_draw;
   end
 
   always_ff @(posedge clk) begin
@@ -234,7 +251,8 @@ module vc_batch #(
   // Load through an enable on clk, since a clock gate would clock this port register late.
   always_ff @(posedge clk) begin
     if (pop) begin
-      launch_data <= {20'd0, queue_attribute_count[queue_read], 1'b0, queue_slot[queue_read], queue_index[queue_read]};
+      launch_data <= {12'd0, queue_draw[queue_read], queue_attribute_count[queue_read], 1'b0, queue_slot[queue_read],
+                      queue_index[queue_read]};
     end
   end
 

@@ -14,9 +14,6 @@ module vc_index_in (
   input  logic [1:0]        idx_keep,
   input  logic              idx_last,
 
-  // beat accepted at the last edge
-  output logic              index_accepted,
-
   // window reservation
   input  logic              window_space,
   output logic              reserve_valid,
@@ -47,6 +44,7 @@ module vc_index_in (
   logic [1:0]                   queue_count;
   logic                         ready_register;
   logic                         accept;
+  logic                         draw_open;
 
   // Configuration registers
   logic        short_index;
@@ -125,15 +123,6 @@ module vc_index_in (
     end
   end
 
-  // Report the accepted beat
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      index_accepted <= 1'b0;
-    end else begin
-      index_accepted <= accept;
-    end
-  end
-
   // Select the head beat
   assign head_data = queue_data[queue_read];
   assign head_config = queue_config[queue_read];
@@ -160,8 +149,8 @@ module vc_index_in (
   assign lane_restart[0] = lane_present[0] && (head_empty || (restart_enable && lane_index_0 == restart_value));
   assign lane_restart[1] = lane_present[1] && restart_enable && lane_index_1 == restart_value;
 
-  // Mark the draw end on the last lane
-  assign lane_last[0] = !head_config && head_last && !head_keep[1];
+  // Mark the draw end on the last lane, or on a configuration beat that cuts a draw
+  assign lane_last[0] = head_config ? draw_open : head_last && !head_keep[1];
   assign lane_last[1] = !head_config && head_last && head_keep[1];
 
   // Count window entries
@@ -171,6 +160,15 @@ module vc_index_in (
   assign pair_free = !pair_valid || pair_ready;
   assign pop = (queue_count != 2'd0) && (head_drop || (pair_free && window_space));
   assign load = pop && !head_drop;
+
+  // Follow the draw, counting empty beats as index beats
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      draw_open <= 1'b0;
+    end else if (pop) begin
+      draw_open <= !head_config && !head_last;
+    end
+  end
 
   // Reserve window entries
   assign reserve_valid = load;

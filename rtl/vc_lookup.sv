@@ -37,7 +37,12 @@ module vc_lookup (
   output logic [1:0][31:0]       miss_index,
   output logic [1:0][6:0]        miss_slot,
   output logic [3:0]             miss_attribute_count,
-  output logic                   draw_close
+  output logic [7:0]             miss_draw,
+  output logic                   draw_close,
+
+  // misses waiting for a way
+  output logic [1:0]             blocked_valid,
+  output logic [1:0][4:0]        blocked_set
 );
 
   // Window entry kinds
@@ -94,7 +99,9 @@ module vc_lookup (
   logic [1:0][3:0]        victim;
   logic [1:0][3:0]        final_way;
   logic [1:0][6:0]        final_slot;
+  logic [1:0]             blocked;
   logic                   no_way;
+  logic [7:0]             draw_number;
   logic                   batch_ok;
   logic                   advance;
   logic [1:0]             tag_write;
@@ -281,8 +288,9 @@ module vc_lookup (
   assign victim[1] = choose_way(candidate[1], set_valid[1]);
 
   // Stall on a miss without a free way, counting ways rather than waiting for the victims
-  assign no_way = (l2_allocate[0] && base[0] == 4'b0000)
-               || (l2_allocate[1] && (both_in_set ? count_below_two(base[1]) : base[1] == 4'b0000));
+  assign blocked[0] = l2_allocate[0] && base[0] == 4'b0000;
+  assign blocked[1] = l2_allocate[1] && (both_in_set ? count_below_two(base[1]) : base[1] == 4'b0000);
+  assign no_way = blocked[0] || blocked[1];
   assign batch_ok = batch_space || (l2_allocate == 2'b00);
   assign advance = l2_valid && !no_way && batch_ok;
 
@@ -355,7 +363,16 @@ module vc_lookup (
       end
     end
     if (l2_config) begin
-      entry[0] = {KIND_CONFIG, 1'b0, 6'd0, l2_topology};
+      entry[0] = {KIND_CONFIG, l2_last[0], 6'd0, l2_topology};
+    end
+  end
+
+  // Count the draw ends, which a configuration pair carries as a last flag when it cuts a draw
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      draw_number <= 8'd0;
+    end else if (advance && l2_last != 2'b00) begin
+      draw_number <= draw_number + 8'd1;
     end
   end
 
@@ -367,6 +384,7 @@ module vc_lookup (
       miss_valid <= 2'b00;
       tag_write <= 2'b00;
       draw_close <= 1'b0;
+      blocked_valid <= 2'b00;
     end else begin
       lookup_valid <= advance ? l2_lookup : 2'b00;
       window_write_valid[0] <= advance && (l2_present[0] || l2_config);
@@ -374,6 +392,7 @@ module vc_lookup (
       miss_valid <= advance ? l2_allocate : 2'b00;
       tag_write <= (advance && !clear_tags) ? l2_allocate : 2'b00;
       draw_close <= advance && (l2_config || l2_last != 2'b00);
+      blocked_valid <= blocked;
     end
   end
 
@@ -383,6 +402,8 @@ module vc_lookup (
     miss_index <= l2_index;
     miss_slot <= final_slot;
     miss_attribute_count <= l2_attribute_count;
+    miss_draw <= draw_number;
+    blocked_set <= l2_set;
   end
 
 endmodule

@@ -83,6 +83,17 @@ module vc_refcount #(
     assign release_hit[k] = decode_slot(release_valid, release_slot[k]);
   end
 
+  // Start checking at the first reset, since simulation may start the flops at random values
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < 128; s++) begin : g_slot
     logic [WINDOW_WIDTH-1:0]   window_count;
     logic [TRIANGLE_WIDTH-1:0] triangle_count;
@@ -124,7 +135,7 @@ module vc_refcount #(
 
     // Check the count ranges
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checking && !reset) begin
         assert ({1'b0, window_count} + (WINDOW_WIDTH + 1)'(window_up) >= (WINDOW_WIDTH + 1)'(window_down));
         assert ({1'b0, window_count} + (WINDOW_WIDTH + 1)'(window_up) <= (WINDOW_WIDTH + 1)'(WINDOW_DEPTH) + (WINDOW_WIDTH + 1)'(window_down));
         assert ({1'b0, triangle_count} + (TRIANGLE_WIDTH + 1)'(triangle_up) >= (TRIANGLE_WIDTH + 1)'(triangle_down));

@@ -168,10 +168,21 @@ module vc_return #(
     end
   end
 
+  // Start checking at the first reset, since simulation may start the flops at random values
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check the credit and shading bounds
   // A held shade implies an empty buffer, so at most two slots wait to be shaded.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(pending_valid && buffer_valid));
       assert (credit_owed <= CREDIT_WIDTH'(RET_CREDITS));
     end

@@ -61,7 +61,6 @@ module vcache #(
   logic reset;
 
   // Index input to lookup
-  logic                    index_accepted;
   logic                    window_space;
   logic                    reserve_valid;
   logic [1:0]              reserve_count;
@@ -88,7 +87,10 @@ module vcache #(
   logic [1:0][31:0]        miss_index;
   logic [1:0][6:0]         miss_slot;
   logic [3:0]              miss_attribute_count;
+  logic [7:0]              miss_draw;
   logic                    draw_close;
+  logic [1:0]              blocked_valid;
+  logic [1:0][4:0]         blocked_set;
 
   // Window to assembly
   logic [2:0][9:0]         head_entry;
@@ -131,7 +133,6 @@ module vcache #(
     .idx_config           (idx_config),
     .idx_keep             (idx_keep),
     .idx_last             (idx_last),
-    .index_accepted       (index_accepted),
     .window_space         (window_space),
     .reserve_valid        (reserve_valid),
     .reserve_count        (reserve_count),
@@ -174,7 +175,10 @@ module vcache #(
     .miss_index           (miss_index),
     .miss_slot            (miss_slot),
     .miss_attribute_count (miss_attribute_count),
-    .draw_close           (draw_close)
+    .miss_draw            (miss_draw),
+    .draw_close           (draw_close),
+    .blocked_valid        (blocked_valid),
+    .blocked_set          (blocked_set)
   );
 
   vc_refcount #(
@@ -223,11 +227,13 @@ module vcache #(
     .miss_index           (miss_index),
     .miss_slot            (miss_slot),
     .miss_attribute_count (miss_attribute_count),
+    .miss_draw            (miss_draw),
     .draw_close           (draw_close),
     .batch_space          (batch_space),
-    .index_accepted       (index_accepted),
     .wait_valid           (wait_valid),
     .wait_slot            (wait_slot),
+    .blocked_valid        (blocked_valid),
+    .blocked_set          (blocked_set),
     .launch_valid         (launch_valid),
     .launch_ready         (launch_ready),
     .launch_data          (launch_data),

@@ -77,7 +77,7 @@ their bad-input demonstrations.
 | `make cts`, `make route`, `make gds` | the clock tree, routing, and the final database with its GDS |
 | `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
-| `make model` | the Murphi models of the slot protocol (outside CI, about five minutes) |
+| `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make picture` | the layout picture of the latest placed checkpoint |
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
