@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched into 16 chains by location"
 
+# Reserved bits of the launch beat
+[[allow]]
+what = "constant_output"
+names = ["launch_data[39]", "launch_data[52]", "launch_data[53]", "launch_data[54]", "launch_data[55]", "launch_data[56]", "launch_data[57]", "launch_data[58]", "launch_data[59]", "launch_data[60]", "launch_data[61]", "launch_data[62]", "launch_data[63]"]
+reason = "the interface fixes bit 39 and bits 63:52 of launch_data at zero"
+
 # Chip supply feed points
 # The chip feeds M7 at both long edges: every M7 strap end on the north and south die edges, in um, as the
 # power grid stage writes them to build/flow/reports/power_sources.txt.
