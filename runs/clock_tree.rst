@@ -87,3 +87,39 @@ The shift-mode count rose because the 1,685 port registers are now free register
 while the functional-mode count fell by half. The gated branches are still about 80 ps late, and the collision buffer
 paths into the banks (-74 ps before repair) come from that. Balancing the gated branches against the free ones, or
 letting the tree builder see the clock gate's delay, is the next step for the tree.
+
+Trial E2: macro clocks ahead of their earliest register
+-------------------------------------------------------
+
+Trial E2 (the RTL of the second review's fixes, settings changed in the working copy only) hung each macro clock pin on
+the nearest net of the free tree whose fast-corner arrival lies 30 to 70 ps before the earliest register that drives
+the macro's inputs, read with ``report_arrival`` after the tree was built. The aim was to meet the banks' 50 ps input
+hold without delay buffers. The chosen nets lay 30 to 70 ps early as planned::
+
+   cts: u_lane0.bank_half1.ram/clk on clknet_3_6_0_clk_regs, 6.8 um away, 30.8 ps before its earliest register at 177.2 ps
+   cts: u_lane3.bank_half1.ram/clk on clknet_3_7_0_clk_regs, 121.0 um away, 46.2 ps before its earliest register at 192.3 ps
+
+Those nets sit high in the tree, up to 121 um from the macro, and the macro loads slowed every register below them.
+Hold buffers nearly doubled and setup failed, so E2 was dropped and the macros stay on their nearest leaf, as in N1
+(run N2 below, same RTL)::
+
+   E2  [INFO RSZ-0032] Inserted 7330 hold buffers.     (shift mode)
+   E2  [INFO RSZ-0032] Inserted 11113 hold buffers.    (functional mode)
+   N2  [INFO RSZ-0032] Inserted 3525 hold buffers.     (shift mode)
+   N2  [INFO RSZ-0032] Inserted 6960 hold buffers.     (functional mode)
+
+=============================  ==========  ==========
+Figure after the tree          E2          N2
+=============================  ==========  ==========
+hold buffers                   18,443      10,485
+worst setup                    -69.0 ps    +9.5 ps
+worst hold                     +3.8 ps     +7.9 ps
+utilization                    57.84%      56.44%
+=============================  ==========  ==========
+
+E2's worst setup path ran from the ``ret_valid`` port into lane 2's beat register (``u_lane2.beat_data[93]``), through
+two hold buffers that repair had put on the port path, so the disturbed tree cost setup on the port paths as well. An
+early macro clock would need its own buffer at the tap, so that the macro's wire does not load the upper tree. The tree
+builder in this OpenROAD release reports ``[WARNING CTS-0132] -balance_levels is obsolete``. It balances gated branches
+with its own latency balancer, which put four delay buffers at the root in both runs, and the flag no longer changes the
+tree.

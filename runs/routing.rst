@@ -81,3 +81,43 @@ leaf buffers of the register tree, and the count shows that those nets are not e
 the banks. The cause is therefore still open. The next step is to read the clock arrival at each bank pin against its
 write-data registers in N1 and E1 before changing the tree again, and to keep the placement density at 0.60, which gave
 far more setup margin.
+
+Routing of run N2
+=================
+
+Run N2 (commit e2ab18e, the frozen RTL) keeps N1's floorplan and placement settings and changes two routing settings,
+both aimed at the M2 and M3 violations of N1 while M5 and M7 stood nearly empty. Global routing reserves half of M2,
+40% of M3, a quarter of M4 and 15% of M5 to M7 (N1 reserved a quarter everywhere), and the clock is routed on M4 to M7
+as the platform intends, no longer on M2 and M3. Demand moved up from M2 and M3::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              515532        199917           38.78%             0 /  0 /  0
+   M3              796441        280942           35.27%             0 /  0 /  0
+   M4              801412        252143           31.46%             0 /  0 /  0
+   M5             1004902        132648           13.20%             0 /  0 /  0
+   M6              832428        149679           17.98%             0 /  0 /  0
+   M7              730618          8349            1.14%             0 /  0 /  0
+
+The detailed router on 12 threads then left far fewer violations after each pass than in N1::
+
+   [INFO DRT-0199]   Number of violations = 30055.
+   [INFO DRT-0199]   Number of violations = 7087.
+   [INFO DRT-0199]   Number of violations = 6409.
+
+==========================  ==========  ==========
+Figure                      N1          N2
+==========================  ==========  ==========
+M2 demand, global route     265,735     199,917
+M3 demand, global route     331,875     280,942
+worst setup, global route   +12.2 ps    +4.7 ps
+worst hold, global route    +7.3 ps     +8.8 ps
+hold buffers, all stages    11,195      10,795
+violations after pass 1     47,019      30,055
+violations after pass 2     15,540      7,087
+violations after pass 3     13,644      6,409
+first pass, 12 threads      33 min      23 min
+==========================  ==========  ==========
+
+The first three passes reroute every net and took 23, 37 and 35 minutes. From the fourth pass on, the router reroutes
+only around its markers, and for most of that pass it ran on one or two threads, which points to a few crowded tiles
+that hold most of the work.

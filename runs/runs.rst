@@ -88,3 +88,13 @@ area without fill, taps or macros.
      - n/a
      - 10,353
      - macro clocks one level up and density 0.50, worse, not kept (Routing of run N1)
+   * - E2
+     - clock tree
+     - e2ab18e with the macro clocks on early tree nets
+     - -69.0
+     - -3,217.6
+     - +3.8
+     - n/a
+     - n/a
+     - 10,862
+     - 18,443 hold buffers, worse, not kept (Clock tree and hold, trial E2)

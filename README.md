@@ -4,14 +4,14 @@
 fetch, looks them up in a 128-slot cache, launches the misses to the shader array in batches of up to 32, stores the
 shaded vertices in eight 256x128 SRAM banks and three copies of their positions in six 128x64 register files, and hands
 triangles with slot IDs and positions to primitive setup, which reads attributes and releases the triangles. The block
-is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS corner, with about 59,500 synthesized
+is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS corner, with about 59,800 synthesized
 cells and 14 macros.
 
 ![vcache layout](runs/layout.png)
 
-The picture is the block of run N1 after global routing (commit 3b2781d), wires hidden: the control logic at the west
+The picture is the block of run N2 after global routing (commit e2ab18e), wires hidden: the control logic at the west
 end, the three position copies, then the four lanes, each with its two banks facing one channel. The solid patches in
-the west logic and in lane 0's channel are hold buffers.
+the west logic and in lane 0's channel, and the diagonal bands in the other channels, are mostly hold buffers.
 
 ## Targets and results
 
@@ -19,46 +19,63 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Lookups per 1000 cycles, hit list | at least 2000 | 2000 | bench `hit_list`, e7076b6 |
-| List triangles per 1000 cycles | at least 666 | 666.6 | bench `hit_list`, e7076b6 |
-| Strip triangles per 1000 cycles | at least 1000 | 1000 | bench `hit_strip`, e7076b6 |
-| Return to setup, cycles | at most 7 | 5 | bench `latency`, e7076b6 |
-| Bench, coverage, mutants | pass | bench 15 of 15, coverage 99.3% of lines and branches, mutants 30 of 30 and 20 of 20 | signoff function run, e7076b6 |
-| Clock, setup at SS | 1.111 ns, slack not negative | +12.2 ps at global route (flow estimate), not yet signed off | flow N1, 3b2781d |
-| Hold at FF | slack not negative | +7.3 ps at global route (flow estimate), not yet signed off | flow N1, 3b2781d |
-| Outline | 5:1 at 53% utilization | 461.7 x 92.34 um die, 53.11% at the floorplan | flow N1, 3b2781d |
-| Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 at the floorplan | flow N1, 3b2781d |
-| M6 and M7 strap tracks | at most 15% and 25% | 10.64% and 22.09% | flow P3, 0be75b7 |
-| SLVT share | at most 35% of cells | 0% (99.7% LVT, 0.3% RVT) | flow N1, 3b2781d |
-| Routing layers | M1 to M7 only | 0 shapes above M7 | flow N1, 3b2781d |
-| Overflow at global route | none | 0 | flow N1, 3b2781d |
-| Detailed routing | no violation | 47,019 after the first pass, 13,644 after the third, not converged | flow N1, 3b2781d |
+| Lookups per 1000 cycles, hit list | at least 2000 | 2000 | bench `hit_list`, e2ab18e |
+| List triangles per 1000 cycles | at least 666 | 666.6 | bench `hit_list`, e2ab18e |
+| Strip triangles per 1000 cycles | at least 1000 | 1000 | bench `hit_strip`, e2ab18e |
+| Return to setup, cycles | at most 7 | 5 | bench `latency`, e2ab18e |
+| Bench, coverage, mutants | pass | 12 of 12 runs, coverage 99.3% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 | signoff function run, e2ab18e |
+| Gate-level bench, equivalence, structure, crossings | pass | gatesim 34 of 34, equiv, rtl, structure and crossings pass on the netlist at global route | signoff run on N2 at global route, f6561a4 |
+| Clock, setup at SS | 1.111 ns, slack not negative | +4.7 ps at global route (flow estimate), not yet signed off | flow N2, e2ab18e |
+| Hold at FF | slack not negative | +8.8 ps at global route (flow estimate), not yet signed off | flow N2, e2ab18e |
+| Outline | 5:1 at 53% utilization | 461.7 x 92.34 um die, 53.25% at the floorplan | flow N2, e2ab18e |
+| Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 at the floorplan | flow N2, e2ab18e |
+| M6 and M7 strap tracks | at most 15% and 25% | 10.54% and 21.96% | flow N2, e2ab18e |
+| SLVT share | at most 35% of cells | 0% (99.1% LVT, 0.9% RVT after placement) | flow N2, e2ab18e |
+| Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
+| Overflow at global route | none | 0 | flow N2, e2ab18e |
+| Detailed routing | no violation | 30,055 after the first pass, 1,167 after the fourth, 773 after the fifth, not yet converged | flow N2, e2ab18e |
 | Static IR drop | at most 2.5% | not yet measured | |
 | DRC, LVS | clean | not yet run | |
 | Sign-off | SIGNOFF PASS | not signed off | |
 
+## RTL freeze
+
+The RTL is frozen at commit e2ab18e, which settled the second review's cases (review rows R16 to R20). Its netlist has
+59,835 synthesized cells and 14 macros, and at 53% utilization (53.25% at the floorplan) it gives a 461.700 x 92.340 um
+die (42,633.4 um2, 5:1) with a 459.540 x 90.180 um core. A later RTL change needs a reason from a report, a review row or a failing test, and
+the commit that makes it names that reason.
+
 ## What is closed and what is open
 
-Closed: the specification, the interface, the protocol models, the RTL of every unit, the bench and its figures,
-coverage and mutants, the seven-layer technology set-up and its check, the constraints of both modes, the early
-sign-off run on the placed database, and the flow through global routing with timing met at both corners by the flow's
-own estimate.
+Closed: the specification and interface with the second review's cases settled, the protocol models, the RTL (frozen),
+the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
+both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
+crossings checks on the netlist at global route, and the flow through global routing with timing met at both corners by
+the flow's own estimate.
 
-Open: the block is not signed off. Detailed routing of run N1 had 47,019 violations after its first pass and 13,644
-after its third, most of them end-of-line and spacing on M2 and M3 in the dense west logic and lane 0's channel, so
-there is no routed block, GDS or whole sign-off run yet. Repair added about 11,000 hold buffers, two thirds of them on
-the banks' write-data paths in the lane channels, and their cause is not yet settled (see the routing record). Every open sign-off item is listed in `signoff/pending` with its reason and figure. RTL freeze has not been
-declared.
+Open: the block is not signed off. Detailed routing of run N2 converges, but slowly: 30,055 violations after the first
+pass, 1,167 after the fourth and 773 after the fifth, and from the fourth pass on it spends most of each pass on a few
+crowded tiles in one or two threads. There is no converged routed block yet, so no GDS or whole sign-off run either.
+Repair adds about 10,800 hold buffers, two thirds of them on the banks' inputs, because the SRAM views ask for 50 ps of
+hold at every input and the banks are clocked with their registers (moving the bank clocks earlier made things worse,
+see trial E2 in the clock tree record). `make signoff` from a clean checkout of e2ab18e ran without error through global
+routing, with the same figures as N2 within 5 ps, and was stopped in detailed routing for want of time. Every open
+sign-off item is listed in `signoff/pending` with its reason and figure.
 
 Known weaknesses, not yet fixed:
 
-- The range assertions in `vc_refcount` and `vc_return` are guarded by the registered reset, which is unknown before the
-  first clock edge, so a bench run from random register contents (`tb/run_bench.sh --random-start N`) stops at the first
-  edge on an assertion. Netlists carry no assertions, so gate-level runs are not affected.
 - The window stops the index input once its held and reserved entries pass `WINDOW_DEPTH - 4`, so a blocked assembly sees
   93 to 96 indices ahead of it, not always 96.
 - A read can wait longer than one clock for its bank only while return beats collide on its half; the credit hold bounds
   it at `RET_CREDITS + 2` clocks. The bench checks a bound, not the exact clock.
+- Some bench phases are tuned to the present timing. `batch_sizes` expects full batches in its steady regions, which
+  holds with the bench's prompt, in-order shader; a slower shader could rightly close a batch early. The resets of
+  `reset_held` are placed at cycles chosen for the present RTL, and a timing change makes the phase fail with a wait
+  message rather than pass silently.
+- The slot life cycle model has no clock: A2 and A3 move in separate steps, so the one-clock delays of the counts and
+  of the end-of-draw beat are left to the bench. It models one set of three ways, a window of three and a batch of two,
+  so it cannot tell a full set that holds an open-batch slot from any full set.
+- A bench run with several phases numbers lookups and triangles over the whole run in its messages, not per phase.
 
 ## Using the repository
 
