@@ -98,3 +98,13 @@ area without fill, taps or macros.
      - n/a
      - 10,862
      - 18,443 hold buffers, worse, not kept (Clock tree and hold, trial E2)
+   * - N2
+     - global route
+     - e2ab18e
+     - 0.0
+     - 0.0
+     - +8.8
+     - 0
+     - 773 after pass 5
+     - 10,304
+     - frozen RTL, routing weighted away from M2 and M3, detailed routing converging slowly (Routing of run N2)
