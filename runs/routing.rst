@@ -119,5 +119,17 @@ first pass, 12 threads      33 min      23 min
 ==========================  ==========  ==========
 
 The first three passes reroute every net and took 23, 37 and 35 minutes. From the fourth pass on, the router reroutes
-only around its markers, and for most of that pass it ran on one or two threads, which points to a few crowded tiles
-that hold most of the work.
+only around its markers, and the passes still took 43, 39 and 40 minutes while their processor time fell from 3 h 21 min
+to 1 h 20 min. The router therefore ran on one or two of its 12 threads for most of each pass, which points to a few
+crowded tiles that hold most of the work::
+
+   [INFO DRT-0199]   Number of violations = 1167.
+   [INFO DRT-0267] cpu time = 03:20:47, elapsed time = 00:42:31, memory = 15167.41 (MB), peak = 16657.66 (MB)
+   [INFO DRT-0199]   Number of violations = 773.
+   [INFO DRT-0267] cpu time = 01:53:31, elapsed time = 00:38:39, memory = 15040.06 (MB), peak = 16657.66 (MB)
+   [INFO DRT-0199]   Number of violations = 624.
+   [INFO DRT-0267] cpu time = 01:20:24, elapsed time = 00:40:27, memory = 14848.06 (MB), peak = 16657.66 (MB)
+
+At a fifth of the violations removed in each pass, the run would have needed many more hours, so it was stopped after
+its sixth pass, and a second detailed route of the same global route with two passes (run N2b below) was taken to
+the whole sign-off run instead.

@@ -105,6 +105,6 @@ area without fill, taps or macros.
      - 0.0
      - +8.8
      - 0
-     - 773 after pass 5
+     - 624 after pass 6
      - 10,304
-     - frozen RTL, routing weighted away from M2 and M3, detailed routing converging slowly (Routing of run N2)
+     - frozen RTL, routing weighted away from M2 and M3, detailed routing converging slowly, stopped after pass 6 (Routing of run N2)

@@ -33,7 +33,7 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | SLVT share | at most 35% of cells | 0% (99.1% LVT, 0.9% RVT after placement) | flow N2, e2ab18e |
 | Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
 | Overflow at global route | none | 0 | flow N2, e2ab18e |
-| Detailed routing | no violation | 30,055 after the first pass, 1,167 after the fourth, 773 after the fifth, not yet converged | flow N2, e2ab18e |
+| Detailed routing | no violation | 30,055 after the first pass, 1,167 after the fourth, 624 after the sixth, stopped unconverged | flow N2, e2ab18e |
 | Static IR drop | at most 2.5% | not yet measured | |
 | DRC, LVS | clean | not yet run | |
 | Sign-off | SIGNOFF PASS | not signed off | |
@@ -54,8 +54,8 @@ crossings checks on the netlist at global route, and the flow through global rou
 the flow's own estimate.
 
 Open: the block is not signed off. Detailed routing of run N2 converges, but slowly: 30,055 violations after the first
-pass, 1,167 after the fourth and 773 after the fifth, and from the fourth pass on it spends most of each pass on a few
-crowded tiles in one or two threads. There is no converged routed block yet, so no GDS or whole sign-off run either.
+pass, 1,167 after the fourth and 624 after the sixth, and from the fourth pass on it spent most of each 40-minute pass
+on a few crowded tiles in one or two threads. It was stopped there, so there is no converged routed block yet.
 Repair adds about 10,800 hold buffers, two thirds of them on the banks' inputs, because the SRAM views ask for 50 ps of
 hold at every input and the banks are clocked with their registers (moving the bank clocks earlier made things worse,
 see trial E2 in the clock tree record). `make signoff` from a clean checkout of e2ab18e ran without error through global
