@@ -133,3 +133,18 @@ crowded tiles that hold most of the work::
 At a fifth of the violations removed in each pass, the run would have needed many more hours, so it was stopped after
 its sixth pass, and a second detailed route of the same global route with two passes (run N2b below) was taken to
 the whole sign-off run instead.
+
+The crowded tiles are in the lane channels. Counting signal pins in 5 um bins of N2's global-routed database, the 25
+fullest of 1,072 bins (median 307 pins) lie in the four lane channels and hold 490 to 644 pins each, at 76% to 97% local
+cell area, and most of them hold 100 to 150 hold buffers beside a dozen or two lane registers::
+
+   x   430-435   y   75-80   pins  644 cell area  22.8 um2 (91%)  flop 14, hold 150, logic 87
+   x   215-220   y   85-90   pins  590 cell area  24.4 um2 (97%)  flop 25, hold 130, logic 69
+   x   425-430   y   55-60   pins  571 cell area  20.4 um2 (82%)  flop 11, hold 129, logic 81
+   x   360-365   y   75-80   pins  567 cell area  21.0 um2 (84%)  flop 17, hold 108, logic 84
+
+("hold" counts delay cells and two-input buffers.) The hold buffers guard the banks' inputs, whose views ask for 50 ps
+of hold at every corner, and they pile up next to the bank pins. The next run should either clock the banks early
+through a buffer of their own at a short tap, so that E2's loading of the upper tree does not recur, or cap the
+placement density of the channels so that the buffers spread out, and judge the choice by the pin count of these bins
+at global route.
