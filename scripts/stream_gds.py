@@ -34,10 +34,9 @@ for gds_path in gds_files:
     library.read(gds_path)
     replaced = 0
     for library_cell in library.each_cell():
-        index = layout.cell_by_name(library_cell.name)
-        if index is None:
+        if not layout.has_cell(library_cell.name):
             continue
-        cell = layout.cell(index)
+        cell = layout.cell(layout.cell_by_name(library_cell.name))
         cell.clear()
         cell.copy_tree(library_cell)
         replaced += 1
