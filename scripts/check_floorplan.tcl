@@ -4,6 +4,7 @@ if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
   source $::env(FLOW_OVERRIDES)
 }
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -171,6 +172,8 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macros [expr {$macros + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
     set taps [expr {$taps + $area}]
   } else {
@@ -394,13 +397,12 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing_level} {
-        incr high_shapes
-      }
-    }
+}
+
+# Signal wires can only use the technology's layers, so check that none lies above the top routing level
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > $top_routing_level} {
+    incr high_shapes
   }
 }
 foreach bterm [$block getBTerms] {
