@@ -108,3 +108,13 @@ area without fill, taps or macros.
      - 624 after pass 6
      - 10,304
      - frozen RTL, routing weighted away from M2 and M3, detailed routing converging slowly, stopped after pass 6 (Routing of run N2)
+   * - N2b
+     - sign-off
+     - e2ab18e
+     - -0.65
+     - -0.65
+     - -8.9
+     - 0
+     - 6,409 (three bounded passes)
+     - 10,304
+     - N2's global route routed in three passes and taken through the whole sign-off run (Whole sign-off run of N2b)

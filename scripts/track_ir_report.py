@@ -83,9 +83,9 @@ def main():
         failed |= result != "pass"
 
     # The macros have a typical Liberty view only, so power and the drop it causes are estimates
-    lines += ["", "Power and static IR drop (estimates: each SRAM at the specification's analysis power)", ""]
+    lines += ["", "Power and static IR drop (estimates: SRAM power from their typical Liberty and the specification's analysis power)", ""]
     for name, label in POWER_FIGURES:
-        lines.append(f"{label:40} {figures[name]}")
+        lines.append(f"{label:40} {float(figures[name]):.2f}")
     drop = float(figures["ir_drop_pct"])
     ir_result = "pass" if drop <= ir_limit else "FAIL"
     lines.append(f"{'IR drop limit, % of supply':40} {ir_limit}  {ir_result}")

@@ -1,0 +1,73 @@
+Whole sign-off run of N2b
+=========================
+
+Run N2b is a second detailed route of run N2's global route (commit e2ab18e), bounded to three passes so that a routed
+block existed for a whole sign-off run within the session. It ended with 6,409 router violations::
+
+   [INFO DRT-0199]   Number of violations = 30055.
+   [INFO DRT-0199]   Number of violations = 7087.
+   [INFO DRT-0199]   Number of violations = 6409.
+
+The final stage (``flow/finish.tcl``), the GDS stream and ``signoff run signoff/vcache.toml --record`` then ran on it,
+from a working copy of commit 7de3b96 with the GDS fix of commit 06b1bbd, outside make, because make would have
+redone the floorplan after a synthesis stamp changed with the bench list in the design description. The run is dirty
+by construction. Its point is the first look at every check in both modes and at every corner on a routed block.
+
+Results
+-------
+
+The run ended ``SIGNOFF FAIL``. Every failing check below other than the open ones failed only on a pending row under
+which nothing failed any more, and those rows are now removed::
+
+   SIGNOFF FAIL vcache (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, placement,
+   macros, grid, antenna, power, corners, parasitics, sdc, constrained, exceptions, goals, record; open: routing, ir,
+   drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+===========  ==============================================================================
+Check        Result on N2b
+===========  ==============================================================================
+slack        setup -0.65 ps at SS (1 of 22,628 endpoints), hold -8.9 ps at FF (24 endpoints)
+clocks       clock slew at TT up to 93.3 ps (limit 60) on 47 of 10,403 clock pins
+electrical   61 pins over the 0.32 ns slew limit at SS, worst 0.346 ns
+ir           3.74% on VDD (26.2 mV), 3.52% on VSS (limit 2.5%)
+power        97.2 mW, of which 79.5 mW in the macros, 7.2 mW clock, 1.9 mW leakage
+routing      the router's open violations on M1 to M7 and their vias
+drc          12 rules broken by the open router violations
+lvs          282 shorts from the open router violations
+all others   pass, including gatesim, equiv, rtl, crossings, structure, placement, grid
+===========  ==============================================================================
+
+The figures went to ``runs/signoff.csv`` with ``--record``::
+
+   figures: ... synth_cells=59821 die_area_um2=42633 core_area_um2=41441 cell_area_um2=10304 wire_length_um=5.9058e+05
+   power_mw=97.231 period_ns=1.111 setup_slack_ns=-0.000649 hold_slack_ns=-0.00888 timed_endpoints=47240
+
+Timing came out close. One functional setup path at SS misses by 0.65 ps (``ret_valid`` into ``position_data[127]``),
+and 24 hold endpoints at FF miss by up to 8.9 ps, most of them from the batch queue's gated registers into the
+``launch_data`` port registers, which sit on the free tree about 70 ps later (queue register clock 181 ps, through its
+clock gate at 155 ps). 61 pins exceed the 0.32 ns slew limit by up to 0.04 ns. All of these are work for a timing ECO
+on the routed database, which this session did not reach.
+
+The static drop of 3.74% on VDD and 3.52% on VSS (limit 2.5%) lies in the position store and assembly region near
+x = 150 um, midway between the north and south feed points. Power and drop rest on the specification's analysis power
+of the SRAMs and are estimates.
+
+The routing, DRC and LVS failures come from the router's 6,409 open violations: 282 shorts in LVS, and spacing and
+cut rules on M2 to M7 in DRC, most of them in lane 0's channel and the west logic.
+
+The power figure takes the SRAMs from their typical Liberty and the specification's analysis power, and the macros
+draw 79.5 of the 97.2 mW, so the drop is an estimate that the SRAM figures dominate.
+
+The own scripts ran on the same final database and netlist: the flavour mix (0.2% SLVT of 72,825 cells), the
+four-state reset simulation, the scan shift through all 16 chains, the floorplan and outline check and the strap
+track shares (10.54% of M6, 21.96% of M7) all pass. The track and IR summary (``scripts/track_ir_report.py``) fails
+on the drop::
+
+   M6          22    1443   10.54%   15.00%  pass
+   M7         144    7214   21.96%   25.00%  pass
+   worst static IR drop, % of supply        3.74
+   IR drop limit, % of supply               2.5  FAIL
+
+Next steps, in order: a timing ECO on the routed database for the 24 hold endpoints, the one setup path and the slew
+and clock-slew pins; a placement that spreads the lane channels' hold buffers so that detailed routing converges; and a
+denser M6 and M7 grid over the position store, within the strap track limits, for the drop.

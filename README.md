@@ -9,9 +9,9 @@ cells and 14 macros.
 
 ![vcache layout](runs/layout.png)
 
-The picture is the block of run N2 after global routing (commit e2ab18e), wires hidden: the control logic at the west
-end, the three position copies, then the four lanes, each with its two banks facing one channel. The solid patches in
-the west logic and in lane 0's channel, and the diagonal bands in the other channels, are mostly hold buffers.
+The picture is the routed block of run N2b (commit e2ab18e, three bounded routing passes): the control logic at the
+west end, the three position copies, then the four lanes, each with its two banks facing one channel. The wires are
+densest in the west logic and in lane 0's channel, where most of the hold buffers and the open router violations lie.
 
 ## Targets and results
 
@@ -24,19 +24,19 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | Strip triangles per 1000 cycles | at least 1000 | 1000 | bench `hit_strip`, e2ab18e |
 | Return to setup, cycles | at most 7 | 5 | bench `latency`, e2ab18e |
 | Bench, coverage, mutants | pass | 12 of 12 runs, coverage 99.3% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 | signoff function run, e2ab18e |
-| Gate-level bench, equivalence, structure, crossings | pass | gatesim 34 of 34, equiv, rtl, structure and crossings pass on the netlist at global route | signoff run on N2 at global route, f6561a4 |
-| Clock, setup at SS | 1.111 ns, slack not negative | +4.7 ps at global route (flow estimate), not yet signed off | flow N2, e2ab18e |
-| Hold at FF | slack not negative | +8.8 ps at global route (flow estimate), not yet signed off | flow N2, e2ab18e |
+| Gate-level bench, equivalence, structure, crossings | pass | pass on the final netlist | whole sign-off run of N2b, e2ab18e |
+| Clock, setup at SS | 1.111 ns, slack not negative | -0.65 ps on one path after routing (+4.7 ps at global route by the flow's estimate) | whole sign-off run of N2b, e2ab18e |
+| Hold at FF | slack not negative | -8.9 ps on 24 endpoints after routing (+8.8 ps at global route by the flow's estimate) | whole sign-off run of N2b, e2ab18e |
 | Outline | 5:1 at 53% utilization | 461.7 x 92.34 um die, 53.25% at the floorplan | flow N2, e2ab18e |
 | Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 at the floorplan | flow N2, e2ab18e |
 | M6 and M7 strap tracks | at most 15% and 25% | 10.54% and 21.96% | flow N2, e2ab18e |
 | SLVT share | at most 35% of cells | 0% (99.1% LVT, 0.9% RVT after placement) | flow N2, e2ab18e |
 | Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
 | Overflow at global route | none | 0 | flow N2, e2ab18e |
-| Detailed routing | no violation | 30,055 after the first pass, 1,167 after the fourth, 624 after the sixth, stopped unconverged | flow N2, e2ab18e |
-| Static IR drop | at most 2.5% | not yet measured | |
-| DRC, LVS | clean | not yet run | |
-| Sign-off | SIGNOFF PASS | not signed off | |
+| Detailed routing | no violation | N2: 624 after six passes, stopped unconverged; N2b: 6,409 after three bounded passes | flows N2 and N2b, e2ab18e |
+| Static IR drop | at most 2.5% | 3.74% on VDD, 3.52% on VSS (estimate, SRAMs at their analysis power) | whole sign-off run of N2b, e2ab18e |
+| DRC, LVS | clean | DRC fails on the router's open violations in 12 rules; LVS finds 282 shorts from them | whole sign-off run of N2b, e2ab18e |
+| Sign-off | SIGNOFF PASS | not signed off: routing, DRC, LVS, IR drop, slack and slew are open | whole sign-off run of N2b, e2ab18e |
 
 ## RTL freeze
 
@@ -55,12 +55,17 @@ the flow's own estimate.
 
 Open: the block is not signed off. Detailed routing of run N2 converges, but slowly: 30,055 violations after the first
 pass, 1,167 after the fourth and 624 after the sixth, and from the fourth pass on it spent most of each 40-minute pass
-on a few crowded tiles in one or two threads. It was stopped there, so there is no converged routed block yet.
-Repair adds about 10,800 hold buffers, two thirds of them on the banks' inputs, because the SRAM views ask for 50 ps of
-hold at every input and the banks are clocked with their registers (moving the bank clocks earlier made things worse,
-see trial E2 in the clock tree record). `make signoff` from a clean checkout of e2ab18e ran without error through global
-routing, with the same figures as N2 within 5 ps, and was stopped in detailed routing for want of time. Every open
-sign-off item is listed in `signoff/pending` with its reason and figure.
+on a few crowded tiles in one or two threads. The crowded tiles are in the lane channels, where about 10,800 hold
+buffers guard the banks' inputs (the SRAM views ask for 50 ps of hold at every input). Moving the bank clocks earlier
+made things worse (trial E2 in the clock tree record). Run N2 was stopped, and a second route of the same global route,
+bounded to three passes (run N2b, 6,409 violations), went through the final stage, the GDS and the whole sign-off run
+in both modes at every corner (the sign-off record in `runs/`). There, every functional, gate-level, equivalence,
+crossing, placement, grid, macro and power check passes, and six items stay open: routing, DRC and LVS (from the open
+router violations), static drop 3.74% against 2.5%, setup -0.65 ps on one path with hold -8.9 ps on 24 endpoints, and
+61 pins over the slew limit. The own scripts (scan shift through all chains, four-state reset, flavour mix, floorplan
+and outline, strap tracks) pass on N2b's final netlist and database. `make signoff` from a clean checkout of e2ab18e ran
+without error through global routing, with the same figures as N2 within 5 ps, and was stopped in detailed routing for
+want of time. Every open sign-off item is listed in `signoff/pending` with its reason and figure.
 
 Known weaknesses, not yet fixed:
 
