@@ -9,9 +9,10 @@ block existed for a whole sign-off run within the session. It ended with 6,409 r
    [INFO DRT-0199]   Number of violations = 6409.
 
 The final stage (``flow/finish.tcl``), the GDS stream and ``signoff run signoff/vcache.toml --record`` then ran on it,
-from a working copy of commit 7de3b96 with the GDS fix of commit 06b1bbd, outside make, because make would have
-redone the floorplan after a synthesis stamp changed with the bench list in the design description. The run is dirty
-by construction. Its point is the first look at every check in both modes and at every corner on a routed block.
+from a working copy of commit 7de3b96 with the GDS fix of commit 06b1bbd, outside make. N2b's build folder was a copy
+of N2's in another working copy, and the generated platform files name their own folder by its absolute path, so make
+saw a changed platform and began to redo the floorplan. In one working copy the stamps hold. The run is dirty by
+construction. Its point is the first look at every check in both modes and at every corner on a routed block.
 
 Results
 -------
