@@ -34,24 +34,23 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
 | Overflow at global route | none | 0 | flow N2, e2ab18e |
 | Detailed routing | no violation | N2: 624 after six passes, stopped unconverged; N2b: 6,409 after three bounded passes | flows N2 and N2b, e2ab18e |
-| Static IR drop | at most 2.5% | 3.74% on VDD, 3.52% on VSS (estimate, SRAMs at their analysis power) | whole sign-off run of N2b, e2ab18e |
+| Static IR drop | at most 2.5% | 3.74% on VDD, 3.52% on VSS (estimate: SRAM power from typical Liberty and analysis power) | whole sign-off run of N2b, e2ab18e |
 | DRC, LVS | clean | DRC fails on the router's open violations in 12 rules; LVS finds 282 shorts from them | whole sign-off run of N2b, e2ab18e |
-| Sign-off | SIGNOFF PASS | not signed off: routing, DRC, LVS, IR drop, slack and slew are open | whole sign-off run of N2b, e2ab18e |
+| Sign-off | SIGNOFF PASS | not signed off: routing, DRC, LVS, IR drop, slack, clock slew and slew are open | whole sign-off run of N2b, e2ab18e |
 
 ## RTL freeze
 
 The RTL is frozen at commit e2ab18e, which settled the second review's cases (review rows R16 to R20). Its netlist has
 59,835 synthesized cells and 14 macros, and at 53% utilization (53.25% at the floorplan) it gives a 461.700 x 92.340 um
-die (42,633.4 um2, 5:1) with a 459.540 x 90.180 um core. A later RTL change needs a reason from a report, a review row or a failing test, and
-the commit that makes it names that reason.
+die (42,633.4 um2, 5:1) with a 459.540 x 90.180 um core. A later RTL change needs a reason from a report, a review row
+or a failing test, and the commit that makes it names that reason.
 
 ## What is closed and what is open
 
 Closed: the specification and interface with the second review's cases settled, the protocol models, the RTL (frozen),
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
 both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
-crossings checks on the netlist at global route, and the flow through global routing with timing met at both corners by
-the flow's own estimate.
+crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
 
 Open: the block is not signed off. Detailed routing of run N2 converges, but slowly: 30,055 violations after the first
 pass, 1,167 after the fourth and 624 after the sixth, and from the fourth pass on it spent most of each 40-minute pass
@@ -60,10 +59,11 @@ buffers guard the banks' inputs (the SRAM views ask for 50 ps of hold at every i
 made things worse (trial E2 in the clock tree record). Run N2 was stopped, and a second route of the same global route,
 bounded to three passes (run N2b, 6,409 violations), went through the final stage, the GDS and the whole sign-off run
 in both modes at every corner (the sign-off record in `runs/`). There, every functional, gate-level, equivalence,
-crossing, placement, grid, macro and power check passes, and six items stay open: routing, DRC and LVS (from the open
-router violations), static drop 3.74% against 2.5%, setup -0.65 ps on one path with hold -8.9 ps on 24 endpoints, and
-61 pins over the slew limit. The own scripts (scan shift through all chains, four-state reset, flavour mix, floorplan
-and outline, strap tracks) pass on N2b's final netlist and database. `make signoff` from a clean checkout of e2ab18e ran
+crossing, placement, grid, macro and power check passes, and seven checks stay open: routing, DRC and LVS (from the
+open router violations), static drop 3.74% against 2.5%, setup -0.65 ps on one path with hold -8.9 ps on 24 endpoints,
+61 pins over the slew limit and clock slew up to 93 ps on 47 clock pins. The own scripts (scan shift through all
+chains, four-state reset, flavour mix, floorplan and outline, strap tracks) pass on N2b's final netlist and database,
+and the track and IR summary fails on the drop. `make signoff` from a clean checkout of e2ab18e ran
 without error through global routing, with the same figures as N2 within 5 ps, and was stopped in detailed routing for
 want of time. Every open sign-off item is listed in `signoff/pending` with its reason and figure.
 
