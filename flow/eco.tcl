@@ -55,111 +55,52 @@ proc setup_slack {name} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# Collect the hold misses at the fast corner in both modes
-set misses [dict create]
-foreach mode {func shift} {
-  read_mode_constraints $mode
-  foreach {name slack} [endpoints_below min fast $eco_hold_target_ps] {
-    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
-      dict set misses $name $slack
-    }
+# Worst hold slack at the fast corner into an endpoint, in ps, in the mode read last
+proc hold_slack {name} {
+  set paths [find_timing_paths -to [endpoint $name] -path_delay min -scenes fast]
+  if {[llength $paths] == 0} {
+    return 1e9
   }
+  return [get_property [lindex $paths 0] slack]
 }
-read_mode_constraints func
-puts "eco: [dict size $misses] endpoints below $eco_hold_target_ps ps of hold slack in either mode"
 
-# Take the fill out and note every net's pins
-remove_fillers
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+# Worst setup slack at the slow corner through a pin, in ps, in the mode read last
+proc pin_setup_slack {name} {
+  set paths [find_timing_paths -through [get_pins $name] -path_delay max -scenes slow]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Worst setup slack of the block at the slow corner, in ps, in the mode read last
+# A swapped register also changes the setup time at its own inputs, which a check through its output misses.
+proc setup_worst {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+# The cells on the worst hold path into an endpoint that have an RVT twin, nearest the endpoint first, each as
+# {instance twin output-pin}. The twin has the same outline and pins, so a swap needs no new wires.
+proc hold_candidates {name} {
+  set path [lindex [find_timing_paths -to [endpoint $name] -path_delay min -scenes fast] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
       continue
     }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem] || [string match ICG* $master]} {
+      continue
     }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
+    set twin [[ord::get_db] findMaster ${stem}R]
+    if {$twin ne "NULL"} {
+      set cells [linsert $cells 0 [list $inst $twin [get_full_name $pin]]]
     }
-    dict set pins [$net getName] [lsort $names]
   }
-  return $pins
+  return $cells
 }
-set pins_before [net_pins $block]
-global_route -start_incremental
-
-# Put delay cells in front of each hold miss, as few as cover it, within its setup slack at the slow corner
-# Each cell's delay comes from the settings' table of fast and slow delays at a light load.
-set inserted {}
-set short {}
-dict for {name slack} $misses {
-  set deficit [expr {$eco_hold_target_ps - $slack}]
-  set budget [expr {[setup_slack $name] - $eco_setup_target_ps}]
-  set load [endpoint $name]
-  while {$deficit > 0} {
-    set choice ""
-    foreach {cell fast slow} $eco_delay_cells {
-      if {$slow * $eco_slow_delay_factor > $budget} {
-        break
-      }
-      set choice [list $cell $fast $slow]
-      if {$fast >= $deficit} {
-        break
-      }
-    }
-    if {$choice eq ""} {
-      lappend short $name
-      break
-    }
-    lassign $choice cell fast slow
-    if {[get_property $load is_port]} {
-      set box [[sta::sta_to_db_port $load] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-    }
-    set buffer_name eco_hold_[llength $inserted]
-    insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins $load -location [list \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set deficit [expr {$deficit - $fast}]
-    set budget [expr {$budget - $slow * $eco_slow_delay_factor}]
-
-    # Find the new cell, which the command names with a number appended, as the load's driver
-    set net [expr {[get_property $load is_port] ? [[sta::sta_to_db_port $load] getNet] : [[sta::sta_to_db_pin $load] getNet]}]
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
-      error "eco: the cell inserted before $name is not on its net"
-    }
-    lappend inserted [$buffer getName]
-    set load [get_pins [$buffer getName]/A]
-  }
-}
-puts "eco: [llength $inserted] delay cells inserted, [llength $short] endpoints without setup slack for a full repair"
-foreach name $short {
-  puts "eco: hold left short at $name"
-}
-
-# Legalize the new cells alone, leaving every other cell where it is
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [string match eco_* [$inst getName]] == 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Swap cells on the worst setup paths to SLVT, which keeps every pin and the wires
 # The SLVT twin of a cell has the same outline and pins, so the swap needs no new routing.
@@ -194,30 +135,214 @@ for {set round 0} {$round < $eco_setup_rounds} {incr round} {
 }
 puts "eco: $swapped cells swapped to SLVT on setup paths"
 
-# Unroute each net whose pins changed, and route them again with the fill back in place
-set touched {}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    lappend touched $name
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Repair hold by swapping LVT cells on the hold paths to their slower RVT twins, within the functional setup slack
+# The swaps keep every pin and wire. Functional misses are repaired in functional mode, judging setup through each
+# swapped cell's output; shift misses in shift mode, on cells whose functional setup slack, read beforehand, holds the
+# reserve, and every shift swap is judged again in functional mode afterwards and undone if setup fell short.
+set hold_swaps {}
+read_mode_constraints func
+set setup_floor [expr {min($eco_setup_target_ps, [setup_worst])}]
+foreach {name slack} [endpoints_below min fast $eco_hold_target_ps] {
+  foreach candidate [hold_candidates $name] {
+    if {[hold_slack $name] >= $eco_hold_target_ps} {
+      break
+    }
+    lassign $candidate inst twin pin
+    if {[$inst getMaster] eq $twin || [pin_setup_slack $pin] < $eco_setup_target_ps + $eco_swap_setup_reserve_ps} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst swapMaster $twin
+    if {[pin_setup_slack $pin] < $eco_setup_target_ps || [setup_worst] < $setup_floor} {
+      $inst swapMaster $master
+    } else {
+      lappend hold_swaps [list $inst $master $pin]
     }
   }
 }
-puts "eco: [llength $touched] nets unrouted for rerouting"
-global_route -end_incremental
-set fillers {}
-foreach cell $fill_cells {
-  foreach flavour {L R SL} {
-    lappend fillers [regsub {_L$} $cell _$flavour]
+read_mode_constraints shift
+set shift_candidates [dict create]
+foreach {name slack} [endpoints_below min fast $eco_hold_target_ps] {
+  dict set shift_candidates $name [hold_candidates $name]
+}
+read_mode_constraints func
+set func_slack [dict create]
+dict for {name candidates} $shift_candidates {
+  foreach candidate $candidates {
+    set pin [lindex $candidate 2]
+    if {![dict exists $func_slack $pin]} {
+      dict set func_slack $pin [pin_setup_slack $pin]
+    }
   }
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+read_mode_constraints shift
+set shift_swaps {}
+dict for {name candidates} $shift_candidates {
+  foreach candidate $candidates {
+    if {[hold_slack $name] >= $eco_hold_target_ps} {
+      break
+    }
+    lassign $candidate inst twin pin
+    if {[$inst getMaster] eq $twin || [dict get $func_slack $pin] < $eco_setup_target_ps + $eco_swap_setup_reserve_ps} {
+      continue
+    }
+    lappend shift_swaps [list $inst [$inst getMaster] $pin]
+    $inst swapMaster $twin
+  }
+}
+read_mode_constraints func
+foreach swap [lreverse $shift_swaps] {
+  lassign $swap inst master pin
+  if {[pin_setup_slack $pin] < $eco_setup_target_ps || [setup_worst] < $setup_floor} {
+    $inst swapMaster $master
+  } else {
+    lappend hold_swaps $swap
+  }
+}
+puts "eco: [llength $hold_swaps] cells swapped to RVT on hold paths"
+
+# Collect the hold misses that remain at the fast corner in both modes
+set misses [dict create]
+foreach mode {func shift} {
+  read_mode_constraints $mode
+  foreach {name slack} [endpoints_below min fast $eco_hold_target_ps] {
+    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+      dict set misses $name $slack
+    }
+  }
+}
+read_mode_constraints func
+puts "eco: [dict size $misses] endpoints below $eco_hold_target_ps ps of hold slack in either mode after the swaps"
+
+# Delay cells for what the swaps left, only where the settings allow rerouting
+# In trial E6 the detailed router, run again on a routed block after such an insertion, reported 2.8 million
+# violations in its first pass, so the flow leaves the remaining misses to the records unless eco_insert_delay_cells
+# is set.
+set inserted {}
+set short {}
+set touched {}
+if {$eco_insert_delay_cells && [dict size $misses] > 0} {
+  # Take the fill out and note every net's pins
+  remove_fillers
+  proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set names {}
+      foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+      }
+      dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+  }
+  set pins_before [net_pins $block]
+  global_route -start_incremental
+
+  # Put delay cells in front of each hold miss, as few as cover it, within its setup slack at the slow corner
+  # Each cell's delay comes from the settings' table of fast and slow delays at a light load.
+  set inserted {}
+  set short {}
+  dict for {name slack} $misses {
+    set deficit [expr {$eco_hold_target_ps - $slack}]
+    set budget [expr {[setup_slack $name] - $eco_setup_target_ps}]
+    set load [endpoint $name]
+    while {$deficit > 0} {
+      set choice ""
+      foreach {cell fast slow} $eco_delay_cells {
+        if {$slow * $eco_slow_delay_factor > $budget} {
+          break
+        }
+        set choice [list $cell $fast $slow]
+        if {$fast >= $deficit} {
+          break
+        }
+      }
+      if {$choice eq ""} {
+        lappend short $name
+        break
+      }
+      lassign $choice cell fast slow
+      if {[get_property $load is_port]} {
+        set box [[sta::sta_to_db_port $load] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      }
+      set buffer_name eco_hold_[llength $inserted]
+      insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins $load -location [list \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set deficit [expr {$deficit - $fast}]
+      set budget [expr {$budget - $slow * $eco_slow_delay_factor}]
+
+      # Find the new cell, which the command names with a number appended, as the load's driver
+      set net [expr {[get_property $load is_port] ? [[sta::sta_to_db_port $load] getNet] : [[sta::sta_to_db_pin $load] getNet]}]
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+        error "eco: the cell inserted before $name is not on its net"
+      }
+      lappend inserted [$buffer getName]
+      set load [get_pins [$buffer getName]/A]
+    }
+  }
+  puts "eco: [llength $inserted] delay cells inserted, [llength $short] endpoints without setup slack for a full repair"
+  foreach name $short {
+    puts "eco: hold left short at $name"
+  }
+
+  # Legalize the new cells alone, leaving every other cell where it is
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [string match eco_* [$inst getName]] == 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Unroute each net whose pins changed, and route them again with the fill back in place
+  set touched {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend touched $name
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: [llength $touched] nets unrouted for rerouting"
+  global_route -end_incremental
+  set fillers {}
+  foreach cell $fill_cells {
+    foreach flavour {L R SL} {
+      lappend fillers [regsub {_L$} $cell _$flavour]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+} else {
+  set short [dict keys $misses]
+}
 
 # Report with the wires extracted again
 write_stage 5_eco
@@ -237,6 +362,7 @@ read_mode_constraints func
 dict set values wns_before_repair_ps [dict get $start wns_ps]
 dict set values hold_worst_before_repair_ps [dict get $start hold_worst_ps]
 dict set values slew_violations_before_repair [dict get $start slew_violations]
+dict set values cells_swapped_to_rvt [llength $hold_swaps]
 dict set values delay_cells_inserted [llength $inserted]
 dict set values hold_endpoints_short [llength $short]
 dict set values cells_swapped_to_slvt $swapped

@@ -14,10 +14,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route
+# Route, writing the router's violations after every pass, so that a long run can be read while it goes
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $report_dir/5_route_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1
 
 # Report
 write_stage 5_route

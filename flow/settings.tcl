@@ -83,3 +83,7 @@ set eco_slow_delay_factor 1.5
 set eco_hold_target_ps 3
 set eco_setup_target_ps 3
 set eco_setup_rounds 8
+# Setup slack in ps that a cell's output must keep above the target before a hold swap to RVT is tried there
+set eco_swap_setup_reserve_ps 15
+# Insert delay cells and reroute for the hold misses that the swaps leave (0: leave them, see flow/eco.tcl)
+set eco_insert_delay_cells 0
