@@ -74,7 +74,13 @@ set slew_margin_pct 20
 # routing
 set routing_layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set clock_min_layer M4
-set route_end_iteration 64
+
+# detailed-route
+# Passes of the detailed router, counted from 0, so 3 gives four passes. The router does not converge on this block
+# in a session: after four passes about 1,400 violations are left, and each later pass of 26 to 49 minutes removes a
+# quarter to a half of what is left. A bounded count gives a routed database in bounded time; its open violations are
+# listed with the sign-off items.
+set route_end_iteration 3
 
 # eco
 # Delay cells with their delay in ps at the fast and the slow corner, at a light load and a sharp input
