@@ -87,6 +87,42 @@ proc leaf_buffers {block root} {
   return $leaves
 }
 
+# Take the non-default rule off the trees under the per-entry clock gates
+# The tree builder gives each gated clock of the window entries, lookup ways and batch slots (232 gates of about 11
+# registers each) a root and two branch buffers, and a non-default rule of wider spacing on its two upper nets. Those
+# nets are under 30 um long, so the spacing buys little against coupling, and the 464 of them crowd lane 0's channel
+# and the west logic, where detailed routing stalls: in run N4 a sixth of the first passes' violations involved them.
+# Without the rule (trial E7b) the router's first pass left 25,632 violations instead of 30,126, with a half to a
+# third of the spacing violations on M3 to M6, at the same timing after the tree.
+set gated_nets 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output ""
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  if {$output eq "" || ![regexp {^u_(window|lookup|batch)\.g_(entry|set|queue)} [clock_root $output]]} {
+    continue
+  }
+  foreach net [list $input $output] {
+    if {$net ne "" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr gated_nets
+    }
+  }
+}
+puts "cts: non-default rule taken off $gated_nets nets under the per-entry clock gates"
+
 # Give each macro a buffer of its own beside its clock pins, fed from the input of the nearest leaf buffer
 # Hung on a leaf net itself, a macro's pins and wire slowed the clock edge of that leaf's registers to 93 ps.
 set leaves [leaf_buffers $block clk]

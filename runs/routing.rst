@@ -246,3 +246,71 @@ pins in the fullest 5 um bin    538         546
 
 Whether that is enough for the router is not known, since E5 was not routed in this session. Since it costs no timing at
 global route, the flow now pads every cell so (setting ``legalize_padding_sites``), for the next detailed route.
+
+Trial E6: routed timing repair on N2b's database
+------------------------------------------------
+
+Trial E6 ran the routed timing repair stage (``flow/eco.tcl``) on N2b's routed database, in a separate build folder on
+3 threads. Its first form, as committed in 3c4d549, put 48 delay cells in front of the hold misses, swapped 7 cells to
+SLVT, unrouted the 95 nets whose pins had changed and ran the detailed router again, bounded here to two passes. The
+router's first pass took 53 minutes and ended with 2.8 million violations on M2 to M7, mostly rectangle-only, short,
+minimum-area and spacing markers, far more than 95 rerouted nets can account for::
+
+   [INFO DRT-0199]   Number of violations = 2785151.
+   Rect Only            0 184926      0 573106      0 188529      0  58938      0  24335      0   3046
+   Short                0 176348     10 428404      1 197365      2  91679      0  53897      0   3675
+
+The trial was stopped there. Why the router breaks the existing wires when it runs again on this block is not known;
+a delay cell's way into the layout therefore needs a reroute that this flow does not have. The stage was rewritten
+(commit 6a3e439) to repair with swaps of the flavour only, which keep every pin and wire:
+
+- setup: LVT cells on the worst setup paths at SS go to SLVT, as before;
+- hold: LVT cells on the worst hold path into each miss at FF go to their slower RVT twins, nearest the endpoint
+  first, while the functional setup slack through the cell stays 15 ps above the target before the swap and above the
+  target after it, and the block's worst setup slack does not fall below the target or its starting value. Shift-mode
+  misses are swapped in shift mode on cells whose functional slack was read beforehand, and each such swap is judged
+  again in functional mode.
+
+Delay cells with rerouting stay in the script behind the setting ``eco_insert_delay_cells``, which is off. On the
+same database, with OpenRCX extraction before and after, the rewritten stage gave:
+
+=====================================  ==============  ==============
+Figure (flow's extraction)             before          after
+=====================================  ==============  ==============
+worst setup, SS                        -4.8 ps         +13.8 ps
+worst hold, FF, functional             -8.9 ps         +2.2 ps
+worst hold, FF, shift                  n/a             +3.0 ps
+endpoints below 3 ps of hold slack     48              1
+cells swapped to SLVT / to RVT         n/a             18 / 66
+nets rerouted                          n/a             0
+pins over the slew limit               71              69
+=====================================  ==============  ==============
+
+The slew misses of N2b are not the stage's work: they come from nets that N2b's placement left without the slew
+margin that repair now keeps.
+
+Trials E7 and E7b: the trees under the per-entry clock gates
+------------------------------------------------------------
+
+Lane 0's channel held 2,553 of the 6,812 violations that N4's second pass left (between 210 and 230 um). Its middle,
+from 210 to 228 um and 30 to 60 um up, holds 2,213 cells at 75% of its area: 421 window registers and gates, 201 delay cells and 283 clock cells, 253 of them
+``BUFx12f``. The tree builder gives each of the 232 per-entry clock gates (96 window entries, 128 lookup ways, 8 batch
+slots, about 11 registers each) a root and two branch buffers of its characterization size, ``BUFx12f``, and a
+non-default rule of wider spacing on the gate's output net and on the net below the root: 464 nets, each under 30 um.
+In N4's second pass, 1,122 of the 6,812 violations involved a gated clock net.
+
+Both trials ran from N4's placement in a separate working copy, the tree stage on one thread and global routing on
+four, and are judged against N4.
+
+- E7 resized the 712 buffers under the per-entry gates to ``BUFx4`` and took the rule off their nets. The gated
+  registers' clocks came about 27 ps later (two ``BUFx4`` stages of 34 and 43 ps), hold repair put an ``HB4xp67`` on
+  the shared input net of ``ret_valid`` (172 ps at SS, with a 207 ps edge), and setup after the tree fell to -93.2 ps
+  (TNS -8,508 ps) against N4's -3.5 ps. Not kept; it is another case of the hold repair weakness listed in the README.
+- E7b only took the rule off the 464 nets. Timing after the tree was N4's to the tenth of a picosecond (-3.5 ps setup,
+  +3.4 ps hold, 10,006.3 um2). At global route: +1.7 ps setup, +9.6 ps hold, +7.7 ps shift hold, no overflow, and
+  M4 and M5 demand 1% and 4% lower. Its detailed route on 8 threads left 25,632 violations after the first pass
+  against N4's 30,126, with the metal spacing markers on M3 to M6 down from 2,200 to 780 and the shorts from 2,687
+  to 1,994.
+
+The flow now takes the rule off those nets, from the commit that adds this record. E7b's detailed route was still in
+its second pass when this was written.
