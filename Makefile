@@ -91,7 +91,7 @@ $(eval $(call stage,3_place,flow/place.tcl,$(FLOW_DIR)/3_gplace.odb flow/place.t
 $(eval $(call stage,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(SDC_FILE) constraints/vcache_shift.sdc,$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks))
 $(eval $(call stage,5_groute,flow/groute.tcl,$(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/corners.tcl $(SDC_FILE) constraints/vcache_shift.sdc,$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing))
 $(eval $(call stage,5_route,flow/route.tcl,$(FLOW_DIR)/5_groute.odb flow/route.tcl,$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing+detailed-route))
-$(eval $(call stage,5_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/corners.tcl $(SDC_FILE) constraints/vcache_shift.sdc,$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing+detailed-route+eco))
+$(eval $(call stage,5_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl $(SDC_FILE) constraints/vcache_shift.sdc,$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing+detailed-route+eco))
 $(eval $(call stage,6_final,flow/finish.tcl,$(FLOW_DIR)/5_eco.odb flow/finish.tcl $(SDC_FILE),$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing))
 
 # GDS from the final DEF, with the kit's cell layouts

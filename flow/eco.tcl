@@ -7,18 +7,21 @@ read_mode_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Extract the routed wires and time both corners with them
+# Extract the routed wires in a session of their own and time both corners with them
 # The resizer drops annotated parasitics at its first change and falls back to wire loads (EST-0027), which hid
 # a 4.8 ps setup miss in a trial. So the repairs here are explicit edits, judged on the extracted wires alone.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::flow_dir/$name.spef
+# extract_parasitics also drops the router's patches from the wires, which left 22,670 V1 enclosure markers in run
+# N4's GDS, so this session only reads the SPEF that a separate session writes (flow/extract.tcl).
+proc extract_routed {stage name} {
+  set ::env(EXTRACT_STAGE) $stage
+  set ::env(EXTRACT_SPEF) $::flow_dir/$name.spef
+  exec openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit flow/extract.tcl \
+    > $::flow_dir/logs/${name}_extract.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $::flow_dir/$name.spef
   }
 }
-extract_routed 5_eco_start
+extract_routed 5_route 5_eco_start
 set start [report_stage_timing 5_eco_start]
 set start [hold_summary $start]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
@@ -352,7 +355,7 @@ if {[file exists $report_dir/5_eco_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
-extract_routed 5_eco
+extract_routed 5_eco 5_eco
 set values [report_stage_timing 5_eco]
 set values [hold_summary $values]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/5_eco_hold.txt

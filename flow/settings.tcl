@@ -76,11 +76,10 @@ set routing_layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set clock_min_layer M4
 
 # detailed-route
-# Passes of the detailed router, counted from 0, so 3 gives four passes. The router does not converge on this block
-# in a session: after four passes about 1,400 violations are left, and each later pass of 26 to 49 minutes removes a
-# quarter to a half of what is left. A bounded count gives a routed database in bounded time; its open violations are
-# listed with the sign-off items.
-set route_end_iteration 3
+# Passes of the detailed router at most, counted from 0. With the wide spacing taken off the nets under the per-entry
+# clock gates, the router reached no violation after eight passes in trial E7b (1 h 43 min on 8 threads); with the
+# rule on, run N4 still had 867 after four passes and N3 520 after six.
+set route_end_iteration 64
 
 # eco
 # Delay cells with their delay in ps at the fast and the slow corner, at a light load and a sharp input

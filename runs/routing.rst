@@ -314,3 +314,34 @@ four, and are judged against N4.
 
 The flow now takes the rule off those nets, from the commit that adds this record. E7b's detailed route was still in
 its second pass when this was written.
+
+Routing of run N4
+=================
+
+Run N4 is the first route of the flow with one site of padding at every legalization (commit 24b8862, trial E5) and
+the routed repair by swaps (commit 6a3e439). Global routing on 12 threads gave +3.0 ps of setup, +9.7 ps of hold
+(+8.6 ps in shift mode), no overflow and 10,027.8 um2 of cells (55.83%), as E5 did. Its first detailed route, unbounded,
+left 30,126 and 6,812 violations after two passes, close to N3's 29,940 and 6,948, and was stopped so that the block
+could reach the sign-off run within the session: the flow now stops the router after four passes (commit 14ecbcc).
+``make signoff`` on 14 threads then redid global routing (same figures) and routed in four passes::
+
+   [INFO DRT-0199]   Number of violations = 30126.   (22 min)
+   [INFO DRT-0199]   Number of violations = 6812.    (40 min)
+   [INFO DRT-0199]   Number of violations = 6145.    (39 min)
+   [INFO DRT-0199]   Number of violations = 867.     (43 min)
+
+The fourth pass left 867 violations against N3's 1,438, so the padding helped the later passes. 647 of the 867 lie in
+lane 0's channel between 210 and 230 um, and most of the rest in the west logic between 30 and 110 um. M2's
+end-of-line keep-out (180) and spacing on M3 (168 with corner spacing) lead.
+
+==========================  ==========  ==========  ==========
+Violations after pass       N3          N4          E7b
+==========================  ==========  ==========  ==========
+1                           29,940      30,126      25,632
+2                           6,948       6,812       4,700
+3                           6,387       6,145       4,368
+4                           1,438       867         n/a
+==========================  ==========  ==========  ==========
+
+E7b (N4's placement without the wide-spacing rule on the nets under the per-entry clock gates, on 8 threads) took 36,
+32 and 22 minutes for its first three passes, against N4's 22, 40 and 39 minutes on 14 threads.

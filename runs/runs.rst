@@ -168,3 +168,43 @@ area without fill, taps or macros.
      - n/a
      - 10,028
      - fullest bins 5 to 11 points lower at no timing cost, not yet routed (Routing of run N3, trial E5)
+   * - E6
+     - routed repair
+     - 3c4d549, then 6a3e439, on N2b's routed database
+     - -4.8, then +13.8
+     - n/a
+     - -8.9, then +2.2
+     - n/a
+     - 2.8 million after one reroute pass with delay cells, stopped
+     - 10,304
+     - delay cells with rerouting broke the routing; swaps of the flavour alone repaired hold and setup without new wires (Routing of run N3, trial E6)
+   * - E7
+     - clock tree
+     - 14ecbcc with BUFx4 and no wide spacing under the per-entry clock gates
+     - -93.2
+     - -8,508.3
+     - +8.5
+     - n/a
+     - n/a
+     - 9,895
+     - gated registers clocked 27 ps later, a hold cell on ret_valid broke setup, not kept (Trials E7 and E7b)
+   * - E7b
+     - global route
+     - 14ecbcc without wide spacing under the per-entry clock gates
+     - 0.0
+     - 0.0
+     - +9.6
+     - 0
+     - 25,632, 4,700 and 4,368 after passes 1 to 3
+     - 10,024
+     - same timing as N4, the router's passes a quarter to a third lower and shorter, kept in 296ce88 (Trials E7 and E7b)
+   * - N4
+     - routed, final
+     - 14ecbcc
+     - -13.2 (routed, flow's extraction)
+     - -152.0
+     - +2.9 (routed)
+     - 0
+     - 867 after pass 4
+     - 10,028
+     - padding and bounded route; hold met by 14 RVT swaps, setup missed on ret_valid's 109-load net (Routing of run N4, Whole sign-off run of N4)

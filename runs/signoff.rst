@@ -98,3 +98,45 @@ margin. Run N3 therefore places the M6 straps at a 7.68 um pitch and the M7 stra
 tracks, against 10.54% and 21.96%), since the technology allows M6 and M7 wires only in the widths 0.032, 0.16, 0.288,
 0.416 and 0.544 um and the straps are already at 0.288 and 0.544 um. The power and drop figures rest on the
 specification's analysis power of the macros and are estimates.
+
+Whole sign-off run of N4
+========================
+
+Run N4 (commit 14ecbcc) went through ``make signoff NUM_THREADS=14 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in the build
+folder of the earlier runs, whose stages up to the tree were unchanged and were not redone: global routing, the
+detailed route bounded at four passes (867 router violations, the routing record), the routed repair by swaps, the
+final stage, the GDS, ``signoff run signoff/vcache.toml --record`` and the own checks. The routed repair, on OpenRCX
+extraction, found setup at -13.3 ps and hold at -6.5 ps, swapped 25 cells to SLVT and 14 to RVT, and left setup at
+-13.2 ps and hold at +2.9 ps (+3.0 ps in shift mode). The run ended::
+
+   SIGNOFF OPEN vcache (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that failed is on the pending list. Against N2b, hold, the drop and the clock edge at the macros now pass:
+
+===========  ===============================================  ======================================================
+Check        N2b                                              N4
+===========  ===============================================  ======================================================
+slack        setup -0.65 ps (1 endpoint), hold -8.9 ps (24)   setup -13.5 ps at SS (19 endpoints), hold met: +2.9 ps
+                                                              at FF, +9.9 ps at TT, +16.1 ps at SS
+clocks       clock slew up to 93.3 ps at TT (47 pins)         clock slew up to 70.9 ps at TT (8 pins), port skew
+                                                              66.2 ps at SS on 16 port registers (at most 55.6)
+electrical   61 pins over 0.32 ns at SS, worst 0.346 ns       none at SS; 17 at TT and 89 at FF, worst 0.349 ns
+ir           3.74% on VDD (kit's macro energies on top)       2.04% (14.3 mV), pass
+power        97.2 mW                                          46.8 mW, of which 29.2 mW in the macros
+routing      the router's 6,409 open violations               the router's 867 open violations (28,178 markers)
+drc          12 rules                                         10 rules, 22,748 markers (22,670 V1.M2.EN.2)
+lvs          282 shorts                                       54 shorts, 11 database shapes missing from the GDS
+===========  ===============================================  ======================================================
+
+The setup misses (the five worst, which the report lists, run from ``ret_valid`` through ``place11173``, a
+``BUFx10_ASAP7_75t_SL`` with 109 loads and 99 ps of wire) and the slew misses (loads of that net and of ``place11184``,
+a ``BUFx24`` with 134 loads) come from two high-fanout nets that placement buffered as single nets and that global
+routing estimated well under their routed delay. The flow sets no fanout limit for repair, which is the next change.
+``ret_valid`` also carries a 108 ps delay cell ahead of the whole fanout, which the hold repair put there for one
+branch. The 22,670 V1.M2.EN.2 markers come from the routed repair stage: extract_parasitics drops the router's patches
+from the wires it reads, sign-off's note says so (``no wire has a patch``), and the stage wrote its database after
+extracting. The stage now extracts in a separate session and writes the database untouched by extraction. The 11
+database shapes missing from the GDS, all on M2, are not yet explained. The own checks passed on N4's final netlist and
+database: scan shift through all 16 chains, no unknown control output after reset, the floorplan checks, the SLVT share
+and the track and drop summary. The figures went to ``runs/signoff.csv``.

@@ -9,9 +9,10 @@ cells and 14 macros.
 
 ![vcache layout](runs/layout.png)
 
-The picture is the routed block of run N2b (commit e2ab18e, three bounded routing passes): the control logic at the
+The picture is the routed block of run N4 (commit 14ecbcc, four bounded routing passes): the control logic at the
 west end, the three position copies, then the four lanes, each with its two banks facing one channel. The wires are
-densest in the west logic and in lane 0's channel, where most of the hold buffers and the open router violations lie.
+densest in the west logic and in lane 0's channel, which also holds the window, and where 647 of N4's 867 open router
+violations lie.
 
 ## Targets and results
 
@@ -25,18 +26,20 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | Return to setup, cycles | at most 7 | 5 | bench `latency`, e2ab18e |
 | Bench, coverage, mutants | pass | 12 of 12 runs, coverage 99.3% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 | signoff function run, e2ab18e |
 | Gate-level bench, equivalence, structure, crossings | pass | pass on the final netlist | whole sign-off run of N2b, e2ab18e |
-| Clock, setup at SS | 1.111 ns, slack not negative | -0.65 ps on one path after routing (+4.7 ps at global route by the flow's estimate); N3: +5.0 ps at global route | whole sign-off run of N2b, e2ab18e; flow N3, 3c4d549 |
-| Hold at FF | slack not negative | -8.9 ps on 24 endpoints after routing (+8.8 ps at global route by the flow's estimate); N3: +10.0 ps at global route in both modes | whole sign-off run of N2b, e2ab18e; flow N3, 3c4d549 |
+| Clock, setup at SS | 1.111 ns, slack not negative | -13.5 ps on 19 endpoints after routing, from two high-fanout nets (+3.0 ps at global route by the flow's estimate) | whole sign-off run of N4, 14ecbcc |
+| Hold at every corner | slack not negative | +2.9 ps at FF, +9.9 ps at TT, +16.1 ps at SS, in both modes, after 14 RVT swaps on the routed block | whole sign-off run of N4, 14ecbcc |
+| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | 70.9 ps on 8 of 10,403 clock pins; port skew 66.2 ps at SS on 16 of 1,805 port registers | whole sign-off run of N4, 14ecbcc |
+| Signal slew | at most 0.32 ns | none over at SS; 17 pins at TT and 89 at FF, worst 0.349 ns, on two high-fanout nets | whole sign-off run of N4, 14ecbcc |
 | Outline | 5:1 at 53% utilization | 461.7 x 92.34 um die, 53.25% at the floorplan | flow N2, e2ab18e |
 | Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 at the floorplan | flow N2, e2ab18e |
 | M6 and M7 strap tracks | at most 15% and 25% | 11.50% and 24.40% | flow N3, 3c4d549 |
-| SLVT share | at most 35% of cells | 0% (99.1% LVT, 0.9% RVT after placement) | flow N2, e2ab18e |
+| SLVT share | at most 35% of cells | 0.2% of 67,027 cells in the final netlist (91.4% LVT, 8.4% RVT) | own checks on N4, 14ecbcc |
 | Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
-| Overflow at global route | none | 0 | flow N3, 3c4d549 |
-| Detailed routing | no violation | N3: 520 after six passes, stopped unconverged; N2: 624 after six passes, stopped; N2b: 6,409 after three bounded passes | flow N3, 3c4d549; flows N2 and N2b, e2ab18e |
-| Static IR drop | at most 2.5% | 2.45% on VDD, 2.11% on VSS at 46.9 mW (estimate: SRAM power from the specification's analysis power) | power and drop of N2b's layout, working copy of 3c4d549 (run N2b-ir) |
-| DRC, LVS | clean | DRC fails on the router's open violations in 12 rules; LVS finds 282 shorts from them | whole sign-off run of N2b, e2ab18e |
-| Sign-off | SIGNOFF PASS | not signed off: routing, DRC, LVS, slack, clock slew and slew are open | whole sign-off run of N2b, e2ab18e |
+| Overflow at global route | none | 0 | flow N4, 14ecbcc |
+| Detailed routing | no violation | N4: 867 after four bounded passes; trial E7b (the wide spacing off the nets under the per-entry clock gates, since kept in the flow): 0 after eight passes, not yet through sign-off | flow N4, 14ecbcc; trial E7b, working copy of 14ecbcc |
+| Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | whole sign-off run of N4, 14ecbcc |
+| DRC, LVS | clean | DRC fails in 10 rules (22,670 of the 22,748 markers from router patches that the routed repair's extraction dropped); LVS finds 54 shorts at the open router violations and 11 database shapes missing from the GDS | whole sign-off run of N4, 14ecbcc |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: routing, DRC, LVS, setup slack, clock slew and port skew, and slew are open; the 22 other checks pass | whole sign-off run of N4, 14ecbcc |
 
 ## RTL freeze
 
@@ -52,30 +55,32 @@ the bench and its figures, coverage and mutants, the seven-layer technology set-
 both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
 crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
 
-Open: the block is not signed off, and detailed routing is what holds it up. The router converges slowly on this block:
-run N3 had 1,438 violations after four passes and 520 after six (N2: 1,167 and 624), and from the fourth pass on each
-pass of 26 to 50 minutes works on a few crowded tiles in one or two threads, removing about a quarter of them. Run N3
-cut the hold cells from 10,795 to 4,906 by freeing the RVT delay cells (the repair takes its cell from the least leaky
-flavour), and its router followed N2's course pass for pass, so the hold cells are not the cause. Lane 0's channel,
-which also holds the position and control registers, and a few bins of the west logic stay at 91% to 101% of local cell
-area after repair, and they are the next target. Emptying all four lane channels during global placement (trial E4)
-pushed cells west and lost 106 ps of setup, and was not kept. One site of padding at every legalization (trial E5)
-brought the fullest bins down to 83% to 90% at no timing cost at global route, and the flow now pads every cell so for
-the next detailed route. The routing records in `runs/` give the figures.
+Open: the block is not signed off. The last whole sign-off run, on run N4 (commit 14ecbcc), ended SIGNOFF OPEN: 22
+checks pass, including hold at every corner in both modes, the static drop (2.04%), power, gate-level simulation,
+equivalence, crossings, structure, placement, grid and macros, and every failing check is on the pending list. What
+stays open, with its cause:
 
-The last whole sign-off run (run N2b, a three-pass route of N2, in both modes at every corner) passed every functional,
-gate-level, equivalence, crossing, placement, grid, macro and power check. Its open checks were routing, DRC and LVS
-(from the open router violations), setup -0.65 ps on one path with hold -8.9 ps on 24 endpoints, 61 pins over the slew
-limit and clock slew up to 93 ps on 47 clock pins, and the static drop. The drop was analysed with the kit's placeholder
-macro energies on top of the specification's analysis power. With the macros at the specification's power alone, the
-same layout drops 2.45% on VDD and 2.11% on VSS, which passes (run N2b-ir), and N3's straps are denser still. Since that
-run, each macro has a clock buffer of its own (the 93 ps clock edge came from a macro on a register leaf), repair keeps
-a 20% slew margin, and a routed timing repair stage (`flow/eco.tcl`) extracts the routed wires, which on N2b matched
-sign-off's hold slack to 0.1 ps and its slew to 1 ps and read setup 4.2 ps worse, and repairs hold and setup with delay
-cells and SLVT swaps before rerouting what changed. None of these is yet seen on a routed block. The own scripts pass on
-N2b's final netlist and database, and the track and IR summary passes on run N2b-ir. `make signoff` from a clean
-checkout of e2ab18e ran without error through global routing and was stopped in detailed routing. Every open sign-off
-item is listed in `signoff/pending` with its reason and figure.
+- Detailed routing. N4's route was bounded at four passes and left 867 violations, 647 of them in lane 0's channel,
+  which also holds the window. There the tree builder had given the 232 per-entry clock gates' upper nets a rule of
+  wide spacing; with that rule taken off (trial E7b, now in the flow), the router reached no violation after eight
+  passes in 1 h 43 min on 8 threads, so the flow no longer bounds the passes. E7b's routed block has not yet been
+  through the routed repair, the GDS and sign-off.
+- DRC and LVS: besides the open router violations, 22,670 V1.M2.EN.2 markers came from router patches that the routed
+  repair's extraction dropped before the database was written; the stage now extracts in a session of its own. 11
+  database shapes on M2 are missing from N4's GDS, for a reason not yet found.
+- Setup at SS (-13.5 ps on 19 endpoints) and signal slew at TT and FF: two nets that placement buffered with 109 and
+  134 loads (from `ret_valid` among them) are slower routed than global routing estimated. The flow sets no fanout
+  limit for repair; that is the next change.
+- Clock slew at TT (70.9 ps on 8 pins under one lookup way's gate, beside open router violations) and port skew at SS
+  (66.2 ps on 16 of lane 3's port registers, at most 55.6).
+
+The routed repair stage (`flow/eco.tcl`) extracts the routed wires, swaps LVT cells on setup paths to SLVT and on hold
+paths to RVT within the setup slack, and changes no wire. On N4 it took hold from -6.5 to +2.9 ps. Delay cells with
+rerouting stay behind a setting that is off: on N2b's database the router, run again after 48 such cells, reported 2.8
+million violations in its first pass (trial E6). The own scripts pass on N4's final netlist and database, and the track
+and IR summary passes. `make signoff` ran in the build folder of the earlier runs, redoing the stages from global
+routing on; it has not run from a clean checkout since commit e2ab18e, where it was stopped in detailed routing. Every
+open sign-off item is listed in `signoff/pending` with its reason and figure.
 
 Known weaknesses, not yet fixed:
 
@@ -94,7 +99,11 @@ Known weaknesses, not yet fixed:
 - Hold repair checks a delay cell's slow-corner delay against setup slack at the endpoint pin's load. Where the cell
   takes over a loaded net it is far slower: in trial E4, two `HB4xp67` cells drove 9.5 and 12.6 fF at 219 and 250 ps
   and broke setup by 106 ps. Run N3 met setup at global route, but nothing in the flow stops this yet.
-- The routed timing repair stage has run only up to its detailed route, on N2b's database. Its rerouting is untried.
+- In trial E7, with smaller buffers under the clock gates, the same repair put an `HB4xp67` on the shared input net of
+  `ret_valid` (172 ps at SS) and lost 93 ps of setup after the tree; in run N4 a 108 ps delay cell sits there too.
+- The routed repair stage has no way to add a cell: the detailed router, run again on a routed block of this flow,
+  broke the existing wires (trial E6), and why is not known.
+- N4's GDS lacks 11 database shapes on M2, for a reason not yet found.
 
 ## Using the repository
 
