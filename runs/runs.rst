@@ -195,9 +195,9 @@ area without fill, taps or macros.
      - 0.0
      - +9.6
      - 0
-     - 25,632, 4,700 and 4,368 after passes 1 to 3
+     - 0 after pass 8 (25,632, 4,700, 4,368, 216, 6, 1, 1, 0)
      - 10,024
-     - same timing as N4, the router's passes a quarter to a third lower and shorter, kept in 296ce88 (Trials E7 and E7b)
+     - same timing as N4, routed clean in 1 h 43 min on 8 threads, kept in 296ce88; taken to sign-off as N5 (Trials E7 and E7b)
    * - N4
      - routed, final
      - 14ecbcc
@@ -208,3 +208,23 @@ area without fill, taps or macros.
      - 867 after pass 4
      - 10,028
      - padding and bounded route; hold met by 14 RVT swaps, setup missed on ret_valid's 109-load net (Routing of run N4, Whole sign-off run of N4)
+   * - N5
+     - routed, final
+     - E7b's working copy of 14ecbcc, repair and GDS of d81b16b
+     - -2.9 (routed, flow's extraction)
+     - n/a
+     - +3.2 (routed)
+     - 0
+     - 0
+     - 10,024
+     - routing, DRC and LVS pass; setup -3.5 ps, slew at FF and port skew open (Whole sign-off run of N5)
+   * - E8
+     - placement
+     - d81b16b with a fanout limit of 32
+     - 0.0 (worst +2.1)
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+     - 9,024
+     - repair built BUFx2 chains, worst slack +2.1 ps against +100.7, not kept (Whole sign-off run of N5, trial E8)

@@ -140,3 +140,61 @@ extracting. The stage now extracts in a separate session and writes the database
 database shapes missing from the GDS, all on M2, are not yet explained. The own checks passed on N4's final netlist and
 database: scan shift through all 16 chains, no unknown control output after reset, the floorplan checks, the SLVT share
 and the track and drop summary. The figures went to ``runs/signoff.csv``.
+
+Whole sign-off run of N5
+========================
+
+Run N5 is trial E7b's routed block (the routing record, trials E7 and E7b) taken through the rest of the flow: N4's
+placement, the tree without the wide spacing on the 464 nets under the per-entry clock gates (as the flow has done
+since commit 296ce88), global routing on 4 threads and the detailed route unbounded on 8 threads, in a working copy of
+14ecbcc whose tree script and settings made those changes; then the routed repair, the final stage and the GDS as
+commit d81b16b has them, on 14 threads, outside make, and ``signoff run signoff/vcache.toml --record`` with d81b16b's
+pending list. The detailed route ended with no violation after eight passes::
+
+   [INFO DRT-0199]   Number of violations = 25632.
+   [INFO DRT-0199]   Number of violations = 4700.
+   [INFO DRT-0199]   Number of violations = 4368.
+   [INFO DRT-0199]   Number of violations = 216.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed repair, on extraction in its own session, found setup at -17.5 ps and hold at -6.6 ps, swapped 25 cells to
+SLVT and 20 to RVT, and left setup at -2.9 ps and hold at +3.2 ps (+3.3 ps in shift mode), with all of the router's
+patches kept. The run ended::
+
+   SIGNOFF FAIL vcache (not signed off): 21 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
+
+Routing, DRC and LVS failed only because their pending rows had nothing left under them (``nothing fails under the
+pending row vcache:routing: remove the row``, and the same for drc and lvs): the block routes clean, the deck finds no
+marker outside the 15 rules that stock blocks break too, and LVS finds no short, no open and no shape of the database
+missing from the GDS. Those rows are removed. Against N4:
+
+===========  ==============================================  ==============================================
+Check        N4                                              N5
+===========  ==============================================  ==============================================
+routing      867 router violations (28,178 markers)          0, pass
+drc          10 rules, 22,748 markers                        pass
+lvs          54 shorts, 11 shapes missing from the GDS       pass
+slack        setup -13.5 ps at SS (19 endpoints)             setup -3.5 ps at SS (9 endpoints); hold +3.2 ps
+                                                             at FF, +11.8 ps at TT, +18.3 ps at SS
+clocks       clock slew 70.9 ps at TT, port skew 66.2 ps     clock slew 49.6 ps at TT, pass; port skew
+                                                             65.3 ps at SS on 16 port registers
+electrical   17 pins at TT, 89 at FF, worst 0.349 ns         none at TT, 42 at FF, worst 0.339 ns
+ir, power    2.04%, 46.8 mW                                  2.04% (14.3 mV), 46.8 mW
+===========  ==============================================  ==============================================
+
+What is left comes from two nets that placement buffered with 109 and 134 loads, among them ``ret_valid``'s fanout
+into ``position_data`` (setup and slew), and from lane 3's port registers, clocked 65 ps before the tree's mean arrival
+at SS (port skew). A plain fanout limit for repair was tried at placement (trial E8, below) and built chains. The own
+checks were not run on N5, whose final netlist stayed in the working copy's build folder.
+
+Trial E8: a fanout limit at placement
+-------------------------------------
+
+Trial E8 set a fanout limit of 32 (``set_max_fanout``) before placement's ``repair_design``, from N4's global
+placement, on one thread in a separate working copy. Repair found 298 nets over the limit and inserted 859 buffers,
+as chains of ``BUFx2`` cells that each drive 32 loads and the next: the worst path after placement ran through five
+of those BUFx2 stages with 146 to 181 ps edges, and the worst setup slack after placement fell from +100.7 ps (N4) to +2.1 ps.
+Not kept.

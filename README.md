@@ -9,10 +9,9 @@ cells and 14 macros.
 
 ![vcache layout](runs/layout.png)
 
-The picture is the routed block of run N4 (commit 14ecbcc, four bounded routing passes): the control logic at the
-west end, the three position copies, then the four lanes, each with its two banks facing one channel. The wires are
-densest in the west logic and in lane 0's channel, which also holds the window, and where 647 of N4's 867 open router
-violations lie.
+The picture is the routed block of run N5 (routed clean in trial E7b, finished with the repair and GDS of commit
+d81b16b): the control logic at the west end, the three position copies, then the four lanes, each with its two banks
+facing one channel. The wires are densest in the west logic and in lane 0's channel, which also holds the window.
 
 ## Targets and results
 
@@ -26,20 +25,20 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | Return to setup, cycles | at most 7 | 5 | bench `latency`, e2ab18e |
 | Bench, coverage, mutants | pass | 12 of 12 runs, coverage 99.3% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 | signoff function run, e2ab18e |
 | Gate-level bench, equivalence, structure, crossings | pass | pass on the final netlist | whole sign-off run of N2b, e2ab18e |
-| Clock, setup at SS | 1.111 ns, slack not negative | -13.5 ps on 19 endpoints after routing, from two high-fanout nets (+3.0 ps at global route by the flow's estimate) | whole sign-off run of N4, 14ecbcc |
-| Hold at every corner | slack not negative | +2.9 ps at FF, +9.9 ps at TT, +16.1 ps at SS, in both modes, after 14 RVT swaps on the routed block | whole sign-off run of N4, 14ecbcc |
-| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | 70.9 ps on 8 of 10,403 clock pins; port skew 66.2 ps at SS on 16 of 1,805 port registers | whole sign-off run of N4, 14ecbcc |
-| Signal slew | at most 0.32 ns | none over at SS; 17 pins at TT and 89 at FF, worst 0.349 ns, on two high-fanout nets | whole sign-off run of N4, 14ecbcc |
+| Clock, setup at SS | 1.111 ns, slack not negative | -3.5 ps on 9 endpoints after routing, from a high-fanout net of `ret_valid` (N4: -13.5 ps on 19) | whole sign-off runs of N5 and N4 |
+| Hold at every corner | slack not negative | +3.2 ps at FF, +11.8 ps at TT, +18.3 ps at SS, in both modes, after 20 RVT swaps on the routed block | whole sign-off run of N5 |
+| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | clock slew 49.6 ps, pass; port skew 65.3 ps at SS on 16 of 1,805 port registers (at most 55.6) | whole sign-off run of N5 |
+| Signal slew | at most 0.32 ns | none over at SS and TT; 42 pins at FF, worst 0.339 ns, on two high-fanout nets | whole sign-off run of N5 |
 | Outline | 5:1 at 53% utilization | 461.7 x 92.34 um die, 53.25% at the floorplan | flow N2, e2ab18e |
 | Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 at the floorplan | flow N2, e2ab18e |
 | M6 and M7 strap tracks | at most 15% and 25% | 11.50% and 24.40% | flow N3, 3c4d549 |
 | SLVT share | at most 35% of cells | 0.2% of 67,027 cells in the final netlist (91.4% LVT, 8.4% RVT) | own checks on N4, 14ecbcc |
 | Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
 | Overflow at global route | none | 0 | flow N4, 14ecbcc |
-| Detailed routing | no violation | N4: 867 after four bounded passes; trial E7b (the wide spacing off the nets under the per-entry clock gates, since kept in the flow): 0 after eight passes, not yet through sign-off | flow N4, 14ecbcc; trial E7b, working copy of 14ecbcc |
-| Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | whole sign-off run of N4, 14ecbcc |
-| DRC, LVS | clean | DRC fails in 10 rules (22,670 of the 22,748 markers from router patches that the routed repair's extraction dropped); LVS finds 54 shorts at the open router violations and 11 database shapes missing from the GDS | whole sign-off run of N4, 14ecbcc |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: routing, DRC, LVS, setup slack, clock slew and port skew, and slew are open; the 22 other checks pass | whole sign-off run of N4, 14ecbcc |
+| Detailed routing | no violation | 0 after eight passes, pass at sign-off (N4, with the wide spacing under the per-entry clock gates: 867 after four bounded passes) | whole sign-off run of N5; flow N4, 14ecbcc |
+| Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | whole sign-off run of N5 |
+| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape | whole sign-off run of N5 |
+| Sign-off | SIGNOFF PASS | not signed off: setup slack (-3.5 ps), port skew at SS and slew at FF are open; routing, DRC, LVS and the other checks pass (the run ended SIGNOFF FAIL only on the three pending rows that it cleared, since removed) | whole sign-off run of N5 |
 
 ## RTL freeze
 
@@ -55,32 +54,30 @@ the bench and its figures, coverage and mutants, the seven-layer technology set-
 both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
 crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
 
-Open: the block is not signed off. The last whole sign-off run, on run N4 (commit 14ecbcc), ended SIGNOFF OPEN: 22
-checks pass, including hold at every corner in both modes, the static drop (2.04%), power, gate-level simulation,
-equivalence, crossings, structure, placement, grid and macros, and every failing check is on the pending list. What
-stays open, with its cause:
+Open: the block is not signed off. The last whole sign-off run, on run N5, passed routing, DRC and LVS on a block
+routed to no violation, and 21 other checks, including hold at every corner in both modes, clock slew, the static drop
+(2.04%), power, gate-level simulation, equivalence, crossings, structure, placement, grid and macros. It ended SIGNOFF
+FAIL only because the pending rows of routing, DRC and LVS had nothing left under them; those rows are removed. N5 was
+made outside make: trial E7b's tree, global route and detailed route in a working copy of commit 14ecbcc whose tree
+script took the wide spacing off the nets under the per-entry clock gates (commit 296ce88 puts the same change in the
+flow) and whose route was unbounded (as in commit d81b16b), then the routed repair, final stage and GDS of d81b16b. The
+own checks ran on N4's final netlist and database, not yet on N5's. What stays open, with its cause:
 
-- Detailed routing. N4's route was bounded at four passes and left 867 violations, 647 of them in lane 0's channel,
-  which also holds the window. There the tree builder had given the 232 per-entry clock gates' upper nets a rule of
-  wide spacing; with that rule taken off (trial E7b, now in the flow), the router reached no violation after eight
-  passes in 1 h 43 min on 8 threads, so the flow no longer bounds the passes. E7b's routed block has not yet been
-  through the routed repair, the GDS and sign-off.
-- DRC and LVS: besides the open router violations, 22,670 V1.M2.EN.2 markers came from router patches that the routed
-  repair's extraction dropped before the database was written; the stage now extracts in a session of its own. 11
-  database shapes on M2 are missing from N4's GDS, for a reason not yet found.
-- Setup at SS (-13.5 ps on 19 endpoints) and signal slew at TT and FF: two nets that placement buffered with 109 and
-  134 loads (from `ret_valid` among them) are slower routed than global routing estimated. The flow sets no fanout
-  limit for repair; that is the next change.
-- Clock slew at TT (70.9 ps on 8 pins under one lookup way's gate, beside open router violations) and port skew at SS
-  (66.2 ps on 16 of lane 3's port registers, at most 55.6).
+- Setup at SS (-3.5 ps on 9 endpoints) and slew at FF (42 pins, worst 0.339 ns): two nets that placement buffered with
+  109 and 134 loads, one of them `ret_valid`'s fanout into `position_data`, are slower routed than global routing
+  estimated. A plain fanout limit for repair built chains of small buffers and cost 98.6 ps of slack at placement (trial E8);
+  buffering these nets as trees is the next change.
+- Port skew at SS: lane 3's port registers are clocked 65 ps before the tree's mean arrival (at most 55.6 ps).
+- `make signoff` has not run from a clean checkout since commit e2ab18e, where it was stopped in detailed routing; at
+  HEAD it redoes the tree, global routing and an unbounded detailed route, which N5's course puts at about two hours on
+  8 threads.
 
-The routed repair stage (`flow/eco.tcl`) extracts the routed wires, swaps LVT cells on setup paths to SLVT and on hold
-paths to RVT within the setup slack, and changes no wire. On N4 it took hold from -6.5 to +2.9 ps. Delay cells with
-rerouting stay behind a setting that is off: on N2b's database the router, run again after 48 such cells, reported 2.8
-million violations in its first pass (trial E6). The own scripts pass on N4's final netlist and database, and the track
-and IR summary passes. `make signoff` ran in the build folder of the earlier runs, redoing the stages from global
-routing on; it has not run from a clean checkout since commit e2ab18e, where it was stopped in detailed routing. Every
-open sign-off item is listed in `signoff/pending` with its reason and figure.
+The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
+router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
+paths to RVT within the setup slack, and changes no wire. On N5 it took hold from -6.6 to +3.2 ps and setup from -17.5
+to -2.9 ps. Delay cells with rerouting stay behind a setting that is off: on N2b's database the router, run again after
+48 such cells, reported 2.8 million violations in its first pass (trial E6). Every open sign-off item is listed in
+`signoff/pending` with its reason and figure.
 
 Known weaknesses, not yet fixed:
 
@@ -103,7 +100,7 @@ Known weaknesses, not yet fixed:
   `ret_valid` (172 ps at SS) and lost 93 ps of setup after the tree; in run N4 a 108 ps delay cell sits there too.
 - The routed repair stage has no way to add a cell: the detailed router, run again on a routed block of this flow,
   broke the existing wires (trial E6), and why is not known.
-- N4's GDS lacks 11 database shapes on M2, for a reason not yet found.
+- N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
 
 ## Using the repository
 
