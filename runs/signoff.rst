@@ -188,7 +188,9 @@ ir, power    2.04%, 46.8 mW                                  2.04% (14.3 mV), 46
 What is left comes from two nets that placement buffered with 109 and 134 loads, among them ``ret_valid``'s fanout
 into ``position_data`` (setup and slew), and from lane 3's port registers, clocked 65 ps before the tree's mean arrival
 at SS (port skew). A plain fanout limit for repair was tried at placement (trial E8, below) and built chains. The own
-checks were not run on N5, whose final netlist stayed in the working copy's build folder.
+checks of ``make signoff-checks`` were run one by one in the working copy on N5's final netlist and database and all
+passed: SLVT 0.2% of 66,994 cells, no unknown control output after reset, all 16 chains shift, the floorplan checks,
+strap tracks of 11.50% on M6 and 24.40% on M7, and the track and drop summary.
 
 Trial E8: a fanout limit at placement
 -------------------------------------

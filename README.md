@@ -61,7 +61,9 @@ FAIL only because the pending rows of routing, DRC and LVS had nothing left unde
 made outside make: trial E7b's tree, global route and detailed route in a working copy of commit 14ecbcc whose tree
 script took the wide spacing off the nets under the per-entry clock gates (commit 296ce88 puts the same change in the
 flow) and whose route was unbounded (as in commit d81b16b), then the routed repair, final stage and GDS of d81b16b. The
-own checks ran on N4's final netlist and database, not yet on N5's. What stays open, with its cause:
+own scripts (scan shift through the 16 chains, no unknown control output after reset, the floorplan checks, the SLVT
+share of 0.2%, strap tracks of 11.50% and 24.40%, and the track and drop summary) pass on N5's final netlist and
+database, run one by one in that working copy. What stays open, with its cause:
 
 - Setup at SS (-3.5 ps on 9 endpoints) and slew at FF (42 pins, worst 0.339 ns): two nets that placement buffered with
   109 and 134 loads, one of them `ret_valid`'s fanout into `position_data`, are slower routed than global routing
