@@ -192,6 +192,11 @@ checks of ``make signoff-checks`` were run one by one in the working copy on N5'
 passed: SLVT 0.2% of 66,994 cells, no unknown control output after reset, all 16 chains shift, the floorplan checks,
 strap tracks of 11.50% on M6 and 24.40% on M7, and the track and drop summary.
 
+At commit 9f6a5f4, make then redid the tree and global routing in the project's own build folder on 6 threads. Both
+gave E7b's figures to the tenth: -3.5 ps setup and +3.4 ps hold after the tree at 10,006.3 um2, and +1.7 ps setup,
++9.6 ps hold and +7.7 ps shift hold at global route at 10,023.9 um2. The detailed route, the repair and sign-off at
+that commit have not run yet.
+
 Trial E8: a fanout limit at placement
 -------------------------------------
 
@@ -199,4 +204,5 @@ Trial E8 set a fanout limit of 32 (``set_max_fanout``) before placement's ``repa
 placement, on one thread in a separate working copy. Repair found 298 nets over the limit and inserted 859 buffers,
 as chains of ``BUFx2`` cells that each drive 32 loads and the next: the worst path after placement ran through five
 of those BUFx2 stages with 146 to 181 ps edges, and the worst setup slack after placement fell from +100.7 ps (N4) to +2.1 ps.
-Not kept.
+Not kept. A second form, ``repair_design -buffer_gain 4.0`` in place of the limit (trial E8b), stopped at once: this
+OpenROAD reports the option as deprecated (RSZ-0149) and then ``[ERROR EST-0104] inconsistent parasitics state``.
