@@ -71,6 +71,7 @@ proc repair_hold_both_modes {margin} {
     error "shift clock period $shift_period is not above the functional $::clock_period_ps ps"
   }
   repair_timing -hold -hold_margin $margin -setup_margin [expr {$shift_period - $::clock_period_ps}]
+  trim_hold_cells $margin
   set values [hold_summary [dict create]]
   read_mode_constraints func
   set_dont_use $delay_cells
@@ -85,4 +86,57 @@ proc hold_summary {values} {
   dict set values hold_tns_ps [format %.1f [sta::time_sta_ui $total]]
   dict set values hold_worst_ps [format %.1f [sta::time_sta_ui $worst]]
   return $values
+}
+
+# Step the delay cells of hold repair down to the smallest that keeps the hold margin in both modes
+# Hold repair sizes its delay cell at the endpoint's load and leaves the rest of the margin in place: at the tree
+# stage of run N5 an HB4 (36 ps at the fast corner, 110 at the slow) on ret_valid's net left 44 ps of hold slack
+# where 10 were asked, and the same cell took 110 ps of the 28 ps of setup slack into position_data, which routing
+# then turned into a miss of 3.5 ps. Only cells with less functional setup slack than hold_trim_setup_ps are tried,
+# smallest first, against the worst hold slack through the cell at either corner. Called in shift mode; the
+# functional check comes first, and a cell that then misses in shift mode returns to its own size.
+proc trim_hold_cells {margin} {
+  read_mode_constraints func
+  set delay_masters {}
+  foreach name $::hold_delay_cells {
+    lappend delay_masters [[ord::get_db] findMaster $name]
+  }
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set rank [lsearch -exact $delay_masters [$inst getMaster]]
+    if {$rank <= 0} {
+      continue
+    }
+    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$setup < $::hold_trim_setup_ps} {
+      lappend candidates [list $inst $rank $setup]
+    }
+  }
+  set trimmed {}
+  foreach entry [lsort -real -index 2 $candidates] {
+    lassign $entry inst rank setup
+    set pin [get_pins [$inst getName]/Y]
+    set original [$inst getMaster]
+    for {set smaller 0} {$smaller < $rank} {incr smaller} {
+      $inst swapMaster [lindex $delay_masters $smaller]
+      if {[get_property $pin slack_min] >= $margin} {
+        lappend trimmed $inst $original
+        break
+      }
+    }
+    if {[$inst getMaster] ne $original && [lsearch -exact $trimmed $inst] < 0} {
+      $inst swapMaster $original
+    }
+  }
+  read_mode_constraints shift
+  set restored 0
+  foreach {inst original} $trimmed {
+    set pin [get_pins [$inst getName]/Y]
+    if {[get_property $pin slack_min] < $margin} {
+      $inst swapMaster $original
+      incr restored
+    }
+  }
+  puts "trim_hold_cells: [llength $candidates] delay cells under $::hold_trim_setup_ps ps of setup slack,\
+    [expr {[llength $trimmed] / 2}] stepped down, $restored of them back to size for shift mode"
 }

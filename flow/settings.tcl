@@ -69,6 +69,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_pins {clk rclk wclk}
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin_ps 10
+# Functional setup slack in ps below which a hold delay cell is stepped down to the smallest that keeps the margin
+set hold_trim_setup_ps 60
 set slew_margin_pct 20
 
 # routing
