@@ -64,6 +64,31 @@ proc group_by_clock {flops} {
   return $ordered
 }
 
+# Put a flop of the free clock at one end of a chain, where the chain meets its port
+# The flops at a chain's ends sit on port paths, and sign-off holds port registers within 5% of the period of the
+# mean clock arrival. The first and last flops of run N5's chains were lane 3's gated buffer registers, whose gate's
+# tree came out 65 ps before the mean after routing. The nearest flop on the clock port's own net within one
+# stretch of scan_group_um takes the end instead; a chain whose end stretch has none keeps its order.
+proc free_flop_to_end {flops free_net at_start} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set stretch [expr {$::scan_group_um * $dbu}]
+  if {$at_start} {
+    set flops [lreverse $flops]
+  }
+  set end_x [lindex $flops end 1]
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    set flop [lindex $flops $i]
+    if {abs([lindex $flop 1] - $end_x) > $stretch} {
+      break
+    }
+    if {[[[lindex $flop 0] findITerm CLK] getNet] eq $free_net} {
+      set flops [concat [lreplace $flops $i $i] [list $flop]]
+      break
+    }
+  }
+  return [expr {$at_start ? [lreverse $flops] : $flops}]
+}
+
 # Collect the scan flops with their centres
 set flops {}
 foreach inst [$block getInsts] {
@@ -75,6 +100,11 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 if {$flop_count < $scan_chain_count} {
   error "scan stitch: only $flop_count scan flops"
+}
+
+set free_net [[$block findBTerm clk] getNet]
+if {$free_net eq "NULL"} {
+  error "scan stitch: the clk port has no net"
 }
 
 # Cut the flops into horizontal bands of equal count, one chain each, lowest band first
@@ -90,7 +120,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-  lappend chains [lmap flop [concat [group_by_clock $upper] [group_by_clock $lower]] {lindex $flop 0}]
+  set ordered [concat [group_by_clock $upper] [group_by_clock $lower]]
+  set ordered [free_flop_to_end [free_flop_to_end $ordered $free_net 1] $free_net 0]
+  lappend chains [lmap flop $ordered {lindex $flop 0}]
 }
 
 # Check that the chains' ports rise with the chain number, as the bands do
@@ -142,8 +174,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set output [odb::dbNet_create $block "scan_out_$chain"]
   $output_port connect $output
   add_port_buffer "scan_out_buffer_$chain" $previous $output "scan_out\[$chain\]"
-  lappend report_lines [format "chain %2d: %4d flops, %7.1f um from flop to flop, %s to %s" \
-    $chain [llength $members] [expr {$wire / $dbu}] [[lindex $members 0] getName] [[lindex $members end] getName]]
+  set ends_free 0
+  foreach end [list [lindex $members 0] [lindex $members end]] {
+    if {[[$end findITerm CLK] getNet] eq $free_net} {
+      incr ends_free
+    }
+  }
+  lappend report_lines [format "chain %2d: %4d flops, %7.1f um from flop to flop, %s to %s, %d of 2 ends on the free clock" \
+    $chain [llength $members] [expr {$wire / $dbu}] [[lindex $members 0] getName] [[lindex $members end] getName] $ends_free]
 }
 
 # Remove the ties and port buffers that now drive nothing

@@ -61,6 +61,8 @@ set place_density 0.60
 set legalize_padding_sites 1
 set slvt_share_max 0.35
 set setup_slack_target_ps -55
+# Loads at most on one buffered net after placement repair (see flow/place.tcl)
+set split_fanout_max 64
 
 # clocks
 set clock_wire_layer M5
@@ -74,6 +76,10 @@ set hold_trim_setup_ps 60
 set slew_margin_pct 20
 
 # routing
+# Lead in ps on the mean clock arrival at SS beyond which a port register gets a later clock at global route
+set port_skew_target_ps 25
+# Delay in ps of one BUFx4 stage ahead of such a register, as global routing estimates it
+set port_clock_stage_ps 28
 set routing_layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set clock_min_layer M4
 
