@@ -228,3 +228,33 @@ area without fill, taps or macros.
      - n/a
      - 9,024
      - repair built BUFx2 chains, worst slack +2.1 ps against +100.7, not kept (Whole sign-off run of N5, trial E8)
+   * - N6
+     - sign-off
+     - d7f64bc, make signoff from a clean checkout
+     - -2.9 (routed, flow's extraction)
+     - -13.6
+     - +3.2 (routed)
+     - 0
+     - 0 after pass 8
+     - 10,024
+     - N5 to the digit in 2 h 18 min on 8 threads; SIGNOFF OPEN on setup, port skew and slew at FF (Run N6)
+   * - E9
+     - global route
+     - 16ec05e (hold delay cells stepped down)
+     - 0.0 (worst +6.1)
+     - 0.0
+     - +9.7
+     - 0
+     - n/a
+     - 10,019
+     - 78 delay cells stepped down, setup after the tree from -3.5 to +40.4 ps, kept (Trials E9 and E10)
+   * - E10
+     - global route
+     - 2341986 (split of wide nets, scan ends, port register stages)
+     - 0.0 (worst +10.0)
+     - 0.0
+     - +10.0
+     - 0
+     - n/a
+     - 10,021
+     - 42 nets split, 16 port registers behind one or two BUFx4 stages, kept; taken through make as N7 (Trials E9 and E10)

@@ -206,3 +206,69 @@ as chains of ``BUFx2`` cells that each drive 32 loads and the next: the worst pa
 of those BUFx2 stages with 146 to 181 ps edges, and the worst setup slack after placement fell from +100.7 ps (N4) to +2.1 ps.
 Not kept. A second form, ``repair_design -buffer_gain 4.0`` in place of the limit (trial E8b), stopped at once: this
 OpenROAD reports the option as deprecated (RSZ-0149) and then ``[ERROR EST-0104] inconsistent parasitics state``.
+
+Run N6: make signoff from a clean checkout
+==========================================
+
+Run N6 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit d7f64bc
+with an empty build folder: synthesis, floorplan, placement, tree, global and detailed routing, the routed repair,
+the final stage, the GDS, the whole sign-off run and the own checks, in 2 h 18 min on 8 threads (the detailed route
+45 min). Every stage gave N5's figures: the tree -3.5 ps setup and +3.4 ps hold, global routing +1.7 ps and +9.6 ps,
+the detailed route the same eight passes down to no violation, the repair 25 SLVT and 20 RVT swaps to -2.9 ps setup
+and +3.2 ps hold. Sign-off ended::
+
+   SIGNOFF OPEN vcache (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+with N5's three open items to the digit: setup -3.52 ps at SS on 9 endpoints (``ret_valid`` to ``position_data``),
+slew at FF on 42 pins (worst 0.3388 ns) and port skew 65.3 ps at SS on 16 port registers. The own checks of
+``make signoff-checks`` passed: SLVT share, no unknown control output after reset, the 16 chains shift their
+patterns, the floorplan checks on the final database, the strap tracks and the track and drop summary. The make
+target exits with failure, as it must while sign-off is open.
+
+Trials E9 and E10: the last misses of N5
+========================================
+
+Both trials ran in separate working copies on N6's synthesized netlist and floorplan, the stages one by one on 3 to 6
+threads. The causes, read off N5's routed block and the tree stage of N6's flow:
+
+- Setup: ``ret_valid``'s worst path ran through ``hold16082``, an HB4 delay cell (36 ps at FF, 110 ps at SS) that hold
+  repair had put on the input's net. After the tree the endpoints behind it had 44 ps of hold slack where 10 were asked,
+  and the path 28 ps of setup slack, which routing took to -3.5 ps.
+- Slew at FF: the 42 pins are loads of nets that placement's repair left with 134 and 110 loads on one buffer (a
+  BUFx24 and a BUFx10), both in ``ret_valid``'s broadcast to the lanes' ``beat_data`` and ``position_data`` registers.
+  Routed, the BUFx24's net of 12 x 9 um had 112 ps of wire delay at FF and 99 ps at SS to its farthest pin, and 0.336 ns
+  of slew there; the placement estimate gave 17 ps.
+- Port skew: the 16 registers are the first and last flops of scan chains 6 to 13, lane 3's ``buffer_data`` behind the
+  gate ``u_lane3.buffer_gate``. The tree stage put them at the mean arrival (370 ps against 372 ps at SS); with globally
+  routed wires they were 40 to 48 ps early (334 against 381 ps), routed 65 ps.
+
+Trial E9 (commit 16ec05e) steps each HB2 to HB4 delay cell with under 60 ps of functional setup slack down to the
+smallest HB that keeps the hold margin at both corners, in both modes, after hold repair. Trial E10 (commit 2341986)
+adds the split of nets over 64 loads after placement's repair, the scan ends on the free clock where one lies within
+20 um (only chain 13 had one) and, at global routing, BUFx4 stages ahead of the clock pins of port registers more than
+25 ps early::
+
+   trim_hold_cells: 69 delay cells under 60 ps of setup slack, 69 stepped down, 0 of them back to size for shift mode
+   split_wide_nets: 42 nets over 64 loads split, 44 buffers added
+   balance_port_registers: mean 380.8 ps at SS, 1803 port registers, 9 clock nets with registers over 25 ps early
+
+=========================  =====================  =====================  =====================
+Figure                     N6 (d7f64bc)           E9 (16ec05e)           E10 (2341986)
+=========================  =====================  =====================  =====================
+Setup after placement      +100.7 ps              +100.7 ps              +79.5 ps
+Setup after the tree       -3.5 ps                +40.4 ps               +10.8 ps
+Hold after the tree        +3.4 ps                +3.4 ps                +0.1 ps
+Setup at global route      +1.7 ps                +6.1 ps                +10.0 ps
+Hold at global route       +9.6 ps                +9.7 ps                +10.0 ps
+Shift hold at global route +7.7 ps                +7.5 ps                +5.4 ps
+Cell area at global route  10,023.9 um2           10,019.4 um2           10,020.6 um2
+=========================  =====================  =====================  =====================
+
+The split costs setup at placement and after the tree, where the estimate sees short wires and the copies' inputs load
+the nets that feed them; its gain, if any, is in the routed wire, which only a detailed route shows. One stage of
+BUFx4 took a port register 28 ps later at global route. Three faults were met on the way: ``replace_cell`` and
+``insert_buffer`` refused a library cell named at two corners (STA-0116) or stopped with a floating-point signal in the
+legalizer, so both changes edit the database directly; and repair after those edits stopped with
+``[ERROR EST-0104] inconsistent parasitics state`` until the parasitics were estimated from placement before the global
+route's estimate. Run N7 takes commit 2341986 through ``make signoff`` from a clean checkout.

@@ -38,7 +38,7 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | Detailed routing | no violation | 0 after eight passes, pass at sign-off (N4, with the wide spacing under the per-entry clock gates: 867 after four bounded passes) | whole sign-off run of N5; flow N4, 14ecbcc |
 | Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | whole sign-off run of N5 |
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape | whole sign-off run of N5 |
-| Sign-off | SIGNOFF PASS | not signed off: setup slack (-3.5 ps), port skew at SS and slew at FF are open; routing, DRC, LVS and the other checks pass (the run ended SIGNOFF FAIL only on the three pending rows that it cleared, since removed) | whole sign-off run of N5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup slack (-3.5 ps), port skew at SS and slew at FF are open; routing, DRC, LVS and 21 other checks pass | `make signoff` from a clean checkout of d7f64bc (run N6), the same as N5 |
 
 ## RTL freeze
 
@@ -54,25 +54,25 @@ the bench and its figures, coverage and mutants, the seven-layer technology set-
 both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
 crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
 
-Open: the block is not signed off. The last whole sign-off run, on run N5, passed routing, DRC and LVS on a block
-routed to no violation, and 21 other checks, including hold at every corner in both modes, clock slew, the static drop
-(2.04%), power, gate-level simulation, equivalence, crossings, structure, placement, grid and macros. It ended SIGNOFF
-FAIL only because the pending rows of routing, DRC and LVS had nothing left under them; those rows are removed. N5 was
-made outside make: trial E7b's tree, global route and detailed route in a working copy of commit 14ecbcc whose tree
-script took the wide spacing off the nets under the per-entry clock gates (commit 296ce88 puts the same change in the
-flow) and whose route was unbounded (as in commit d81b16b), then the routed repair, final stage and GDS of d81b16b. The
-own scripts (scan shift through the 16 chains, no unknown control output after reset, the floorplan checks, the SLVT
-share of 0.2%, strap tracks of 11.50% and 24.40%, and the track and drop summary) pass on N5's final netlist and
-database, run one by one in that working copy. What stays open, with its cause:
+Open: the block is not signed off. `make signoff` from a clean checkout of commit d7f64bc (run N6, 2 h 18 min on 8
+threads) rebuilt N5 to the digit and ended SIGNOFF OPEN with 24 checks passing, among them routing, DRC and LVS on a
+block routed to no violation, hold at every corner in both modes, clock slew, the static drop (2.04%), power,
+gate-level simulation, equivalence, crossings, structure, placement, grid and macros; the own scripts (scan shift
+through the 16 chains, no unknown control output after reset, the floorplan checks, the SLVT share, strap tracks of
+11.50% and 24.40%, and the track and drop summary) passed on its final netlist and database. Three items stay open,
+with their cause (runs/signoff.rst, trials E9 and E10):
 
-- Setup at SS (-3.5 ps on 9 endpoints) and slew at FF (42 pins, worst 0.339 ns): two nets that placement buffered with
-  109 and 134 loads, one of them `ret_valid`'s fanout into `position_data`, are slower routed than global routing
-  estimated. A plain fanout limit for repair built chains of small buffers and cost 98.6 ps of slack at placement (trial E8);
-  buffering these nets as trees is the next change.
-- Port skew at SS: lane 3's port registers are clocked 65 ps before the tree's mean arrival (at most 55.6 ps).
-- `make signoff` has not run from a clean checkout since commit e2ab18e, where it was stopped in detailed routing; at
-  HEAD it redoes the tree, global routing and an unbounded detailed route, which N5's course puts at about two hours on
-  8 threads.
+- Setup at SS (-3.5 ps on 9 endpoints): a 110 ps HB4 delay cell that hold repair put on `ret_valid`'s net, with 44 ps
+  more hold slack behind it than asked, and a routed net of 110 loads. Commit 16ec05e steps such delay cells down
+  after hold repair (trial E9: setup after the tree from -3.5 to +40.4 ps).
+- Slew at FF (42 pins, worst 0.339 ns): loads of two nets that placement's repair left with 134 and 110 loads, whose
+  routed wire is five times slower than placement estimated. Commit 2341986 splits nets over 64 loads (trial E10).
+- Port skew at SS (65.3 ps, at most 55.6): the first and last flops of scan chains 6 to 13 are lane 3's gated buffer
+  registers, which routing clocks 65 ps before the mean arrival. Commit 2341986 puts BUFx4 stages ahead of port
+  registers that global routing shows early (trial E10: 16 registers, 39.5 to 47.6 ps early).
+
+Both commits reach global routing with setup +10.0 ps and hold +10.0 ps (trial E10); their routed block and sign-off
+(run N7) have not landed.
 
 The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
 router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
@@ -99,7 +99,10 @@ Known weaknesses, not yet fixed:
   takes over a loaded net it is far slower: in trial E4, two `HB4xp67` cells drove 9.5 and 12.6 fF at 219 and 250 ps
   and broke setup by 106 ps. Run N3 met setup at global route, but nothing in the flow stops this yet.
 - In trial E7, with smaller buffers under the clock gates, the same repair put an `HB4xp67` on the shared input net of
-  `ret_valid` (172 ps at SS) and lost 93 ps of setup after the tree; in run N4 a 108 ps delay cell sits there too.
+  `ret_valid` (172 ps at SS) and lost 93 ps of setup after the tree; in runs N4 to N6 a 108 ps delay cell sits there
+  too. Since commit 16ec05e the flow steps delay cells with under 60 ps of setup slack down to the smallest that keeps
+  the hold margin; the repair itself still sizes them at the endpoint's load, and cells on paths with more setup slack
+  keep their size.
 - The routed repair stage has no way to add a cell: the detailed router, run again on a routed block of this flow,
   broke the existing wires (trial E6), and why is not known.
 - N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
