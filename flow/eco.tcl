@@ -217,10 +217,11 @@ foreach mode {func shift} {
 read_mode_constraints func
 puts "eco: [dict size $misses] endpoints below $eco_hold_target_ps ps of hold slack in either mode after the swaps"
 
-# Delay cells for what the swaps left, only where the settings allow rerouting
+# Delay cells for what the swaps left, where the settings allow rerouting
 # In trial E6 the detailed router, run again on a routed block after such an insertion, reported 2.8 million
-# violations in its first pass, so the flow leaves the remaining misses to the records unless eco_insert_delay_cells
-# is set.
+# violations in its first pass; that session had extracted the wires itself, which drops the router's patches. With
+# the extraction in a session of its own (trial E11), one delay cell and two rerouted nets converged to no violation
+# in six passes.
 set inserted {}
 set short {}
 set touched {}

@@ -99,4 +99,4 @@ set eco_setup_rounds 8
 # Setup slack in ps that a cell's output must keep above the target before a hold swap to RVT is tried there
 set eco_swap_setup_reserve_ps 15
 # Insert delay cells and reroute for the hold misses that the swaps leave (0: leave them, see flow/eco.tcl)
-set eco_insert_delay_cells 0
+set eco_insert_delay_cells 1

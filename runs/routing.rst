@@ -289,6 +289,31 @@ pins over the slew limit               71              69
 The slew misses of N2b are not the stage's work: they come from nets that N2b's placement left without the slew
 margin that repair now keeps.
 
+Trial E11: a delay cell and a reroute on N6's routed block
+----------------------------------------------------------
+
+Trial E11 ran the routed repair stage of commit 9ed81c6 on run N6's routed database, in a separate build folder on 6
+threads, with two settings overridden: ``eco_insert_delay_cells 1`` and a hold target of 8 ps in place of 3, so that
+the swaps would leave a miss for a delay cell. Since commit d81b16b the stage reads its parasitics from an extraction in
+a session of its own, and the router's patches stay in the wires it keeps; trial E6 ran before that change. The stage
+swapped 25 cells to SLVT and 190 to RVT, left one endpoint below 8 ps, put one delay cell in front of it, unrouted the
+two nets whose pins changed and ran the detailed router again, which converged in six passes and 18 min 45 s::
+
+   eco: 1 delay cells inserted, 0 endpoints without setup slack for a full repair
+   eco: 2 nets unrouted for rerouting
+   [INFO DRT-0199]   Number of violations = 50.
+   [INFO DRT-0199]   Number of violations = 44.
+   [INFO DRT-0199]   Number of violations = 44.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+With the wires extracted again, hold was +7.8 ps in both modes (the delay cell's table fell 0.2 ps short of the 8 ps
+target) and setup -3.1 ps, against -2.9 ps after N6's own repair, which made 20 RVT swaps instead of 190. The router
+broke no existing wire, so the 2.8 million violations of trial E6 are put down to the patches that extraction dropped
+in that session. The commit that follows 9ed81c6 turns ``eco_insert_delay_cells`` on: the cells go in only for endpoints
+that the swaps leave below the target, and none were left in runs N6 and N7. No sign-off run has read E11's block.
+
 Trials E7 and E7b: the trees under the per-entry clock gates
 ------------------------------------------------------------
 

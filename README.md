@@ -76,10 +76,11 @@ Both commits reach global routing with setup +10.0 ps and hold +10.0 ps (trial E
 
 The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
 router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
-paths to RVT within the setup slack, and changes no wire. On N5 it took hold from -6.6 to +3.2 ps and setup from -17.5
-to -2.9 ps. Delay cells with rerouting stay behind a setting that is off: on N2b's database the router, run again after
-48 such cells, reported 2.8 million violations in its first pass (trial E6). Every open sign-off item is listed in
-`signoff/pending` with its reason and figure.
+paths to RVT within the setup slack. On N5 it took hold from -6.6 to +3.2 ps and setup from -17.5 to -2.9 ps. Hold
+misses that the swaps leave get delay cells, and the nets whose pins changed are routed again: in trial E11 (a forced
+miss on N6's block) one cell and two nets routed clean in six incremental passes. In trial E6, whose session had
+extracted the wires itself and so dropped the router's patches, the same reroute had broken the block. Every open
+sign-off item is listed in `signoff/pending` with its reason and figure.
 
 Known weaknesses, not yet fixed:
 
@@ -103,8 +104,8 @@ Known weaknesses, not yet fixed:
   too. Since commit 16ec05e the flow steps delay cells with under 60 ps of setup slack down to the smallest that keeps
   the hold margin; the repair itself still sizes them at the endpoint's load, and cells on paths with more setup slack
   keep their size.
-- The routed repair stage has no way to add a cell: the detailed router, run again on a routed block of this flow,
-  broke the existing wires (trial E6), and why is not known.
+- The routed repair's delay cells have been seen once only (trial E11, one cell), and that cell fell 0.2 ps short of
+  its hold target: their delays come from a table at a light load, not from the cell's place in the path.
 - N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
 
 ## Using the repository
