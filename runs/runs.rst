@@ -258,3 +258,13 @@ area without fill, taps or macros.
      - n/a
      - 10,021
      - 42 nets split, 16 port registers behind one or two BUFx4 stages, kept; taken through make as N7 (Trials E9 and E10)
+   * - N7
+     - sign-off
+     - 2341986, make signoff from a clean checkout
+     - 0.0 (routed, flow's extraction, worst +65.3)
+     - 0.0
+     - +3.0 (routed)
+     - 0
+     - 0 after pass 9
+     - 10,021
+     - setup +63.6 ps, slew and port skew pass at sign-off; failed only on the three pending rows it cleared (Run N7)

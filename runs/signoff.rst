@@ -272,3 +272,51 @@ BUFx4 took a port register 28 ps later at global route. Three faults were met on
 legalizer, so both changes edit the database directly; and repair after those edits stopped with
 ``[ERROR EST-0104] inconsistent parasitics state`` until the parasitics were estimated from placement before the global
 route's estimate. Run N7 takes commit 2341986 through ``make signoff`` from a clean checkout.
+
+Run N7: make signoff from a clean checkout of 2341986
+=====================================================
+
+Run N7 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit 2341986 with
+an empty build folder, 2 h 14 min on 8 threads. Up to global routing it gave trial E10's figures to the tenth (+79.5 ps
+after placement, +10.8 ps and +0.1 ps after the tree, +10.0 ps setup and +10.0 ps hold at global route). The detailed
+route took 41 min 44 s::
+
+   [INFO DRT-0199]   Number of violations = 26093.
+   [INFO DRT-0199]   Number of violations = 5079.
+   [INFO DRT-0199]   Number of violations = 3964.
+   [INFO DRT-0199]   Number of violations = 156.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed repair found no setup miss (worst +65.3 ps with the flow's extraction, N6 -17.5 ps) and no slew miss, and
+took hold from -7.2 to +3.0 ps with 16 RVT swaps and no SLVT swap. Sign-off ended::
+
+   SIGNOFF FAIL vcache (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+Slack, clocks and electrical failed only on their pending rows, under which nothing failed any more (``nothing fails
+under the pending row vcache:slack: remove the row``, and the same for the other two); commit 34a31c3 removes them.
+Every item under those rows passed:
+
+===========================  ==============================================  ==============================================
+Check                        N6 (d7f64bc)                                    N7 (2341986)
+===========================  ==============================================  ==============================================
+setup, SS / TT / FF          -3.5 ps (9 endpoints) / +110.3 / +160.8 ps      +63.6 / +171.1 / +211.4 ps
+hold, FF / TT / SS           +3.2 / +11.8 / +18.3 ps                         +3.0 / +11.6 / +18.9 ps
+slew                         42 pins at FF, worst 0.339 ns                   none over, worst 0.277 ns (SS)
+port skew, SS                65.3 ps, 16 of 1,805 port registers             35.2 ps, none of 1,803 over 55.6 ps
+clock slew, TT               49.6 ps                                         53.8 ps (at most 60)
+drop, power                  2.04% (14.3 mV), 46.8 mW                        2.04% (14.3 mV), 46.8 mW
+cells, cell area             66,994, 10,023.9 um2                            67,002, 10,020.6 um2
+===========================  ==============================================  ==============================================
+
+The worst setup path at SS now runs from ``tri_ready`` into ``u_window.retire_register[0]``; ``ret_valid``'s paths have
++171 ps at TT. The worst hold path at FF (+3.0 ps) runs from ``u_lane2.buffer_data[62]`` into its bank's write data.
+Routing, DRC (no marker outside the rules that stock blocks break too), LVS and the other checks passed as in N6. The
+own checks passed on N7's final netlist and database: SLVT 0.2% of 67,002 standard cells, no unknown control output
+after reset, all 16 chains shift their patterns, the floorplan checks, strap tracks of 11.50% on M6 and 24.40% on M7,
+and the track and drop summary. ``runs/signoff.csv`` holds N7's recorded figures and ``runs/layout.png`` its routed
+block.

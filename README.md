@@ -9,8 +9,7 @@ cells and 14 macros.
 
 ![vcache layout](runs/layout.png)
 
-The picture is the routed block of run N5 (routed clean in trial E7b, finished with the repair and GDS of commit
-d81b16b): the control logic at the west end, the three position copies, then the four lanes, each with its two banks
+The picture is the routed block of run N7 (`make signoff` from a clean checkout of commit 2341986): the control logic at the west end, the three position copies, then the four lanes, each with its two banks
 facing one channel. The wires are densest in the west logic and in lane 0's channel, which also holds the window.
 
 ## Targets and results
@@ -25,20 +24,20 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | Return to setup, cycles | at most 7 | 5 | bench `latency`, e2ab18e |
 | Bench, coverage, mutants | pass | 12 of 12 runs, coverage 99.3% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 | signoff function run, e2ab18e |
 | Gate-level bench, equivalence, structure, crossings | pass | pass on the final netlist | whole sign-off run of N2b, e2ab18e |
-| Clock, setup at SS | 1.111 ns, slack not negative | -3.5 ps on 9 endpoints after routing, from a high-fanout net of `ret_valid` (N4: -13.5 ps on 19) | whole sign-off runs of N5 and N4 |
-| Hold at every corner | slack not negative | +3.2 ps at FF, +11.8 ps at TT, +18.3 ps at SS, in both modes, after 20 RVT swaps on the routed block | whole sign-off run of N5 |
-| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | clock slew 49.6 ps, pass; port skew 65.3 ps at SS on 16 of 1,805 port registers (at most 55.6) | whole sign-off run of N5 |
-| Signal slew | at most 0.32 ns | none over at SS and TT; 42 pins at FF, worst 0.339 ns, on two high-fanout nets | whole sign-off run of N5 |
+| Clock, setup at SS | 1.111 ns, slack not negative | +63.6 ps at SS, +171.1 ps at TT, +211.4 ps at FF (N6: -3.5 ps on 9 endpoints) | run N7, 2341986 |
+| Hold at every corner | slack not negative | +3.0 ps at FF, +11.6 ps at TT, +18.9 ps at SS, in both modes, after 16 RVT swaps on the routed block | run N7, 2341986 |
+| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | clock slew 53.8 ps; port skew 35.2 ps at SS, none of 1,803 port registers over 55.6 ps (N6: 65.3 ps) | run N7, 2341986 |
+| Signal slew | at most 0.32 ns | none over at any corner, worst 0.277 ns at SS (N6: 42 pins at FF) | run N7, 2341986 |
 | Outline | 5:1 at 53% utilization | 461.7 x 92.34 um die, 53.25% at the floorplan | flow N2, e2ab18e |
 | Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 at the floorplan | flow N2, e2ab18e |
 | M6 and M7 strap tracks | at most 15% and 25% | 11.50% and 24.40% | flow N3, 3c4d549 |
-| SLVT share | at most 35% of cells | 0.2% of 67,027 cells in the final netlist (91.4% LVT, 8.4% RVT) | own checks on N4, 14ecbcc |
+| SLVT share | at most 35% of cells | 0.2% of 67,002 standard cells in the final netlist | own checks of run N7, 2341986 |
 | Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
-| Overflow at global route | none | 0 | flow N4, 14ecbcc |
-| Detailed routing | no violation | 0 after eight passes, pass at sign-off (N4, with the wide spacing under the per-entry clock gates: 867 after four bounded passes) | whole sign-off run of N5; flow N4, 14ecbcc |
-| Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | whole sign-off run of N5 |
-| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape | whole sign-off run of N5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup slack (-3.5 ps), port skew at SS and slew at FF are open; routing, DRC, LVS and 21 other checks pass | `make signoff` from a clean checkout of d7f64bc (run N6), the same as N5 |
+| Overflow at global route | none | 0 | run N7, 2341986 |
+| Detailed routing | no violation | 0 after nine passes (41 min on 8 threads), pass at sign-off | run N7, 2341986 |
+| Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | run N7, 2341986 |
+| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape | run N7, 2341986 |
+| Sign-off | SIGNOFF PASS | every check item passes; the run ended SIGNOFF FAIL only on the pending rows of slack, clocks and electrical, which had nothing left under them and are removed in 34a31c3 | run N7, `make signoff` from a clean checkout of 2341986 |
 
 ## RTL freeze
 
@@ -54,25 +53,19 @@ the bench and its figures, coverage and mutants, the seven-layer technology set-
 both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
 crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
 
-Open: the block is not signed off. `make signoff` from a clean checkout of commit d7f64bc (run N6, 2 h 18 min on 8
-threads) rebuilt N5 to the digit and ended SIGNOFF OPEN with 24 checks passing, among them routing, DRC and LVS on a
-block routed to no violation, hold at every corner in both modes, clock slew, the static drop (2.04%), power,
-gate-level simulation, equivalence, crossings, structure, placement, grid and macros; the own scripts (scan shift
-through the 16 chains, no unknown control output after reset, the floorplan checks, the SLVT share, strap tracks of
-11.50% and 24.40%, and the track and drop summary) passed on its final netlist and database. Three items stay open,
-with their cause (runs/signoff.rst, trials E9 and E10):
-
-- Setup at SS (-3.5 ps on 9 endpoints): a 110 ps HB4 delay cell that hold repair put on `ret_valid`'s net, with 44 ps
-  more hold slack behind it than asked, and a routed net of 110 loads. Commit 16ec05e steps such delay cells down
-  after hold repair (trial E9: setup after the tree from -3.5 to +40.4 ps).
-- Slew at FF (42 pins, worst 0.339 ns): loads of two nets that placement's repair left with 134 and 110 loads, whose
-  routed wire is five times slower than placement estimated. Commit 2341986 splits nets over 64 loads (trial E10).
-- Port skew at SS (65.3 ps, at most 55.6): the first and last flops of scan chains 6 to 13 are lane 3's gated buffer
-  registers, which routing clocks 65 ps before the mean arrival. Commit 2341986 puts BUFx4 stages ahead of port
-  registers that global routing shows early (trial E10: 16 registers, 39.5 to 47.6 ps early).
-
-Both commits reach global routing with setup +10.0 ps and hold +10.0 ps (trial E10); their routed block and sign-off
-(run N7) have not landed.
+Open: the block is not yet signed off by a run that ended SIGNOFF PASS. `make signoff` from a clean checkout of commit
+2341986 (run N7, 2 h 14 min on 8 threads) passed every item of every check: setup +63.6 ps at SS, hold +3.0 ps at FF
+in both modes, no pin over the slew limit, port skew 35.2 ps, clock slew 53.8 ps, routing with no violation, DRC,
+LVS, the static drop (2.04%), power, gate-level simulation, equivalence, crossings, structure, placement, grid and
+macros; the own scripts (scan shift through the 16 chains, no unknown control output after reset, the floorplan
+checks, the SLVT share, strap tracks of 11.50% and 24.40%, and the track and drop summary) passed on its final netlist
+and database. It ended SIGNOFF FAIL only because the pending rows of slack, clocks and electrical had nothing left
+under them; commit 34a31c3 removes them, and a sign-off run at or after that commit has not landed. The one pending
+row left, limit-cells, lists a locked limit that misstates the requirements: the limit of 104,000 cells is twice the
+52,000 that the requirements plan, so the size check allows 156,000 synthesized cells instead of 78,000 (the block has
+59,835). Run N6 (`make signoff` from a clean
+checkout of d7f64bc) had left setup at -3.5 ps, slew at FF on 42 pins and port skew at 65.3 ps; the causes and the
+changes that closed them (commits 16ec05e and 2341986) are in runs/signoff.rst, trials E9 and E10 and run N7.
 
 The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
 router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
