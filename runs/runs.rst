@@ -268,3 +268,13 @@ area without fill, taps or macros.
      - 0 after pass 9
      - 10,021
      - setup +63.6 ps, slew and port skew pass at sign-off; failed only on the three pending rows it cleared (Run N7)
+   * - N8
+     - sign-off
+     - 34a31c3, make signoff in N7's build folder
+     - 0.0 (routed, flow's extraction, worst +65.3)
+     - 0.0
+     - +3.0 (routed)
+     - 0
+     - 0 (N7's route)
+     - 10,021
+     - repair, final stage, GDS and sign-off redone: SIGNOFF PASS, 27 checks (Run N8: SIGNOFF PASS)

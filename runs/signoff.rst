@@ -320,3 +320,20 @@ own checks passed on N7's final netlist and database: SLVT 0.2% of 67,002 standa
 after reset, all 16 chains shift their patterns, the floorplan checks, strap tracks of 11.50% on M6 and 24.40% on M7,
 and the track and drop summary. ``runs/signoff.csv`` holds N7's recorded figures and ``runs/layout.png`` its routed
 block.
+
+Run N8: SIGNOFF PASS
+====================
+
+Run N8 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` in N7's clone after it was brought
+forward from 2341986 to commit 34a31c3 (the delay-cell setting of 684f4d1 and the three pending rows removed). Make
+found the inputs of every stage up to the detailed route unchanged and redid the routed repair (its script and
+settings had changed), the final stage, the GDS, the sign-off run and the own checks, in 42 min. The repair made N7's
+16 RVT swaps and left no endpoint for a delay cell (``eco: 0 endpoints below 3 ps of hold slack in either mode after
+the swaps``), so the block is N7's. Sign-off ended::
+
+   SIGNOFF PASS vcache: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with N7's figures (setup +63.6 ps at SS, hold +3.0 ps at FF, port skew 35.2 ps, clock slew 53.8 ps, drop 2.04%,
+46.8 mW, 67,002 standard cells), and the own checks passed again. ``lock`` is not applicable because a clone outside
+the project's folder has no lock to compare against; ``antenna`` because the kit has no antenna rules. The recorded
+figures equal N7's, so ``runs/signoff.csv`` is unchanged.

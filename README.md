@@ -37,7 +37,7 @@ Each figure names the run and commit behind it. The run table (Runs) and a recor
 | Detailed routing | no violation | 0 after nine passes (41 min on 8 threads), pass at sign-off | run N7, 2341986 |
 | Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | run N7, 2341986 |
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape | run N7, 2341986 |
-| Sign-off | SIGNOFF PASS | every check item passes; the run ended SIGNOFF FAIL only on the pending rows of slack, clocks and electrical, which had nothing left under them and are removed in 34a31c3 | run N7, `make signoff` from a clean checkout of 2341986 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (N7 passed every item and failed only on the three pending rows it cleared) | run N8, `make signoff` at 34a31c3 in N7's build folder; run N7, clean checkout of 2341986 |
 
 ## RTL freeze
 
@@ -53,19 +53,24 @@ the bench and its figures, coverage and mutants, the seven-layer technology set-
 both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
 crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
 
-Open: the block is not yet signed off by a run that ended SIGNOFF PASS. `make signoff` from a clean checkout of commit
-2341986 (run N7, 2 h 14 min on 8 threads) passed every item of every check: setup +63.6 ps at SS, hold +3.0 ps at FF
-in both modes, no pin over the slew limit, port skew 35.2 ps, clock slew 53.8 ps, routing with no violation, DRC,
-LVS, the static drop (2.04%), power, gate-level simulation, equivalence, crossings, structure, placement, grid and
-macros; the own scripts (scan shift through the 16 chains, no unknown control output after reset, the floorplan
-checks, the SLVT share, strap tracks of 11.50% and 24.40%, and the track and drop summary) passed on its final netlist
-and database. It ended SIGNOFF FAIL only because the pending rows of slack, clocks and electrical had nothing left
-under them; commit 34a31c3 removes them, and a sign-off run at or after that commit has not landed. The one pending
-row left, limit-cells, lists a locked limit that misstates the requirements: the limit of 104,000 cells is twice the
-52,000 that the requirements plan, so the size check allows 156,000 synthesized cells instead of 78,000 (the block has
-59,835). Run N6 (`make signoff` from a clean
-checkout of d7f64bc) had left setup at -3.5 ps, slew at FF on 42 pins and port skew at 65.3 ps; the causes and the
-changes that closed them (commits 16ec05e and 2341986) are in runs/signoff.rst, trials E9 and E10 and run N7.
+Signed off: run N8 ended `SIGNOFF PASS vcache: 27 passed`. `make signoff` from a clean checkout of commit 2341986 (run
+N7, 2 h 14 min on 8 threads) had passed every item of every check: setup +63.6 ps at SS, hold +3.0 ps at FF in both
+modes, no pin over the slew limit, port skew 35.2 ps, clock slew 53.8 ps, routing with no violation, DRC, LVS, the
+static drop (2.04%), power, gate-level simulation, equivalence, crossings, structure, placement, grid and macros, and
+the own scripts (scan shift through the 16 chains, no unknown control output after reset, the floorplan checks, the
+SLVT share, strap tracks of 11.50% and 24.40%, and the track and drop summary) passed on its final netlist and
+database. It ended SIGNOFF FAIL only because the pending rows of slack, clocks and electrical had nothing left under
+them. Commit 34a31c3 removes those rows; at that commit, in N7's build folder, make redid the routed repair (whose
+delay-cell setting 684f4d1 had turned on; it found nothing to insert), the final stage, the GDS, sign-off and the own
+checks (run N8). Every stage up to the detailed route is N7's, from a clean checkout; the commits after 34a31c3
+change only records. Run N6 (`make signoff` from a clean checkout of d7f64bc) had left setup at -3.5 ps, slew at FF
+on 42 pins and port skew at 65.3 ps; the causes and the changes that closed them (commits 16ec05e and 2341986) are in
+runs/signoff.rst, trials E9 and E10 and runs N7 and N8.
+
+Open: the one pending row, limit-cells, lists a locked limit that misstates the requirements: the limit of 104,000
+cells is twice the 52,000 that the requirements plan, so the size check allows 156,000 synthesized cells instead of
+78,000 (the block has 59,835). A whole `make signoff` from a clean checkout at 34a31c3 or later has not run; by the
+stamps of N8 it would redo N7's stages and N8's.
 
 The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
 router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
@@ -100,6 +105,10 @@ Known weaknesses, not yet fixed:
 - The routed repair's delay cells have been seen once only (trial E11, one cell), and that cell fell 0.2 ps short of
   its hold target: their delays come from a table at a light load, not from the cell's place in the path.
 - N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
+- Hold at FF is met by +3.0 ps in N7 and N8, the routed repair's own target: little margin for a top that times the
+  block flat with its own wires and clock.
+- The port register stages at global routing are sized from global-route parasitics; routed, lane 3's registers
+  came out 35.2 ps from the mean in N7, but the routed difference is not checked by the flow, only by sign-off.
 
 ## Using the repository
 
