@@ -69,8 +69,9 @@ runs/signoff.rst, trials E9 and E10 and runs N7 and N8.
 
 Open: the one pending row, limit-cells, lists a locked limit that misstates the requirements: the limit of 104,000
 cells is twice the 52,000 that the requirements plan, so the size check allows 156,000 synthesized cells instead of
-78,000 (the block has 59,835). A whole `make signoff` from a clean checkout at 34a31c3 or later has not run; by the
-stamps of N8 it would redo N7's stages and N8's.
+78,000 (the block has 59,835). A whole `make signoff` from a clean checkout at 34a31c3 or later has not run. In N8,
+make found every stage up to the detailed route unchanged from 2341986, so such a run is expected to give N7's
+stages and N8's; that is not shown yet.
 
 The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
 router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
