@@ -139,7 +139,8 @@ $(REPORTS)/layout.png: $(PICTURE_ODB) scripts/layout_png.tcl
 	@test -s $@ && echo "picture: $@"
 
 # Show each check failing on a bad input: a settings value off the specification, a bank turned away
-# from its channel onto its neighbour, straps at twice the M7 density, and SDC faults
+# from its channel onto its neighbour, a netlist grown past the outline's tolerance, straps at twice the M7
+# density, and SDC faults
 BAD := build/flow_bad
 
 check-floorplan-bad: $(FLOW_DIR)/2_pdn.odb
@@ -148,7 +149,10 @@ check-floorplan-bad: $(FLOW_DIR)/2_pdn.odb
 	! FLOW_OVERRIDES=$(BAD)/settings_override.tcl $(CHECK) -db $< scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 	BAD_ODB=$(BAD)/2_pdn_bad.odb $(CHECK) -db $< scripts/bad_floorplan.tcl 2>&1 | grep '^bad floorplan'
 	! $(CHECK) -db $(BAD)/2_pdn_bad.odb scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
-	@echo "check-floorplan-bad: the check failed on both bad inputs, as it must"
+	BAD_ODB=$(BAD)/2_pdn_grown.odb $(CHECK) -db $< scripts/bad_utilization.tcl 2>&1 | grep '^bad utilization'
+	! $(CHECK) -db $(BAD)/2_pdn_grown.odb scripts/check_floorplan.tcl > $(BAD)/grown.log 2>&1
+	grep 'FAIL utilization' $(BAD)/grown.log
+	@echo "check-floorplan-bad: the check failed on all three bad inputs, as it must"
 
 check-straps-bad: $(FLOW_DIR)/2_taps.odb
 	@mkdir -p $(BAD)/straps/logs

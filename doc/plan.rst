@@ -8,7 +8,7 @@ slot IDs and positions go to setup. Setup then reads the attributes it needs and
 its slots for reuse.
 
 The block is one flat level on ASAP7 with metal layers M1 to M7 only. It runs at 900 MHz (1.111 ns) at the SS corner,
-0.63 V and 100 C, and holds about 52,000 cells and 14 SRAM macros. The ports, the outcome of every transfer and the reset
+0.63 V and 100 C, and holds about 60,000 cells and 14 SRAM macros. The ports, the outcome of every transfer and the reset
 behaviour are given in the interface specification (Vertex cache interface). This page gives the design behind them.
 
 Data flow
@@ -59,7 +59,7 @@ Parameters
 ======================  =======  ==========================================================================
 Parameter               Value    Derivation
 ======================  =======  ==========================================================================
-``WINDOW_DEPTH``        96       trial synthesis gives the cell count nearest 52,000 (run record Window depth)
+``WINDOW_DEPTH``        96       smallest depth allowed, nearest the first plan of 52,000 cells (run record Window depth)
 ``RET_CREDITS``         8        covers the credit loop of about seven clocks (see Return and credits)
 ``MAX_OPEN_TRIANGLES``  64       covers setup's read latency and its input queue at one triangle a clock
 ``BATCH_SIZE``          32       one shader launch batch
@@ -320,11 +320,21 @@ about 500 ps for its wire to the R0 register. The triangle outputs have about 54
 Floorplan
 ---------
 
-The die is a 5:1 strip. The core is sized for 53% utilization, counted as sign-off counts it (cells, taps and macros over
-the core) on the floorplan after the scan swap. From about 52,000 cells the cells take about 7,000 um2 and the macros
-12,921 um2, so the core is about 37,600 um2, or 434 by 87 um. A bank is 84 um tall, so banks stand upright in
-full-height columns, which leaves about 1.3 um above and below each bank. Those slivers are kept free of cells, since
-rows that short get no taps.
+The planned size is 60,000 cells. The first plan gave about 52,000, but trial synthesis at the smallest window depth
+(96) gave 55,958 cells and the frozen RTL 59,835 (run record Window depth from trial synthesis), so 60,000 is the size
+that the limits hold.
+
+The die is a 5:1 strip of 461.700 by 92.340 um (42,633.4 um2), with a core of 459.540 by 90.180 um (334 rows) 1.08 um
+inside each edge. It was derived once, at RTL freeze, for 53% utilization counted as sign-off counts it (cells, taps and
+macros over the core) on the floorplan after the scan swap. In the frozen netlist the cells take 8,939 um2 with every
+flop counted as its scan twin, the macros 12,921.2 um2 and an estimated 5,597 taps 188 um2, so the core needs about
+41,300 um2. The largest 5:1 outline in whole rows that holds this is the one above, at an estimated 53.14% and 53.25% as
+placed. The floorplan stage takes the die and core as fixed settings, so that a later ECO never moves them, and reports
+the utilization at that outline. The floorplan check fails when it strays from 53% by more than half a point, which
+admits the 0.25 points that whole rows and the tap estimate give and about 100 um2 of later netlist change.
+
+A bank is 84 um tall, so banks stand upright in full-height columns, which leaves about 1.3 um above and below each
+bank. Those slivers are kept free of cells, since rows that short get no taps.
 
 From west to east the core holds the index input, lookup, counts, window and launch logic (about 110 um), then the
 position store as three stacked columns around the assembly logic (about 70 um, so that the 384 triangle position pins

@@ -40,25 +40,18 @@ set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set ram_height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $dbu}]
 set interior_taps [expr {floor($logic_width / (2 * $tap_distance))}]
 
-# Size the die at the aspect ratio for the target utilization
-set best {}
-for {set rows 200} {$rows < 1000} {incr rows} {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  set die_width [expr {$die_aspect * $die_height}]
-  set core_width [expr {$die_width - 2 * $core_margin}]
-  set store_share [expr {min(1.0, 2 * ($ram_height + 2 * $macro_halo) / $core_height)}]
-  set taps [expr {$rows * (2 * (5 + 3 * $store_share) + $interior_taps)}]
-  set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
-  set error [expr {abs($utilization - $utilization_target)}]
-  if {$best eq "" || $error < [dict get $best error]} {
-    set best [dict create rows $rows error $error utilization $utilization die_width $die_width \
-      die_height $die_height core_width $core_width core_height $core_height taps $taps]
-  }
-}
-dict with best {}
+# Estimate the utilization at the fixed outline
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {int(floor($core_height / $row_height + 1e-6))}]
+set store_share [expr {min(1.0, 2 * ($ram_height + 2 * $macro_halo) / $core_height)}]
+set taps [expr {$rows * (2 * (5 + 3 * $store_share) + $interior_taps)}]
+set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
 if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
   error "floorplan: core width $core_width um is not a whole number of sites"
+}
+if {abs($core_height / $row_height - $rows) > 1e-6} {
+  error "floorplan: core height $core_height um is not a whole number of rows"
 }
 if {$core_height < $core_height_min} {
   error "floorplan: core height [format %.2f $core_height] um is below $core_height_min um, so the banks no longer stand upright; the plan's fallback turns them R90 into two rows"

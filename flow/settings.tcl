@@ -12,9 +12,11 @@ set synth_driver BUFx4_ASAP7_75t_L
 set synth_load_ff 4.0
 
 # floorplan
-set utilization_target 0.53
-set die_aspect 5.0
+# The outline was derived once from the frozen netlist (specification, Floorplan) and no longer follows the netlist
+set die_width 461.700
+set die_height 92.340
 set core_margin 1.08
+set utilization_target 0.53
 set core_height_min 85.0
 set logic_width 110.0
 set store_width 75.0

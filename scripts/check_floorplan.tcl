@@ -14,6 +14,8 @@ set failures 0
 # Targets of the specification
 set target_utilization 0.53
 set target_aspect 5.0
+set target_die_width 461.700
+set target_die_height 92.340
 set target_chains 16
 set target_slvt_share 0.35
 set target_channel 20.0
@@ -21,8 +23,10 @@ set target_m6_share 0.15
 set target_m7_share 0.25
 set top_routing_level 7
 
-# The die is sized in whole rows at a fixed aspect ratio, which moves utilization by up to a sixth of a
-# point, and the tap count is estimated before the taps exist, which moves it by about as much again
+# The outline is fixed, so only the netlist moves utilization. The frozen netlist sits 0.25 points above the target,
+# since the outline was derived in whole rows at 5:1 from an estimated tap count. Half a point (207 um2 of core)
+# admits that and about 100 um2 of later netlist change, some 1% of the cell area, before the outline must be
+# derived again.
 set utilization_tolerance 0.005
 
 # Record one check's verdict
@@ -145,7 +149,8 @@ proc source_of {net} {
 
 # Check the settings against the specification
 check settings_utilization [expr {$utilization_target == $target_utilization}] "utilization_target $utilization_target, specification $target_utilization"
-check settings_aspect [expr {$die_aspect == $target_aspect}] "die_aspect $die_aspect, specification $target_aspect"
+check settings_outline [expr {$die_width == $target_die_width && $die_height == $target_die_height}] \
+  "die_width $die_width, die_height $die_height um, specification $target_die_width x $target_die_height um"
 check settings_chains [expr {$scan_chain_count == $target_chains}] "scan_chain_count $scan_chain_count, specification $target_chains"
 check settings_channel [expr {$channel_width_min >= $target_channel}] "channel_width_min $channel_width_min um, at least $target_channel um"
 check settings_strap_limits [expr {$m6_track_share_max <= $target_m6_share && $m7_track_share_max <= $target_m7_share}] \
@@ -158,7 +163,8 @@ puts "check floorplan: [expr {$stitched ? {placed and stitched design} : {floorp
 
 # Check the outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
-check outline [expr {abs($aspect - $target_aspect) < 0.002 * $target_aspect}] \
+check outline [expr {abs([um [$die dx]] - $target_die_width) < 1e-3 && abs([um [$die dy]] - $target_die_height) < 1e-3 &&
+  abs($aspect - $target_aspect) < 0.002 * $target_aspect}] \
   [format "die %.3f x %.3f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $aspect]
 
 # Sum areas as signoff counts them
