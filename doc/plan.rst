@@ -314,6 +314,12 @@ buffers for its 50 ps hold. L1 (a 32-to-1 set read, a 27-bit compare and the byp
 compare, victim choice and count update) are each planned at about 650 ps. LVT is the base flavour, and SLVT is allowed
 on at most 35% of the cells.
 
+The routed block keeps at least 6 ps of hold slack at every corner and in both modes, timed alone with its own
+extracted wires. This is the hold margin that the block gives a top that times it flat, with the top's own clock tree
+and wires, where hold inside a block reads some 4 to 6 ps worse than in the block alone. The flow's repairs aim above it,
+at 10 ps after the clock tree and 15 ps at global routing, since detailed routing took up to 17 ps of hold from global
+routing's estimate in run N7, and the routed repair aims at 6 ps.
+
 Ports are registered at their pins. With 555 ps of the period outside the block on the north edge, a return input has
 about 500 ps for its wire to the R0 register. The triangle outputs have about 540 ps.
 

@@ -71,8 +71,9 @@ proc repair_hold_both_modes {margin} {
     error "shift clock period $shift_period is not above the functional $::clock_period_ps ps"
   }
   repair_timing -hold -hold_margin $margin -setup_margin [expr {$shift_period - $::clock_period_ps}]
-  trim_hold_cells $margin
-  set values [hold_summary [dict create]]
+  set sizing [size_hold_cells $margin]
+  read_mode_constraints shift
+  set values [hold_summary $sizing]
   read_mode_constraints func
   set_dont_use $delay_cells
   return $values
@@ -88,55 +89,106 @@ proc hold_summary {values} {
   return $values
 }
 
-# Step the delay cells of hold repair down to the smallest that keeps the hold margin in both modes
-# Hold repair sizes its delay cell at the endpoint's load and leaves the rest of the margin in place: at the tree
-# stage of run N5 an HB4 (36 ps at the fast corner, 110 at the slow) on ret_valid's net left 44 ps of hold slack
-# where 10 were asked, and the same cell took 110 ps of the 28 ps of setup slack into position_data, which routing
-# then turned into a miss of 3.5 ps. Only cells with less functional setup slack than hold_trim_setup_ps are tried,
-# smallest first, against the worst hold slack through the cell at either corner. Called in shift mode; the
-# functional check comes first, and a cell that then misses in shift mode returns to its own size.
-proc trim_hold_cells {margin} {
-  read_mode_constraints func
-  set delay_masters {}
+# Size every hold delay cell in place, at its own load and in its own paths
+# Hold repair picks HB4 throughout (the best delay for its area) and checks its slow delay against setup at the
+# endpoint pin's load, not at the net that the cell then drives: in trial E4 two HB4 cells drove 9.5 and 12.6 fF at
+# 219 and 250 ps and broke setup by 106 ps. Each cell is therefore timed where it stands, at both corners: stepped
+# down while the worst hold slack through it keeps the margin, up while it misses, and down again where its slow
+# delay takes the setup slack through it below hold_setup_floor_ps, which leaves that hold miss to the routed repair.
+# Functional mode goes first; shift mode then steps up the cells whose scan paths miss, each judged again for setup
+# in functional mode.
+proc size_hold_cells {margin} {
+  set masters {}
   foreach name $::hold_delay_cells {
-    lappend delay_masters [[ord::get_db] findMaster $name]
+    lappend masters [[ord::get_db] findMaster $name]
   }
-  set candidates {}
+  set top [expr {[llength $masters] - 1}]
+  set cells {}
+  set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    set rank [lsearch -exact $delay_masters [$inst getMaster]]
-    if {$rank <= 0} {
-      continue
-    }
-    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
-    if {$setup < $::hold_trim_setup_ps} {
-      lappend candidates [list $inst $rank $setup]
+    set rank [lsearch -exact $masters [$inst getMaster]]
+    if {$rank >= 0} {
+      lappend cells $inst
+      dict set before [$inst getName] $rank
     }
   }
-  set trimmed {}
-  foreach entry [lsort -real -index 2 $candidates] {
-    lassign $entry inst rank setup
+
+  # Size in functional mode
+  read_mode_constraints func
+  set floor $::hold_setup_floor_ps
+  set setup_short {}
+  foreach inst $cells {
     set pin [get_pins [$inst getName]/Y]
-    set original [$inst getMaster]
-    for {set smaller 0} {$smaller < $rank} {incr smaller} {
-      $inst swapMaster [lindex $delay_masters $smaller]
-      if {[get_property $pin slack_min] >= $margin} {
-        lappend trimmed $inst $original
-        break
+    set rank [lsearch -exact $masters [$inst getMaster]]
+    if {[get_property $pin slack_min] >= $margin} {
+      while {$rank > 0} {
+        $inst swapMaster [lindex $masters [expr {$rank - 1}]]
+        if {[get_property $pin slack_min] < $margin} {
+          $inst swapMaster [lindex $masters $rank]
+          break
+        }
+        incr rank -1
+      }
+    } else {
+      while {$rank < $top && [get_property $pin slack_min] < $margin} {
+        incr rank
+        $inst swapMaster [lindex $masters $rank]
       }
     }
-    if {[$inst getMaster] ne $original && [lsearch -exact $trimmed $inst] < 0} {
-      $inst swapMaster $original
+    while {$rank > 0 && [get_property $pin slack_max] < $floor} {
+      incr rank -1
+      $inst swapMaster [lindex $masters $rank]
+    }
+    if {[get_property $pin slack_max] < $floor} {
+      lappend setup_short [$inst getName]
     }
   }
+
+  # Step up for the scan paths, then check each step against functional setup
   read_mode_constraints shift
-  set restored 0
-  foreach {inst original} $trimmed {
+  set raised {}
+  foreach inst $cells {
     set pin [get_pins [$inst getName]/Y]
-    if {[get_property $pin slack_min] < $margin} {
-      $inst swapMaster $original
-      incr restored
+    set rank [lsearch -exact $masters [$inst getMaster]]
+    set start $rank
+    while {$rank < $top && [get_property $pin slack_min] < $margin} {
+      incr rank
+      $inst swapMaster [lindex $masters $rank]
+    }
+    if {$rank > $start} {
+      lappend raised $inst $start
     }
   }
-  puts "trim_hold_cells: [llength $candidates] delay cells under $::hold_trim_setup_ps ps of setup slack,\
-    [expr {[llength $trimmed] / 2}] stepped down, $restored of them back to size for shift mode"
+  read_mode_constraints func
+  set lowered 0
+  foreach {inst start} $raised {
+    set pin [get_pins [$inst getName]/Y]
+    set rank [lsearch -exact $masters [$inst getMaster]]
+    while {$rank > $start && [get_property $pin slack_max] < $floor} {
+      incr rank -1
+      $inst swapMaster [lindex $masters $rank]
+      incr lowered
+    }
+  }
+
+  # Count the changes
+  set down 0
+  set up 0
+  set sizes [dict create]
+  foreach inst $cells {
+    set rank [lsearch -exact $masters [$inst getMaster]]
+    set old [dict get $before [$inst getName]]
+    if {$rank < $old} {
+      incr down
+    } elseif {$rank > $old} {
+      incr up
+    }
+    dict incr sizes [lindex $::hold_delay_cells $rank]
+  }
+  puts "size_hold_cells: [llength $cells] delay cells timed in place, $down stepped down, $up stepped up,\
+    [expr {[llength $raised] / 2}] raised for shift mode ($lowered steps of them taken back for setup),\
+    [llength $setup_short] under $floor ps of setup slack at the smallest size"
+  puts "size_hold_cells: [lsort -stride 2 -index 0 $sizes]"
+  return [dict create delay_cells [llength $cells] delay_cells_down $down delay_cells_up $up \
+    delay_cells_setup_short [llength $setup_short]]
 }

@@ -204,103 +204,138 @@ foreach swap [lreverse $shift_swaps] {
 }
 puts "eco: [llength $hold_swaps] cells swapped to RVT on hold paths"
 
-# Collect the hold misses that remain at the fast corner in both modes
-set misses [dict create]
-foreach mode {func shift} {
-  read_mode_constraints $mode
-  foreach {name slack} [endpoints_below min fast $eco_hold_target_ps] {
-    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
-      dict set misses $name $slack
+# Collect the hold misses at the fast corner of each mode
+proc hold_misses {} {
+  set misses [dict create func {} shift {}]
+  foreach mode {func shift} {
+    read_mode_constraints $mode
+    dict set misses $mode [endpoints_below min fast $::eco_hold_target_ps]
+  }
+  read_mode_constraints func
+  return $misses
+}
+
+# Note every net's pins, to find the nets that an edit touched
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Put a delay cell in front of a load, beside it, and return the new cell
+proc insert_delay_cell {cell load} {
+  if {[get_property $load is_port]} {
+    set box [[sta::sta_to_db_port $load] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+  }
+  set buffer_name eco_hold_[llength $::inserted]
+  insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins $load -location [list \
+    [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+
+  # Find the new cell, which the command names with a number appended, as the load's driver
+  set net [expr {[get_property $load is_port] ? [[sta::sta_to_db_port $load] getNet] : [[sta::sta_to_db_pin $load] getNet]}]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
     }
   }
+  if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+    error "eco: the cell inserted before [get_full_name $load] is not on its net"
+  }
+  lappend ::inserted [$buffer getName]
+  return $buffer
 }
-read_mode_constraints func
-puts "eco: [dict size $misses] endpoints below $eco_hold_target_ps ps of hold slack in either mode after the swaps"
 
-# Delay cells for what the swaps left, where the settings allow rerouting
+# Repair one hold miss with delay cells timed in place, in the mode read last
+# The settings' table of delays at a light load picks the first cell and bounds the setup budget. Each cell is then
+# timed where it stands, with the endpoint's hold slack read again after every insertion or step up, until the target
+# holds or the setup budget, judged at the slow corner in functional mode beforehand, is spent. In trial E11 a cell
+# chosen from the table alone fell 0.2 ps short of its target.
+proc repair_hold_miss {name budget} {
+  set cells {}
+  set slow_delays {}
+  foreach {cell fast slow} $::eco_delay_cells {
+    lappend cells $cell
+    lappend slow_delays [expr {$slow * $::eco_slow_delay_factor}]
+  }
+  set load [endpoint $name]
+  set buffer ""
+  set rank 0
+  while {[hold_slack $name] < $::eco_hold_target_ps} {
+    if {$buffer ne "" && $rank < [llength $cells] - 1 &&
+        [lindex $slow_delays [expr {$rank + 1}]] - [lindex $slow_delays $rank] <= $budget} {
+      set budget [expr {$budget - [lindex $slow_delays [expr {$rank + 1}]] + [lindex $slow_delays $rank]}]
+      incr rank
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $cells $rank]]
+    } elseif {[lindex $slow_delays 0] <= $budget} {
+      if {$buffer ne ""} {
+        set load [get_pins [$buffer getName]/A]
+      }
+      set rank 0
+      set budget [expr {$budget - [lindex $slow_delays 0]}]
+      set buffer [insert_delay_cell [lindex $cells 0] $load]
+    } else {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Delay cells for the hold misses that the swaps left, in rounds of insertion, rerouting and extraction
 # In trial E6 the detailed router, run again on a routed block after such an insertion, reported 2.8 million
 # violations in its first pass; that session had extracted the wires itself, which drops the router's patches. With
 # the extraction in a session of its own (trial E11), one delay cell and two rerouted nets converged to no violation
-# in six passes.
+# in six passes. Each round judges the cells with the wires extracted again, since the cells' own wires change
+# their delays.
 set inserted {}
 set short {}
 set touched {}
-if {$eco_insert_delay_cells && [dict size $misses] > 0} {
-  # Take the fill out and note every net's pins
+set hold_rounds 0
+set misses [hold_misses]
+puts "eco: [llength [dict get $misses func]] and [llength [dict get $misses shift]] endpoints (functional, shift)\
+  below $eco_hold_target_ps ps of hold slack after the swaps"
+while {$eco_insert_delay_cells && [llength [concat {*}[dict values $misses]]] > 0 && $hold_rounds < $eco_hold_rounds} {
+  incr hold_rounds
   remove_fillers
-  proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      set names {}
-      foreach iterm [$net getITerms] {
-        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-      foreach bterm [$net getBTerms] {
-        lappend names [$bterm getName]
-      }
-      dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-  }
   set pins_before [net_pins $block]
   global_route -start_incremental
 
-  # Put delay cells in front of each hold miss, as few as cover it, within its setup slack at the slow corner
-  # Each cell's delay comes from the settings' table of fast and slow delays at a light load.
-  set inserted {}
-  set short {}
-  dict for {name slack} $misses {
-    set deficit [expr {$eco_hold_target_ps - $slack}]
-    set budget [expr {[setup_slack $name] - $eco_setup_target_ps}]
-    set load [endpoint $name]
-    while {$deficit > 0} {
-      set choice ""
-      foreach {cell fast slow} $eco_delay_cells {
-        if {$slow * $eco_slow_delay_factor > $budget} {
-          break
-        }
-        set choice [list $cell $fast $slow]
-        if {$fast >= $deficit} {
-          break
-        }
-      }
-      if {$choice eq ""} {
-        lappend short $name
-        break
-      }
-      lassign $choice cell fast slow
-      if {[get_property $load is_port]} {
-        set box [[sta::sta_to_db_port $load] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      } else {
-        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-      }
-      set buffer_name eco_hold_[llength $inserted]
-      insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins $load -location [list \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
-      set deficit [expr {$deficit - $fast}]
-      set budget [expr {$budget - $slow * $eco_slow_delay_factor}]
-
-      # Find the new cell, which the command names with a number appended, as the load's driver
-      set net [expr {[get_property $load is_port] ? [[sta::sta_to_db_port $load] getNet] : [[sta::sta_to_db_pin $load] getNet]}]
-      set buffer ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [$iterm getInst]
-        }
-      }
-      if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
-        error "eco: the cell inserted before $name is not on its net"
-      }
-      lappend inserted [$buffer getName]
-      set load [get_pins [$buffer getName]/A]
+  # Read the functional setup budget of every miss, then repair each mode's misses in that mode
+  set budgets [dict create]
+  foreach mode {func shift} {
+    foreach {name slack} [dict get $misses $mode] {
+      dict set budgets $name [expr {[setup_slack $name] - $eco_setup_target_ps}]
     }
   }
-  puts "eco: [llength $inserted] delay cells inserted, [llength $short] endpoints without setup slack for a full repair"
+  set short {}
+  set count [llength $inserted]
+  foreach mode {func shift} {
+    read_mode_constraints $mode
+    foreach {name slack} [dict get $misses $mode] {
+      if {![repair_hold_miss $name [dict get $budgets $name]]} {
+        lappend short $name
+      }
+    }
+  }
+  read_mode_constraints func
+  puts "eco: round $hold_rounds, [expr {[llength $inserted] - $count}] delay cells inserted,\
+    [llength $short] endpoints without setup slack for a full repair"
   foreach name $short {
     puts "eco: hold left short at $name"
   }
@@ -320,17 +355,18 @@ if {$eco_insert_delay_cells && [dict size $misses] > 0} {
   check_placement -verbose
 
   # Unroute each net whose pins changed, and route them again with the fill back in place
-  set touched {}
+  set unrouted 0
   dict for {name pins} [net_pins $block] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       lappend touched $name
+      incr unrouted
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
   }
-  puts "eco: [llength $touched] nets unrouted for rerouting"
+  puts "eco: round $hold_rounds, $unrouted nets unrouted for rerouting"
   global_route -end_incremental
   set fillers {}
   foreach cell $fill_cells {
@@ -344,19 +380,27 @@ if {$eco_insert_delay_cells && [dict size $misses] > 0} {
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
   detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-} else {
-  set short [dict keys $misses]
+  # Time the round with its own wires extracted
+  write_stage 5_eco
+  extract_routed 5_eco 5_eco
+  set misses [hold_misses]
+  puts "eco: round $hold_rounds, [llength [dict get $misses func]] and [llength [dict get $misses shift]] endpoints\
+    (functional, shift) below $eco_hold_target_ps ps of hold slack with the rerouted wires"
 }
+set short [lsort -unique [concat {*}[lmap {name slack} [concat {*}[dict values $misses]] {set name}]]]
+set touched [lsort -unique $touched]
 
 # Report with the wires extracted again
-write_stage 5_eco
+if {$hold_rounds == 0} {
+  write_stage 5_eco
+  extract_routed 5_eco 5_eco
+}
 set violations 0
 if {[file exists $report_dir/5_eco_drc.rpt]} {
   set handle [open $report_dir/5_eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
-extract_routed 5_eco 5_eco
 set values [report_stage_timing 5_eco]
 set values [hold_summary $values]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/5_eco_hold.txt
@@ -368,6 +412,7 @@ dict set values hold_worst_before_repair_ps [dict get $start hold_worst_ps]
 dict set values slew_violations_before_repair [dict get $start slew_violations]
 dict set values cells_swapped_to_rvt [llength $hold_swaps]
 dict set values delay_cells_inserted [llength $inserted]
+dict set values hold_rounds $hold_rounds
 dict set values hold_endpoints_short [llength $short]
 dict set values cells_swapped_to_slvt $swapped
 dict set values nets_rerouted [llength $touched]

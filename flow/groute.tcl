@@ -163,7 +163,7 @@ if {[balance_port_registers $port_skew_target_ps $port_clock_stage_ps]} {
 }
 repair_static_nets
 repair_timing -setup -repair_tns 100
-set shift_hold [repair_hold_both_modes $hold_margin_ps]
+set shift_hold [repair_hold_both_modes $hold_margin_groute_ps]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_groute_congestion_final.rpt
 check_placement -verbose
@@ -174,6 +174,9 @@ estimate_parasitics -global_routing
 set values [report_stage_timing 5_groute]
 set values [hold_summary $values]
 dict set values shift_hold_worst_ps [dict get $shift_hold hold_worst_ps]
+foreach key {delay_cells delay_cells_down delay_cells_up delay_cells_setup_short} {
+  dict set values $key [dict get $shift_hold $key]
+}
 dict set values wns_before_repair_ps [dict get $start wns_ps]
 set areas [area_summary]
 dict set values cell_area_um2 [format %.1f [dict get $areas cells]]

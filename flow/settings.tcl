@@ -73,8 +73,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_pins {clk rclk wclk}
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin_ps 10
-# Functional setup slack in ps below which a hold delay cell is stepped down to the smallest that keeps the margin
-set hold_trim_setup_ps 60
+# Setup slack in ps at the slow corner that a hold delay cell must leave on its paths (see flow/corners.tcl)
+set hold_setup_floor_ps 20
 set slew_margin_pct 20
 
 # routing
@@ -84,6 +84,9 @@ set port_skew_target_ps 25
 set port_clock_stage_ps 28
 set routing_layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set clock_min_layer M4
+# Hold margin in ps of the repair at global route. Run N7 lost up to 17 ps of hold from global to detailed routing
+# (+10.0 to -7.2 ps at FF), and the routed block must keep the specification's 6 ps.
+set hold_margin_groute_ps 15
 
 # detailed-route
 # Passes of the detailed router at most, counted from 0. With the wide spacing taken off the nets under the per-entry
@@ -95,10 +98,13 @@ set route_end_iteration 64
 # Delay cells with their delay in ps at the fast and the slow corner, at a light load and a sharp input
 set eco_delay_cells {HB1xp67_ASAP7_75t_R 18 43 HB2xp67_ASAP7_75t_R 26 64 HB3xp67_ASAP7_75t_R 34 87 HB4xp67_ASAP7_75t_R 42 112}
 set eco_slow_delay_factor 1.5
-set eco_hold_target_ps 3
+# The specification's hold margin for a top that times the block flat (Timing budget)
+set eco_hold_target_ps 6
 set eco_setup_target_ps 3
 set eco_setup_rounds 8
 # Setup slack in ps that a cell's output must keep above the target before a hold swap to RVT is tried there
 set eco_swap_setup_reserve_ps 15
 # Insert delay cells and reroute for the hold misses that the swaps leave (0: leave them, see flow/eco.tcl)
 set eco_insert_delay_cells 1
+# Rounds of delay-cell insertion, rerouting and extraction at most
+set eco_hold_rounds 3

@@ -14,6 +14,11 @@ synth = "build/synth/vcache.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# Hold margin that the block gives a top that times it flat (specification, Timing budget)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # Modes
 [[mode]]
 name = "func"
