@@ -32,7 +32,7 @@ SETTINGS := flow/settings.tcl
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: platform check-platform synth floorplan ci-flow place cts route eco gds picture check-floorplan check-straps \
-  check-floorplan-bad check-straps-bad check-flow-bad FORCE
+  check-floorplan-bad check-straps-bad check-flow-bad pin-orders check-pin-orders check-pin-orders-bad FORCE
 FORCE:
 
 # Platform
@@ -81,7 +81,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@cat $(REPORTS)/$(1).txt
 endef
 
-$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SDC_FILE),$(FLOORPLAN_SECTIONS)))
+$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl handoff/pin_order.tcl $(SDC_FILE),$(FLOORPLAN_SECTIONS)))
 $(eval $(call stage,2_scan,flow/scan_swap.tcl,$(FLOW_DIR)/2_floorplan.odb flow/scan_swap.tcl,$(FLOORPLAN_SECTIONS)+scan))
 $(eval $(call stage,2_taps,flow/taps.tcl,$(FLOW_DIR)/2_scan.odb flow/taps.tcl,$(FLOORPLAN_SECTIONS)+scan))
 $(eval $(call stage,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_taps.odb flow/pdn.tcl,$(FLOORPLAN_SECTIONS)+scan+power))
@@ -128,6 +128,24 @@ eco: route $(FLOW_DIR)/5_eco.odb
 
 gds: eco $(FLOW_DIR)/6_final.gds
 
+# Pin orders handed to the neighbours, committed in handoff/ and compared with the floorplan stage's
+PIN_ORDER_EDGES := west north south east
+PIN_ORDER_DIR ?= handoff
+
+pin-orders: $(FLOW_DIR)/2_floorplan.odb
+	for edge in $(PIN_ORDER_EDGES); do cp $(REPORTS)/pin_order_$$edge.txt handoff/; done
+
+check-pin-orders: $(FLOW_DIR)/2_floorplan.odb
+	@status=0; \
+	for edge in $(PIN_ORDER_EDGES); do \
+	  if diff -u $(PIN_ORDER_DIR)/pin_order_$$edge.txt $(REPORTS)/pin_order_$$edge.txt; then \
+	    echo "check-pin-orders: $$edge edge matches $(PIN_ORDER_DIR)/pin_order_$$edge.txt"; \
+	  else \
+	    echo "check-pin-orders: FAIL: $$edge edge differs from $(PIN_ORDER_DIR)/pin_order_$$edge.txt"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Layout picture of the latest placed checkpoint
 PICTURE_ODB ?= $(FLOW_DIR)/3_place.odb
 
@@ -139,7 +157,8 @@ $(REPORTS)/layout.png: $(PICTURE_ODB) scripts/layout_png.tcl
 	@test -s $@ && echo "picture: $@"
 
 # Show each check failing on a bad input: a settings value off the specification, a bank turned away
-# from its channel onto its neighbour, straps at twice the M7 density, and SDC faults
+# from its channel onto its neighbour, straps at twice the M7 density, SDC faults, and two pins swapped
+# in a committed pin order
 BAD := build/flow_bad
 
 check-floorplan-bad: $(FLOW_DIR)/2_pdn.odb
@@ -157,6 +176,15 @@ check-straps-bad: $(FLOW_DIR)/2_taps.odb
 	FLOW_DIR=$(BAD)/straps FLOW_OVERRIDES=$(BAD)/straps_override.tcl $(OPENROAD) flow/pdn.tcl > $(BAD)/straps/logs/2_pdn.log 2>&1
 	! $(CHECK) -db $(BAD)/straps/2_pdn.odb scripts/strap_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
 	@echo "check-straps-bad: the check failed on the dense grid, as it must"
+
+check-pin-orders-bad: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(BAD)/pin_orders
+	cp handoff/pin_order_*.txt $(BAD)/pin_orders/
+	awk 'NR == 4 { held = $$0; next } NR == 5 { printf "%-20s %s\n", $$1, substr(held, 22); split(held, first); \
+	  printf "%-20s %s\n", first[1], substr($$0, 22); next } { print }' handoff/pin_order_west.txt > $(BAD)/pin_orders/pin_order_west.txt
+	! $(MAKE) --no-print-directory check-pin-orders PIN_ORDER_DIR=$(BAD)/pin_orders | tee $(BAD)/pin_orders/check.log
+	grep -q 'FAIL: west edge differs' $(BAD)/pin_orders/check.log
+	@echo "check-pin-orders-bad: the check failed on the swapped pins, as it must"
 
 check-flow-bad: $(NETLIST)
 	@mkdir -p $(BAD)/sdc
@@ -188,7 +216,7 @@ checks: $(NETLIST)
 # Each own check failing on a bad input
 faults: $(FLOW_DIR)/2_pdn.odb $(NETLIST)
 	for script in tests/faults/*.sh; do echo "fault demonstration $$script"; bash $$script; done
-	$(MAKE) check-floorplan-bad check-straps-bad check-flow-bad
+	$(MAKE) check-floorplan-bad check-straps-bad check-flow-bad check-pin-orders-bad
 
 # Continuous integration: function, the flow through global placement, early sign-off and the own checks
 SIGNOFF_JOBS ?= $(NUM_THREADS)
@@ -198,6 +226,7 @@ CI_OUT := build/signoff
 ci:
 	signoff run signoff/vcache.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(SIGNOFF_JOBS)
 	$(MAKE) ci-flow
+	$(MAKE) check-pin-orders
 	signoff run signoff/vcache.toml --early $(FLOW_DIR)/3_gplace.odb --out $(CI_OUT)/early -j $(SIGNOFF_JOBS)
 	$(MAKE) checks faults
 

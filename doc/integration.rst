@@ -26,10 +26,11 @@ its timing reports.
 Outline and pins
 ----------------
 
-The block is a strip of 459.0 by 91.8 um. Its long edges face the crossbar (north) and primitive setup (south). The
-floorplan stage writes the pin order of each edge to ``build/flow/reports/pin_order_EDGE.txt``, one line a pin with its
-layer and place, west to east on the long edges and south to north on the short ones. Use those files for the
-neighbours' pin orders.
+The block is a strip of 461.7 by 92.34 um. Its long edges face the crossbar (north) and primitive setup (south). The
+pin order of each edge is committed in ``handoff/pin_order_EDGE.txt``, one line a pin with its layer and place, west to
+east on the long edges and south to north on the short ones. Use those files for the neighbours' pin orders. The
+floorplan stage writes them again under ``build/flow/reports/``, and ``make ci`` fails when they differ from the
+committed ones. After a change that moves pins, you copy the new orders into ``handoff/`` with ``make pin-orders``.
 
 ============  ===================================  =========  ======================================================
 Edge          Neighbour                            Layer      Pins

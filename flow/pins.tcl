@@ -184,16 +184,4 @@ dict for {edge pins} $pin_orders {
 }
 
 # Write each neighbour's pin order
-set neighbours [dict create west "index fetch" north "shader-array crossbar" south "primitive setup" east "scan test"]
-dict for {edge pins} $pin_orders {
-  set handle [open $report_dir/pin_order_$edge.txt w]
-  puts $handle "# vcache $edge edge, [dict get $neighbours $edge], [llength $pins] pins, [expr {$edge in {north south} ? {west to east} : {south to north}}]"
-  puts $handle "# written by flow/pins.tcl at the floorplan stage"
-  puts $handle "# pin layer x_um y_um"
-  foreach pin $pins {
-    lassign $pin name layer x y
-    puts $handle [format "%-20s %-3s %9.3f %9.3f" $name $layer $x $y]
-  }
-  close $handle
-  puts "pins: $edge edge, [llength $pins] pins, order in $report_dir/pin_order_$edge.txt"
-}
+source handoff/pin_order.tcl

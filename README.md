@@ -118,15 +118,17 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform of OpenROAD
 Murphi models need `rumur` (Debian package).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the signoff function checks (lock, design, bench,
-coverage, mutants), the flow through global placement, the early sign-off run on the placed database, the own checks and
-their bad-input demonstrations.
+coverage, mutants), the flow through global placement, a comparison of the committed pin orders in `handoff/` with the
+floorplan stage's, the early sign-off run on the placed database, the own checks and their bad-input demonstrations.
 
 | Command | What it does |
 |---|---|
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
+| `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make picture` | the layout picture of the latest placed checkpoint |
@@ -145,6 +147,7 @@ their bad-input demonstrations.
 | `constraints/` | the SDC of each mode |
 | `platform/` | the seven-layer platform generator and its check |
 | `flow/` | one Tcl script per stage, and the settings |
+| `handoff/` | the pin order of each edge for its neighbouring block, generated at the floorplan stage by `handoff/pin_order.tcl` |
 | `scripts/` | the own checks and flow helpers |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the specification, the interface, integration notes and the design review |
