@@ -237,11 +237,17 @@ signoff: gds
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
+# Run name and commit on the first line of the track and IR report
+RUN ?= unnamed
+COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo -modified)
+
 signoff-checks: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_vt_mix.py $(FLOW_DIR)/6_final.v
 	scripts/xprop_reset.sh $(FLOW_DIR)/6_final.v
 	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v --report $(LOGS)/3_gplace.log
 	CHECK_REPORT=$(REPORTS)/check_floorplan_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 	STRAP_REPORT=$(REPORTS)/strap_tracks_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/strap_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
-	python3 scripts/track_ir_report.py --straps $(REPORTS)/strap_tracks_6_final.txt --signoff $(CI_OUT)/vcache/report.json \
-	  --limits signoff/vcache.limits.toml --out $(REPORTS)/track_ir.txt
+	LAYER_REPORT=$(REPORTS)/layer_tracks_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/layer_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
+	python3 scripts/track_ir_report.py --straps $(REPORTS)/strap_tracks_6_final.txt --layers $(REPORTS)/layer_tracks_6_final.txt \
+	  --signoff $(CI_OUT)/vcache/report.json --limits signoff/vcache.limits.toml --run $(RUN) --commit $(COMMIT) \
+	  --out $(REPORTS)/track_ir.txt

@@ -126,7 +126,7 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N9` names the run in the track and IR report) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
@@ -151,4 +151,4 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `scripts/` | the own checks and flow helpers |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the specification, the interface, integration notes and the design review |
-| `runs/` | the run table, run records and the layout picture |
+| `runs/` | the run table, run records, the layout picture and, from the release run on, its track and IR report (`runs/track_ir.txt`) |
