@@ -139,7 +139,9 @@ def main():
     for layer, direction, tracks, grid, macros, signals in layers:
         lines.append(f"{layer:6} {direction:10} {tracks:>7} {grid + '%':>8} {macros + '%':>8} {signals + '%':>8}")
     lines += ["", "Grid counts rails, straps, via metal and the macros' supply pins, with a wire's spacing around each.",
-              "Overlapping keep-outs count once here, so a layer can read below its strap share above."]
+              "Overlapping keep-outs count once here, so a layer can read below its strap share above. The macros'",
+              "obstructions and supply pins come from their abstract views, so the Macros column and the M4 grid",
+              "share are estimates."]
 
     # The macros' power is the specification's analysis power, so power and the drop it causes are estimates
     lines += ["", "Static IR drop (estimates: SRAM power from the specification's analysis power)", ""]
