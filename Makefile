@@ -170,7 +170,7 @@ check-flow-bad: $(NETLIST)
 	@echo "check-flow-bad: the flow stopped on a constraint that matches nothing and on unconstrained outputs, as it must"
 
 # Protocol models, outside CI
-.PHONY: model bench checks faults ci signoff signoff-checks
+.PHONY: model bench checks faults ci signoff signoff-checks clock-insertion
 
 model:
 	model/run_models.sh
@@ -216,3 +216,20 @@ signoff-checks: $(FLOW_DIR)/6_final.odb
 	STRAP_REPORT=$(REPORTS)/strap_tracks_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/strap_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
 	python3 scripts/track_ir_report.py --straps $(REPORTS)/strap_tracks_6_final.txt --signoff $(CI_OUT)/vcache/report.json \
 	  --limits signoff/vcache.limits.toml --out $(REPORTS)/track_ir.txt
+	$(MAKE) clock-insertion
+
+# Clock insertion delay at the port registers, one session a corner
+# The SPEF files default to those that the signoff command extracts, so this runs after it.
+CLOCK_SPEF_SS ?= $(CI_OUT)/vcache/parasitics/SS.spef
+CLOCK_SPEF_TT ?= $(CI_OUT)/vcache/parasitics/TT.spef
+CLOCK_SPEF_FF ?= $(CI_OUT)/vcache/parasitics/FF.spef
+CLOCK_REPORTS := $(foreach corner,SS TT FF,$(REPORTS)/clock_insertion_$(corner).txt)
+
+$(REPORTS)/clock_insertion_%.txt: $(FLOW_DIR)/6_final.odb scripts/clock_insertion.tcl FORCE
+	@mkdir -p $(LOGS) $(REPORTS)
+	CLOCK_CORNER=$* CLOCK_SPEF=$(CLOCK_SPEF_$*) CLOCK_DB=$< CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_insertion.tcl \
+	  > $(LOGS)/clock_insertion_$*.log 2>&1 || (grep -v '^\[INFO ODB' $(LOGS)/clock_insertion_$*.log | tail -20; exit 1)
+
+clock-insertion: $(CLOCK_REPORTS)
+	(echo "Clock insertion delay at the port registers of $(FLOW_DIR)/6_final.odb"; cat $^) > $(REPORTS)/clock_insertion.txt
+	@cat $(REPORTS)/clock_insertion.txt
