@@ -64,7 +64,7 @@ if {$failed} {
 }
 set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $log]
 if {[llength $warnings]} {
-  error "clock_insertion: $corner: [llength $warnings] warnings reading the SPEF, the first: [lindex $warnings 0]"
+  error "clock_insertion: $corner: read_spef warned, the first of [llength $warnings] warnings: [lindex $warnings 0]"
 }
 
 # Check that every driver of a connected net is annotated
