@@ -1,66 +1,203 @@
 Integration notes
 =================
 
-These notes are for you if you place ``vcache`` in the geometry front end and connect it to index fetch, the
-shader-array crossbar and primitive setup. The ports and their protocol are in the interface specification (Vertex
-cache interface). The design behind them is in the specification (Vertex cache specification).
+``vcache`` is the post-transform vertex cache of one geometry front end. It is a flat hard block on ASAP7 with metal
+layers M1 to M7, a long strip whose west edge faces index fetch, whose north edge faces the shader-array crossbar and
+whose south edge faces primitive setup. Scan test reaches it on the east edge. It runs at 900 MHz at the SS corner. The
+ports and their protocol are given in the interface specification (Vertex cache interface), and the design behind them
+in the specification (Vertex cache specification).
 
-Block views
------------
+The figures in these notes come from run N7, the ``make signoff`` from a clean checkout of commit 2341986 that passed
+every sign-off item, whose routed block run N8 signed off unchanged. They are to be brought to the release run. Figures
+that the specification fixes, such as the port budgets, name no run.
 
-``make gds`` writes the block's views under ``build/flow``.
+Outline
+-------
 
-===================  ==========================================================================
-File                 Contents
-===================  ==========================================================================
-``6_final.gds``      layout, with the macros as their abstracts (the kit ships no layout of them)
-``vcache.lef``       abstract for placement in the front end
-``6_final.v``        netlist of the routed block
-``6_final.def``      routed block
-``6_final.odb``      OpenROAD database of the routed block
-===================  ==========================================================================
+The outline was fixed at RTL freeze. Every pin and every supply shape lies inside the die, and the block has no shape
+on M8 or above.
 
-The SDC of each mode is in ``constraints/``. The sign-off command extracts the parasitics itself and writes them with
-its timing reports.
+==============  ====================  =========================================================================
+Item            Size (um)             Place
+==============  ====================  =========================================================================
+die             461.700 x 92.340      origin at the south-west corner
+core            459.540 x 90.180      1.080 um in from every die edge
+==============  ====================  =========================================================================
 
-Outline and pins
-----------------
+Hand-off views
+--------------
 
-The block is a strip of 459.0 by 91.8 um. Its long edges face the crossbar (north) and primitive setup (south). The
-floorplan stage writes the pin order of each edge to ``build/flow/reports/pin_order_EDGE.txt``, one line a pin with its
-layer and place, west to east on the long edges and south to north on the short ones. Use those files for the
-neighbours' pin orders.
+``make views`` writes the hand-off views into ``build/views/`` from the final database of the flow
+(``build/flow/6_final.odb``), and ``make signoff`` runs it. Each Liberty view and each SPEF is written in an OpenROAD
+session of its own, at one corner.
 
-============  ===================================  =========  ======================================================
-Edge          Neighbour                            Layer      Pins
-============  ===================================  =========  ======================================================
-west          index fetch                          M4         ``idx_*``, ``rst_n``
-north         shader-array crossbar                M5         ``clk`` at the middle, ``launch_*`` above the launch
-                                                              logic, ``ret_*`` control at the west end of lane 0,
-                                                              each lane's 128 ``ret_data`` bits above its channel
-south         primitive setup                      M5         ``attr_req_*`` and ``attr_rel_*`` at the west end,
-                                                              ``tri_*`` below the position store, each lane's 128
-                                                              ``attr_rsp_data`` bits below its channel
-east          test                                 M4         ``scan_*``
-============  ===================================  =========  ======================================================
+===============================  ===========================================================================
+File                             Contents
+===============================  ===========================================================================
+``vcache.gds``                   layout, with the SRAM macros as their abstracts, since the kit has no layout of them
+``vcache.lef``                   abstract with every signal pin, the VDD and VSS pins on M7 at both long edges, and
+                                 obstructions on M1 to M7
+``vcache_<mode>_<corner>.lib``   timing model of mode ``func`` or ``shift`` at corner ``ss``, ``tt`` or ``ff``,
+                                 from the routed block with its extracted parasitics
+``vcache.v``                     routed netlist without the physical cells (taps, fill and decap)
+``vcache_physical.v``            routed netlist with the physical cells
+``vcache_<corner>.spef``         parasitics of the routed block at corner ``ss``, ``tt`` or ``ff``
+``vcache_<mode>.sdc``            constraints of mode ``func`` or ``shift``, in which the port delays are plain
+                                 numbers and nothing sources a file of an installed tool
+===============================  ===========================================================================
 
-Clock, reset and test
----------------------
+The SRAM macros have a typical Liberty view only, which the block's SDC derates by 10% each way. Timing in the views
+that passes through a macro is therefore an estimate at every corner.
 
-Drive ``clk`` at 900 MHz in functional mode and at 100 MHz or less in scan shift. Every port is registered at its pin
-and timed against the block's mean clock arrival, so deliver ``clk`` to the block's pin with the latency that your
-neighbours' registers see, and keep your side of each path within the budgets of the SDC (390 ps on the west edge,
-555 ps on the north edge and 445 ps on the south edge, of the 1.111 ns period).
+Pins
+----
 
-``rst_n`` is synchronous and active low. While it is low, the crossbar must drop this cache's launches in flight and
-zero its credits, and setup must drop the triangles it holds. After reset the cache grants its return credits itself.
+The pin order of each edge is committed as ``handoff/pin_order_<edge>.txt``, with one line for each pin that gives its
+layer and the place of its centre in um. The long edges are listed west to east and the short edges south to north.
+The floorplan stage writes the same files from the pin placement in every build, so you can lay out each neighbour's
+pins from them. The places below are the ranges of centres in run N7.
 
-Hold ``scan_en`` low in functional mode. The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Each cell inverts,
-and the floorplan stage's log gives the length of each chain.
+======  ========================  =====  =====  ==================================================================
+Edge    Neighbour                 Layer  Pins   Place of the pins (um)
+======  ========================  =====  =====  ==================================================================
+west    index fetch               M4     71     ``rst_n`` and ``idx_*`` at y 42.828 to 49.548, ``idx_data`` last
+north   shader-array crossbar     M5     592    ``launch_*`` at x 91.452 to 97.788, ``ret_*`` control at x 184.620
+                                                to 186.732, ``ret_data`` of lane 0 to 3 at x 214.284, 282.924,
+                                                351.564 and 420.204 (12.192 um each), ``clk`` at x 230.892
+south   primitive setup           M5     954    ``attr_req_*`` and ``attr_rel_*`` at x 9.084 to 15.228, ``tri_*``
+                                                at x 112.044 to 170.652, ``attr_rsp_valid`` at x 214.236,
+                                                ``attr_rsp_data`` of lane 0 to 3 from x 214.332, 282.924, 351.564
+                                                and 420.204 (12.192 um each)
+east    scan test                 M4     33     ``scan_out[k]`` and ``scan_in[k]`` in pairs from y 3.804 to 88.572,
+                                                ``scan_en`` at y 46.188
+======  ========================  =====  =====  ==================================================================
+
+Each lane's 128 bits of ``ret_data`` and ``attr_rsp_data`` lie right above and below that lane's channel between its two
+banks. Your crossbar and setup should bring each lane's bits to that stretch of the edge, because the block never
+carries a 512-bit bus along the strip.
+
+Clock
+-----
+
+Drive ``clk`` at 900 MHz (1.111 ns) in functional mode and at 100 MHz (10 ns) in scan shift. The block's tree starts
+at the ``clk`` pin in the middle of the north edge, and its registers on port paths lie within 5% of the period of the
+mean clock arrival (Vertex cache specification, Clocking and test).
+
+Your tree must deliver the clock to the neighbours' registers on these paths with the same insertion delay as the
+block's port registers, so that the port budgets below hold. The port registers are the registers that an input other
+than ``clk`` and ``scan_en`` reaches, or that reach an output, through logic alone. Run N7 has 1,803 of them, 1,287 fed
+from inputs and 982 driving outputs, some both. Their clock arrival from the ``clk`` pin was as follows.
+
+======  ==============  ==========  ===============  =============
+Corner  Port registers  Mean (ps)   Earliest (ps)    Latest (ps)
+======  ==============  ==========  ===============  =============
+SS      1,803           335.5       314.7            351.5
+TT      1,803           253.2       236.6            265.6
+FF      1,803           206.9       192.3            218.2
+======  ==============  ==========  ===============  =============
+
+Each arrival is midway between the early and the late arrival of the rising edge under the SDC's 5% derate, which
+equals the arrival without derate. ``make clock-insertion`` measures it on the routed block with the Liberty and the
+SPEF of one corner in each session, and writes ``build/flow/reports/clock_insertion.txt``. It takes the SPEF files
+from ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT`` and ``CLOCK_SPEF_FF``, by default those that the sign-off run extracts.
+
+The SDC counts the port budgets from the register nearest the mean arrival of all the block's registers. In run N7
+that mean was 349.9 ps at SS, 263.0 ps at TT and 214.3 ps at FF (the sign-off run's clock figures), 7 to 14 ps later
+than the port registers' mean.
+
+Port budgets
+------------
+
+The block's SDC (``constraints/vcache_<mode>.sdc``) gives each interface the maximum delay below outside the block,
+counted from the clock edge at the block's mean register arrival. An input must arrive within its budget after that
+edge, and an output leaves you its budget before the next edge. The minimum delay is 0 in both modes, so an input must
+not change before the edge, and your path from an output pin to its register must cover that register's hold time.
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driving it and a load of 4 fF, so your drivers must be at least as
+strong and your loads at most as large. The clock carries 33 ps of setup and 8 ps of hold uncertainty.
+
+===================================  =====  ========================================  ===========  ===========
+Interface                            Edge   Ports                                     ``func``     ``shift``
+===================================  =====  ========================================  ===========  ===========
+index and configuration, reset       west   ``idx_*``, ``rst_n``                      390 ps       390 ps
+shader launch                        north  ``launch_*``                              555 ps       555 ps
+shader return                        north  ``ret_*``                                 555 ps       555 ps
+triangle descriptor                  south  ``tri_*``                                 445 ps       445 ps
+attribute read and release           south  ``attr_*``                                445 ps       445 ps
+scan                                 east   ``scan_en``, ``scan_in``, ``scan_out``    390 ps       3.0 ns
+===================================  =====  ========================================  ===========  ===========
+
+The period is 1.111 ns in ``func`` and 10 ns in ``shift``. The scan ports are idle in functional mode but are still
+timed. The same budgets are the sign-off limits of the block.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and it has the west edge's budget. Let cycle E be the clock period
+after the first edge that samples ``rst_n`` high. The block accepts nothing while ``rst_n`` is low and through cycle E.
+It grants its ``RET_CREDITS`` (8) return credits in cycles E+1 to E+8, one a cycle, and ``idx_ready`` and
+``attr_req_ready`` may be high from cycle E+1 (Vertex cache interface, Reset). A reset empties the cache and returns
+its configuration to the reset value, so each neighbour must drop what it holds for the block while ``rst_n`` is low.
+
+=======================  ============================================================================================
+Neighbour                While ``rst_n`` is low
+=======================  ============================================================================================
+shader-array crossbar    drops this cache's launches in flight and zeroes its return credits, so that no beat of the
+                         old slots returns after reset
+primitive setup          drops the triangles it holds, its outstanding attribute reads and its pending releases, and
+                         never releases a triangle emitted before the reset
+index fetch              drops nothing, since a beat is taken only with ``idx_ready``, but the draw in progress is
+                         lost and the configuration is back at its reset values, so it must send a configuration
+                         packet before a draw that needs other settings
+=======================  ============================================================================================
+
+A draw cut by reset ends without its end-of-draw beat on ``tri_``.
+
+Scan
+----
+
+Hold ``scan_en`` low in functional mode. With ``scan_en`` high, the 16 chains shift from ``scan_in[k]`` to
+``scan_out[k]`` at each rising edge of ``clk``. Every cell of a chain inverts, so a chain with an odd number of cells
+shifts out the complement of what it takes in. The layout flow stitches the chains by place after global placement,
+and the chain report in that stage's log gives each chain's length and its first and last cell. ``make
+signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``). The chains of
+run N7 were these.
+
+==========  ==========  ================  ==========================================
+Chains      Cells       Output            First and last cells
+==========  ==========  ================  ==========================================
+0 to 4      650 each    not inverted      ``attr_rsp_data`` output registers
+5           651         inverted          ``attr_rsp_data`` output registers
+6 to 9      650 each    not inverted      lane 3 ``buffer_data`` registers
+10          651         inverted          lane 3 ``buffer_data`` registers
+11 and 12   650 each    not inverted      lane 3 ``buffer_data`` registers
+13 and 14   650 each    not inverted      lane 3 ``beat_data`` registers
+15          651         inverted          lane 3 ``beat_data`` registers
+==========  ==========  ================  ==========================================
+
+A full load therefore takes 651 shift clocks, 6.51 us at 100 MHz. The chains hold all 10,403 registers of the block.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on straps of M5 (vertical), M6 (horizontal) and M7 (vertical). The M7
-straps run the full height of the block and must be fed at both long edges. The static drop figures assume feed points
-at every M7 strap end on the north and south edges. The block takes no power from M8 or M9, and has no shapes there.
+The block has one supply pair, VDD and VSS. M1 and M2 carry the rails, and straps run on M5 (vertical), M6 (horizontal)
+and M7 (vertical). The 160 M7 straps, 80 of VDD and 80 of VSS, are 0.544 um wide at a pitch of 5.76 um for each net and
+run the full height of the block. The chip must feed every one of them at both ends, on the north and on the south die
+edge, which gives 160 feed points for each net. VDD straps are centred at x 3.192 + 5.76 n um and VSS straps at x 2.520
++ 5.76 n um, for n from 0 to 79. The feed points are listed in the sign-off configuration (``signoff/vcache.toml``,
+``[power]``), and the power grid stage writes them in ``build/flow/reports/power_sources.txt``.
+
+The static drop of run N7 was found with ideal supplies at those feed points, at the TT corner (0.7 V), on the bench's
+sustained workload. These figures are estimates, because the 29.20 mW of the SRAM macros rests on the specification's
+analysis power (2.8 mW for each bank and 1.1 mW for each position macro).
+
+=====================  ==================================  =================
+Figure                 Run N7 (estimate)                   Specification
+=====================  ==================================  =================
+power                  46.81 mW, of which macros 29.20 mW
+drop on VDD            2.00% (14.0 mV)                     at most 2.5%
+drop on VSS            2.04% (14.3 mV)                     at most 2.5%
+=====================  ==================================  =================
+
+The specification's 2.5% is shared between the levels, because their drops add. The block takes 2.00% on VDD and
+2.04% on VSS, so your grid may drop at most 0.50% on VDD and 0.46% on VSS (3.5 and 3.2 mV at 0.7 V) up to the feed
+points. A feed at fewer points, or at one long edge only, raises the block's own drop above these figures.
