@@ -227,6 +227,7 @@ CLOCK_REPORTS := $(foreach corner,SS TT FF,$(REPORTS)/clock_insertion_$(corner).
 
 $(REPORTS)/clock_insertion_%.txt: $(FLOW_DIR)/6_final.odb scripts/clock_insertion.tcl FORCE
 	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $@ $(REPORTS)/clock_insertion.txt
 	CLOCK_CORNER=$* CLOCK_SPEF=$(CLOCK_SPEF_$*) CLOCK_DB=$< CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_insertion.tcl \
 	  > $(LOGS)/clock_insertion_$*.log 2>&1 || (grep -v '^\[INFO ODB' $(LOGS)/clock_insertion_$*.log | tail -20; exit 1)
 

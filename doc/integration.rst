@@ -99,7 +99,8 @@ FF      1,803           206.9       192.3            218.2
 Each arrival is midway between the early and the late arrival of the rising edge under the SDC's 5% derate, which
 equals the arrival without derate. ``make clock-insertion`` measures it on the routed block with the Liberty and the
 SPEF of one corner in each session, and writes ``build/flow/reports/clock_insertion.txt``. It takes the SPEF files
-from ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT`` and ``CLOCK_SPEF_FF``, by default those that the sign-off run extracts.
+from ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT`` and ``CLOCK_SPEF_FF``, by default those that the sign-off run extracts. In
+run N7 those three files hold the same wire RC, so the corners differ by the cells' Liberty alone.
 
 The SDC counts the port budgets from the register nearest the mean arrival of all the block's registers. In run N7
 that mean was 349.9 ps at SS, 263.0 ps at TT and 214.3 ps at FF (the sign-off run's clock figures), 7 to 14 ps later
