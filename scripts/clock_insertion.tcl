@@ -99,7 +99,8 @@ if {![get_property [get_clocks clk] is_propagated]} {
 
 # Find the port registers as the global route stage does
 # Registers reached from an input port other than the clock and the scan enable through logic only, and registers
-# that reach an output port through logic only. Macros and clock gates end the search.
+# that reach an output port through logic only. Macros and clock gates end the search. The search is that of
+# port_registers in flow/groute.tcl, copied here so that this report leaves the stage's inputs unchanged.
 set registers [dict create]
 set seen [dict create]
 set queue {}
@@ -152,8 +153,8 @@ if {![dict size $registers]} {
 }
 
 # Measure each port register's rising clock arrival, midway between early and late
-# The SDC derates every delay by 5% each way, so the midpoint is the arrival without derate, and it is also the
-# arrival from which the SDC counts the port budgets.
+# The SDC derates every delay by 5% each way, so the midpoint is the arrival without derate, which is also how the
+# SDC's port budgets take a register's arrival.
 puts "clock_insertion: $corner: timing the clock to [dict size $registers] port registers"
 set arrivals {}
 set input_count 0
