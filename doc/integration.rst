@@ -14,8 +14,8 @@ that the specification fixes, such as the port budgets, name no run.
 Outline
 -------
 
-The outline was fixed at RTL freeze. Every pin and every supply shape lies inside the die, and the block has no shape
-on M8 or above.
+The outline was fixed at RTL freeze, and run N7 was built on it. Every pin and every supply shape lies inside the die,
+and the block has no shape on M8 or above.
 
 ==============  ====================  =========================================================================
 Item            Size (um)             Place
