@@ -129,6 +129,7 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N9` names the run in the track and IR report) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
+| `make clock-insertion` | the clock arrival at the port registers at SS, TT and FF on the routed block, with the sign-off run's parasitics unless `CLOCK_SPEF_SS`, `CLOCK_SPEF_TT` and `CLOCK_SPEF_FF` name others (run by `make signoff`) |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make picture` | the layout picture of the latest placed checkpoint |
