@@ -65,15 +65,18 @@ proc repair_hold_both_modes {margin} {
   unset_dont_use $delay_cells
   read_mode_constraints func
   repair_timing -hold -hold_margin $margin
+  set sized [size_hold_cells $margin func {}]
   read_mode_constraints shift
   set shift_period [get_property [get_clocks clk] period]
   if {$shift_period <= $::clock_period_ps} {
     error "shift clock period $shift_period is not above the functional $::clock_period_ps ps"
   }
   repair_timing -hold -hold_margin $margin -setup_margin [expr {$shift_period - $::clock_period_ps}]
-  set sizing [size_hold_cells $margin]
+  size_hold_cells $margin shift [dict get $sized cells]
+  read_mode_constraints func
+  set floor [hold_setup_floor]
   read_mode_constraints shift
-  set values [hold_summary $sizing]
+  set values [hold_summary $floor]
   read_mode_constraints func
   set_dont_use $delay_cells
   return $values
@@ -89,45 +92,66 @@ proc hold_summary {values} {
   return $values
 }
 
-# Size every hold delay cell in place, at its own load and in its own paths
+# Return the hold delay cells and each one's size, as an index into hold_delay_cells
+proc hold_delay_ranks {} {
+  set masters {}
+  foreach name $::hold_delay_cells {
+    lappend masters [[ord::get_db] findMaster $name]
+  }
+  set ranks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set rank [lsearch -exact $masters [$inst getMaster]]
+    if {$rank >= 0} {
+      dict set ranks $inst $rank
+    }
+  }
+  return $ranks
+}
+
+# Size every hold delay cell in place, at its own load and in its own paths, in the mode read last
 # Hold repair picks HB4 throughout (the best delay for its area) and checks its slow delay against setup at the
 # endpoint pin's load, not at the net that the cell then drives: in trial E4 two HB4 cells drove 9.5 and 12.6 fF at
 # 219 and 250 ps and broke setup by 106 ps. Each cell is therefore timed where it stands, at both corners: stepped
-# down while the worst hold slack through it keeps the margin, up while it misses, and down again where its slow
-# delay takes the setup slack through it below hold_setup_floor_ps, which leaves that hold miss to the routed repair.
-# Functional mode goes first; shift mode then steps up the cells whose scan paths miss, each judged again for setup
-# in functional mode.
-proc size_hold_cells {margin} {
+# down to the smallest size that the cells' fast delays in the settings say keeps the margin, then up one size at a
+# time until the worst hold slack through it does, or stepped up while it misses. A cell that the mode does not time
+# is left as it is, and in shift mode, which times no data input, only the cells that its own repair added are
+# stepped down.
+proc size_hold_cells {margin mode earlier} {
   set masters {}
   foreach name $::hold_delay_cells {
     lappend masters [[ord::get_db] findMaster $name]
   }
   set top [expr {[llength $masters] - 1}]
-  set cells {}
-  set before [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set rank [lsearch -exact $masters [$inst getMaster]]
-    if {$rank >= 0} {
-      lappend cells $inst
-      dict set before [$inst getName] $rank
-    }
+  set delays $::hold_delay_fast_ps
+  set ranks [hold_delay_ranks]
+  set known [dict create]
+  foreach inst $earlier {
+    dict set known $inst 1
   }
-
-  # Size in functional mode
-  read_mode_constraints func
-  set floor $::hold_setup_floor_ps
-  set setup_short {}
-  foreach inst $cells {
+  set down 0
+  set up 0
+  dict for {inst rank} $ranks {
     set pin [get_pins [$inst getName]/Y]
-    set rank [lsearch -exact $masters [$inst getMaster]]
-    if {[get_property $pin slack_min] >= $margin} {
-      while {$rank > 0} {
-        $inst swapMaster [lindex $masters [expr {$rank - 1}]]
-        if {[get_property $pin slack_min] < $margin} {
-          $inst swapMaster [lindex $masters $rank]
+    set slack [get_property $pin slack_min]
+    if {$slack > 1e6} {
+      continue
+    }
+    set start $rank
+    if {$slack >= $margin && ($mode eq "func" || ![dict exists $known $inst])} {
+      set target $rank
+      while {$target > 0 && $slack - [lindex $delays $rank] + [lindex $delays [expr {$target - 1}]] >= $margin} {
+        incr target -1
+      }
+      while {$target < $rank} {
+        $inst swapMaster [lindex $masters $target]
+        if {[get_property $pin slack_min] >= $margin} {
+          set rank $target
           break
         }
-        incr rank -1
+        incr target
+      }
+      if {[$inst getMaster] ne [lindex $masters $rank]} {
+        $inst swapMaster [lindex $masters $rank]
       }
     } else {
       while {$rank < $top && [get_property $pin slack_min] < $margin} {
@@ -135,60 +159,45 @@ proc size_hold_cells {margin} {
         $inst swapMaster [lindex $masters $rank]
       }
     }
-    while {$rank > 0 && [get_property $pin slack_max] < $floor} {
-      incr rank -1
-      $inst swapMaster [lindex $masters $rank]
-    }
-    if {[get_property $pin slack_max] < $floor} {
-      lappend setup_short [$inst getName]
+    if {$rank < $start} {
+      incr down
+    } elseif {$rank > $start} {
+      incr up
     }
   }
+  puts "size_hold_cells: $mode mode, [dict size $ranks] delay cells timed in place, $down stepped down, $up stepped up"
+  return [dict create cells [dict keys $ranks]]
+}
 
-  # Step up for the scan paths, then check each step against functional setup
-  read_mode_constraints shift
-  set raised {}
-  foreach inst $cells {
-    set pin [get_pins [$inst getName]/Y]
-    set rank [lsearch -exact $masters [$inst getMaster]]
-    set start $rank
-    while {$rank < $top && [get_property $pin slack_min] < $margin} {
-      incr rank
-      $inst swapMaster [lindex $masters $rank]
-    }
-    if {$rank > $start} {
-      lappend raised $inst $start
-    }
+# Step hold delay cells down where their slow delay takes the setup slack through them below the floor
+# This leaves those hold misses to the routed repair. Called in functional mode.
+proc hold_setup_floor {} {
+  set masters {}
+  foreach name $::hold_delay_cells {
+    lappend masters [[ord::get_db] findMaster $name]
   }
-  read_mode_constraints func
+  set ranks [hold_delay_ranks]
   set lowered 0
-  foreach {inst start} $raised {
+  set short 0
+  set sizes [dict create]
+  dict for {inst rank} $ranks {
     set pin [get_pins [$inst getName]/Y]
-    set rank [lsearch -exact $masters [$inst getMaster]]
-    while {$rank > $start && [get_property $pin slack_max] < $floor} {
+    while {$rank > 0 && [get_property $pin slack_max] < $::hold_setup_floor_ps} {
       incr rank -1
       $inst swapMaster [lindex $masters $rank]
       incr lowered
     }
-  }
-
-  # Count the changes
-  set down 0
-  set up 0
-  set sizes [dict create]
-  foreach inst $cells {
-    set rank [lsearch -exact $masters [$inst getMaster]]
-    set old [dict get $before [$inst getName]]
-    if {$rank < $old} {
-      incr down
-    } elseif {$rank > $old} {
-      incr up
+    if {[get_property $pin slack_max] < $::hold_setup_floor_ps} {
+      incr short
     }
     dict incr sizes [lindex $::hold_delay_cells $rank]
   }
-  puts "size_hold_cells: [llength $cells] delay cells timed in place, $down stepped down, $up stepped up,\
-    [expr {[llength $raised] / 2}] raised for shift mode ($lowered steps of them taken back for setup),\
-    [llength $setup_short] under $floor ps of setup slack at the smallest size"
-  puts "size_hold_cells: [lsort -stride 2 -index 0 $sizes]"
-  return [dict create delay_cells [llength $cells] delay_cells_down $down delay_cells_up $up \
-    delay_cells_setup_short [llength $setup_short]]
+  puts "hold_setup_floor: $lowered steps down for setup, $short cells under $::hold_setup_floor_ps ps of setup slack at\
+    the smallest size"
+  puts "hold_setup_floor: [lsort -stride 2 -index 0 $sizes]"
+  set values [dict create delay_cells [dict size $ranks] delay_cells_setup_steps $lowered delay_cells_setup_short $short]
+  foreach {name count} [lsort -stride 2 -index 0 $sizes] {
+    dict set values delay_cells_[lindex [split $name _] 0] $count
+  }
+  return $values
 }

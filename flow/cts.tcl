@@ -212,8 +212,10 @@ estimate_parasitics -placement
 set values [report_stage_timing 4_cts]
 set values [hold_summary $values]
 dict set values shift_hold_worst_ps [dict get $shift_hold hold_worst_ps]
-foreach key {delay_cells delay_cells_down delay_cells_up delay_cells_setup_short} {
-  dict set values $key [dict get $shift_hold $key]
+dict for {key value} $shift_hold {
+  if {[string match delay_cells* $key]} {
+    dict set values $key $value
+  }
 }
 dict set values wns_before_repair_ps [dict get $start wns_ps]
 report_clock_skew > $report_dir/4_cts_skew.txt

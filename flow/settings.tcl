@@ -72,6 +72,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_pins {clk rclk wclk}
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay in ps of each hold delay cell at the fast corner, at a light load and a sharp input
+set hold_delay_fast_ps {18 26 34 42}
 set hold_margin_ps 10
 # Setup slack in ps at the slow corner that a hold delay cell must leave on its paths (see flow/corners.tcl)
 set hold_setup_floor_ps 20
