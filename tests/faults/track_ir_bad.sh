@@ -27,15 +27,9 @@ expect_failure() {
   fi
 }
 
-# Write a good strap report and a good sign-off report
-cat > "$work/straps.txt" <<'REPORT'
-M6  straps   22  tracks  1443  blocked    152.1 track lengths  share 10.54%  limit 15.00%  pass
-M7  straps  144  tracks  7214  blocked   1584.0 track lengths  share 21.96%  limit 25.00%  pass
-REPORT
-cat > "$work/report.json" <<'REPORT'
-{"figures": {"power_mw": 40.0, "macro_power_mw": 29.0, "leakage_power_mw": 0.5, "clock_power_mw": 6.0,
- "ir_drop_pct": 1.2, "ir_drop_mv": 8.4}, "checks": {"power": {"status": "pass"}, "ir": {"status": "pass"}}}
-REPORT
+# Copy the good strap report and sign-off report of tests/cases
+cp tests/cases/track_ir_straps.txt "$work/straps.txt"
+cp tests/cases/track_ir_signoff.json "$work/report.json"
 
 # Break each input in turn
 sed 's/share 10.54%/share ten%/' "$work/straps.txt" > "$work/straps_unparsed.txt"
