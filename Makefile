@@ -157,8 +157,7 @@ check-floorplan-bad: $(FLOW_DIR)/2_pdn.odb
 check-straps-bad: $(FLOW_DIR)/2_taps.odb
 	@mkdir -p $(BAD)/straps/logs
 	cp $(FLOW_DIR)/2_taps.odb $(BAD)/straps/
-	echo 'set m7_strap_pitch [expr {$$m7_strap_pitch / 2}]' > $(BAD)/straps_override.tcl
-	FLOW_DIR=$(BAD)/straps FLOW_OVERRIDES=$(BAD)/straps_override.tcl $(OPENROAD) flow/pdn.tcl > $(BAD)/straps/logs/2_pdn.log 2>&1
+	FLOW_DIR=$(BAD)/straps FLOW_OVERRIDES=tests/faults/dense_straps.tcl $(OPENROAD) flow/pdn.tcl > $(BAD)/straps/logs/2_pdn.log 2>&1
 	! $(CHECK) -db $(BAD)/straps/2_pdn.odb scripts/strap_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
 	@echo "check-straps-bad: the check failed on the dense grid, as it must"
 
