@@ -133,6 +133,11 @@ their bad-input demonstrations.
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
 
+A release run (`signoff run signoff/vcache.toml --release`) also plants the bad input of every demonstration in a copy
+of the project and expects the own check to fail on it. These are the `[[fault]]` entries of the configuration, which
+take about two and a half minutes at `-j 4`. They read the synthesized netlist, `2_taps.odb`, `2_pdn.odb` and the final
+DEF, so they need a finished build.
+
 ## Layout of the repository
 
 | Folder | Contents |
