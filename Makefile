@@ -32,7 +32,7 @@ SETTINGS := flow/settings.tcl
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: platform check-platform synth floorplan ci-flow place cts route eco gds picture check-floorplan check-straps \
-  check-floorplan-bad check-straps-bad check-flow-bad FORCE
+  check-floorplan-bad check-straps-bad check-flow-bad pin-orders check-pin-orders check-pin-orders-bad FORCE
 FORCE:
 
 # Platform
@@ -81,7 +81,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@cat $(REPORTS)/$(1).txt
 endef
 
-$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SDC_FILE),$(FLOORPLAN_SECTIONS)))
+$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl handoff/pin_order.tcl $(SDC_FILE),$(FLOORPLAN_SECTIONS)))
 $(eval $(call stage,2_scan,flow/scan_swap.tcl,$(FLOW_DIR)/2_floorplan.odb flow/scan_swap.tcl,$(FLOORPLAN_SECTIONS)+scan))
 $(eval $(call stage,2_taps,flow/taps.tcl,$(FLOW_DIR)/2_scan.odb flow/taps.tcl,$(FLOORPLAN_SECTIONS)+scan))
 $(eval $(call stage,2_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_taps.odb flow/pdn.tcl,$(FLOORPLAN_SECTIONS)+scan+power))
@@ -128,6 +128,24 @@ eco: route $(FLOW_DIR)/5_eco.odb
 
 gds: eco $(FLOW_DIR)/6_final.gds
 
+# Pin orders handed to the neighbours, committed in handoff/ and compared with the floorplan stage's
+PIN_ORDER_EDGES := west north south east
+PIN_ORDER_DIR ?= handoff
+
+pin-orders: $(FLOW_DIR)/2_floorplan.odb
+	for edge in $(PIN_ORDER_EDGES); do cp $(REPORTS)/pin_order_$$edge.txt handoff/; done
+
+check-pin-orders: $(FLOW_DIR)/2_floorplan.odb
+	@status=0; \
+	for edge in $(PIN_ORDER_EDGES); do \
+	  if diff -u $(PIN_ORDER_DIR)/pin_order_$$edge.txt $(REPORTS)/pin_order_$$edge.txt; then \
+	    echo "check-pin-orders: $$edge edge matches $(PIN_ORDER_DIR)/pin_order_$$edge.txt"; \
+	  else \
+	    echo "check-pin-orders: FAIL: $$edge edge differs from $(PIN_ORDER_DIR)/pin_order_$$edge.txt"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Layout picture of the latest placed checkpoint
 PICTURE_ODB ?= $(FLOW_DIR)/3_place.odb
 
@@ -140,7 +158,7 @@ $(REPORTS)/layout.png: $(PICTURE_ODB) scripts/layout_png.tcl
 
 # Show each check failing on a bad input: a settings value off the specification, a bank turned away
 # from its channel onto its neighbour, a netlist grown past the outline's tolerance, straps at twice the M7
-# density, and SDC faults
+# density, SDC faults, and two pins swapped in a committed pin order
 BAD := build/flow_bad
 
 check-floorplan-bad: $(FLOW_DIR)/2_pdn.odb
@@ -161,6 +179,15 @@ check-straps-bad: $(FLOW_DIR)/2_taps.odb
 	! $(CHECK) -db $(BAD)/straps/2_pdn.odb scripts/strap_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
 	@echo "check-straps-bad: the check failed on the dense grid, as it must"
 
+check-pin-orders-bad: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(BAD)/pin_orders
+	cp handoff/pin_order_*.txt $(BAD)/pin_orders/
+	awk 'NR == 4 { held = $$0; next } NR == 5 { printf "%-20s %s\n", $$1, substr(held, 22); split(held, first); \
+	  printf "%-20s %s\n", first[1], substr($$0, 22); next } { print }' handoff/pin_order_west.txt > $(BAD)/pin_orders/pin_order_west.txt
+	! $(MAKE) --no-print-directory check-pin-orders PIN_ORDER_DIR=$(BAD)/pin_orders | tee $(BAD)/pin_orders/check.log
+	grep -q 'FAIL: west edge differs' $(BAD)/pin_orders/check.log
+	@echo "check-pin-orders-bad: the check failed on the swapped pins, as it must"
+
 check-flow-bad: $(NETLIST)
 	@mkdir -p $(BAD)/sdc
 	cp $(SDC_FILE) $(BAD)/sdc/unmatched.sdc
@@ -173,7 +200,7 @@ check-flow-bad: $(NETLIST)
 	@echo "check-flow-bad: the flow stopped on a constraint that matches nothing and on unconstrained outputs, as it must"
 
 # Protocol models, outside CI
-.PHONY: model bench checks faults ci signoff signoff-checks
+.PHONY: model bench checks faults ci signoff signoff-checks clock-insertion
 
 model:
 	model/run_models.sh
@@ -191,7 +218,7 @@ checks: $(NETLIST)
 # Each own check failing on a bad input
 faults: $(FLOW_DIR)/2_pdn.odb $(NETLIST)
 	for script in tests/faults/*.sh; do echo "fault demonstration $$script"; bash $$script; done
-	$(MAKE) check-floorplan-bad check-straps-bad check-flow-bad
+	$(MAKE) check-floorplan-bad check-straps-bad check-flow-bad check-pin-orders-bad
 
 # Continuous integration: function, the flow through global placement, early sign-off and the own checks
 SIGNOFF_JOBS ?= $(NUM_THREADS)
@@ -201,6 +228,7 @@ CI_OUT := build/signoff
 ci:
 	signoff run signoff/vcache.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(SIGNOFF_JOBS)
 	$(MAKE) ci-flow
+	$(MAKE) check-pin-orders
 	signoff run signoff/vcache.toml --early $(FLOW_DIR)/3_gplace.odb --out $(CI_OUT)/early -j $(SIGNOFF_JOBS)
 	$(MAKE) checks faults
 
@@ -211,11 +239,35 @@ signoff: gds
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
+# Run name and commit on the first line of the track and IR report
+RUN ?= unnamed
+COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo -modified)
+
 signoff-checks: $(FLOW_DIR)/6_final.odb
 	python3 scripts/check_vt_mix.py $(FLOW_DIR)/6_final.v
 	scripts/xprop_reset.sh $(FLOW_DIR)/6_final.v
 	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v --report $(LOGS)/3_gplace.log
 	CHECK_REPORT=$(REPORTS)/check_floorplan_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 	STRAP_REPORT=$(REPORTS)/strap_tracks_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/strap_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
-	python3 scripts/track_ir_report.py --straps $(REPORTS)/strap_tracks_6_final.txt --signoff $(CI_OUT)/vcache/report.json \
-	  --limits signoff/vcache.limits.toml --out $(REPORTS)/track_ir.txt
+	LAYER_REPORT=$(REPORTS)/layer_tracks_6_final.txt $(CHECK) -db $(FLOW_DIR)/6_final.odb scripts/layer_tracks.tcl 2>&1 | grep -v '^\[INFO ODB'
+	python3 scripts/track_ir_report.py --straps $(REPORTS)/strap_tracks_6_final.txt --layers $(REPORTS)/layer_tracks_6_final.txt \
+	  --signoff $(CI_OUT)/vcache/report.json --limits signoff/vcache.limits.toml --run $(RUN) --commit $(COMMIT) \
+	  --out $(REPORTS)/track_ir.txt
+	$(MAKE) clock-insertion
+
+# Clock insertion delay at the port registers, one session a corner
+# The SPEF files default to those that the signoff command extracts, so this runs after it.
+CLOCK_SPEF_SS ?= $(CI_OUT)/vcache/parasitics/SS.spef
+CLOCK_SPEF_TT ?= $(CI_OUT)/vcache/parasitics/TT.spef
+CLOCK_SPEF_FF ?= $(CI_OUT)/vcache/parasitics/FF.spef
+CLOCK_REPORTS := $(foreach corner,SS TT FF,$(REPORTS)/clock_insertion_$(corner).txt)
+
+$(REPORTS)/clock_insertion_%.txt: $(FLOW_DIR)/6_final.odb scripts/clock_insertion.tcl FORCE
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $@ $(REPORTS)/clock_insertion.txt
+	CLOCK_CORNER=$* CLOCK_SPEF=$(CLOCK_SPEF_$*) CLOCK_DB=$< CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_insertion.tcl \
+	  > $(LOGS)/clock_insertion_$*.log 2>&1 || (grep -v '^\[INFO ODB' $(LOGS)/clock_insertion_$*.log | tail -20; exit 1)
+
+clock-insertion: $(CLOCK_REPORTS)
+	(echo "Clock insertion delay at the port registers of $(FLOW_DIR)/6_final.odb"; cat $^) > $(REPORTS)/clock_insertion.txt
+	@cat $(REPORTS)/clock_insertion.txt

@@ -14,6 +14,11 @@ synth = "build/synth/vcache.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# Hold margin that the block gives a top that times it flat (specification, Timing budget)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # Modes
 [[mode]]
 name = "func"
@@ -191,31 +196,45 @@ command = "scripts/scan_shift.sh tests/cases/scan_two_chains.v --chains 2 --repo
 says = "chain 0: the report gives 4 flops, the netlist 3"
 release = true
 
-# Track and IR summary
+# Track and IR report
 [[fault]]
 name = "track_ir_unparsed_straps"
 build = "sed -i 's/share 10.54%/share ten%/' tests/cases/track_ir_straps.txt"
-command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --signoff tests/cases/track_ir_signoff.json --limits signoff/vcache.limits.toml --out build/track_ir_case.txt"
+command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out build/track_ir_case.txt"
 says = "unparsed line"
 release = true
 
 [[fault]]
 name = "track_ir_no_m7"
 build = "sed -i '/^M7 /d' tests/cases/track_ir_straps.txt"
-command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --signoff tests/cases/track_ir_signoff.json --limits signoff/vcache.limits.toml --out build/track_ir_case.txt"
+command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out build/track_ir_case.txt"
 says = "must give M6 and M7 exactly once each"
 release = true
 
 [[fault]]
-name = "track_ir_no_figure"
-build = '''sed -i 's/"ir_drop_pct": 1.2, //' tests/cases/track_ir_signoff.json'''
-command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --signoff tests/cases/track_ir_signoff.json --limits signoff/vcache.limits.toml --out build/track_ir_case.txt"
-says = "has no figure ir_drop_pct"
+name = "track_ir_unparsed_layers"
+build = "sed -i 's/grid   0.25%/grid  n\\/a/' tests/cases/track_ir_layers.txt"
+command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out build/track_ir_case.txt"
+says = "unparsed line"
 release = true
 
 [[fault]]
-name = "track_ir_over_limit"
-build = '''sed -i 's/"ir_drop_pct": 1.2/"ir_drop_pct": 3.1/' tests/cases/track_ir_signoff.json'''
-command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --signoff tests/cases/track_ir_signoff.json --limits signoff/vcache.limits.toml --out build/track_ir_case.txt"
+name = "track_ir_no_m3"
+build = "sed -i '/^M3 /d' tests/cases/track_ir_layers.txt"
+command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out build/track_ir_case.txt"
+says = "must give M1, M2, M3"
+release = true
+
+[[fault]]
+name = "track_ir_no_vss_drop"
+build = '''python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]["items"][1]; json.dump(report, open(sys.argv[1], "w"))' tests/cases/track_ir_signoff/report.json'''
+command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out build/track_ir_case.txt"
+says = "has no IR item drop/VSS"
+release = true
+
+[[fault]]
+name = "track_ir_vss_over_limit"
+build = '''sed -i 's/1.2 % (at most 2.5)/3.1 % (at most 2.5)/; s/"ir_drop_pct": 1.2/"ir_drop_pct": 3.1/' tests/cases/track_ir_signoff/report.json'''
+command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out build/track_ir_case.txt"
 says = "track_ir_report: FAIL, written to"
 release = true
