@@ -238,3 +238,33 @@ build = '''sed -i 's/1.2 % (at most 2.5)/3.1 % (at most 2.5)/; s/"ir_drop_pct": 
 command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out build/track_ir_case.txt"
 says = "track_ir_report: FAIL, written to"
 release = true
+
+# Pin order comparison
+# Make is told (-o) to take the floorplan database and the platform as built, so that the comparison reads the
+# stage's pin orders instead of rerunning the stage in signoff's copy.
+[[fault]]
+name = "pin_order_swapped"
+build = '''awk 'NR == 4 { held = $0; next } NR == 5 { printf "%-20s %s\n", $1, substr(held, 22); split(held, first); printf "%-20s %s\n", first[1], substr($0, 22); next } { print }' handoff/pin_order_west.txt > build/pin_order_west.txt && mv build/pin_order_west.txt handoff/pin_order_west.txt'''
+command = "make -o build/flow/2_floorplan.odb -o build/platform/platform.mk check-pin-orders"
+says = "check-pin-orders: FAIL: west edge differs"
+needs = ["build/flow/reports/pin_order_west.txt", "build/flow/reports/pin_order_north.txt", "build/flow/reports/pin_order_south.txt", "build/flow/reports/pin_order_east.txt"]
+release = true
+
+# Clock insertion delay
+# Both bad inputs stop the script before it reads the routed block. A clean copy passes only with the routed block
+# and the sign-off run's three SPEF files, so these are listed although the faults never read them.
+[[fault]]
+name = "clock_insertion_wrong_corner"
+build = "sed -i -e 's/foreach corner,SS TT FF,/foreach corner,SSG TT FF,/' -e 's/^CLOCK_SPEF_SS ?=/CLOCK_SPEF_SSG ?=/' Makefile"
+command = "make -o build/flow/6_final.odb -o build/platform/platform.mk clock-insertion NUM_THREADS=1"
+says = "corner 'SSG' is not SS, TT or FF"
+needs = ["build/flow/6_final.odb", "build/signoff/vcache/parasitics/SS.spef", "build/signoff/vcache/parasitics/TT.spef", "build/signoff/vcache/parasitics/FF.spef"]
+release = true
+
+[[fault]]
+name = "clock_insertion_other_design"
+build = "sed -i '0,/^[*]DESIGN \"vcache\"$/s//*DESIGN \"fetch_unit\"/' build/signoff/vcache/parasitics/SS.spef"
+command = "make -o build/flow/6_final.odb -o build/platform/platform.mk clock-insertion NUM_THREADS=1"
+says = "is a SPEF of 'fetch_unit', not of vcache"
+needs = ["build/flow/6_final.odb", "build/signoff/vcache/parasitics/SS.spef", "build/signoff/vcache/parasitics/TT.spef", "build/signoff/vcache/parasitics/FF.spef"]
+release = true
