@@ -138,7 +138,7 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 
 A release run (`signoff run signoff/vcache.toml --release`) also plants the bad input of every demonstration in a copy
 of the project and expects the own check to fail on it. These are the `[[fault]]` entries of the configuration, which
-take about nine minutes at `-j 4`. They read the synthesized netlist, `2_taps.odb`, `2_pdn.odb`, the final DEF and
+take about eight minutes at `-j 4`. They read the synthesized netlist, `2_taps.odb`, `2_pdn.odb`, the final DEF and
 the floorplan stage's pin orders, so they need a finished build. The clean run of the clock insertion faults also
 reads the routed block and the SPEF files of an earlier `make signoff`, and it takes most of that time.
 
