@@ -30,31 +30,10 @@ expect_failure() {
   fi
 }
 
-# Write good strap and layer reports and a good sign-off run
-cat > "$work/straps.txt" <<'REPORT'
-M6  straps   22  tracks  1443  blocked    152.1 track lengths  share 10.54%  limit 15.00%  pass
-M7  straps  144  tracks  7214  blocked   1584.0 track lengths  share 21.96%  limit 25.00%  pass
-REPORT
-cat > "$work/layers.txt" <<'REPORT'
-M1  vertical   tracks  12825  grid  15.14%  macros  30.41%  signals  54.45%
-M2  horizontal tracks   2393  grid   8.12%  macros  30.45%  signals  61.42%
-M3  vertical   tracks  12825  grid   0.25%  macros  30.41%  signals  69.34%
-M4  horizontal tracks   1924  grid  19.25%  macros  11.51%  signals  69.24%
-M5  vertical   tracks   9619  grid  10.15%  macros   0.00%  signals  89.85%
-M6  horizontal tracks   1443  grid  10.69%  macros   0.00%  signals  89.31%
-M7  vertical   tracks   7214  grid  24.40%  macros   0.00%  signals  75.60%
-REPORT
-mkdir -p "$work/good/ir"
-cat > "$work/good/report.json" <<'REPORT'
-{"figures": {"power_mw": 40.0, "macro_power_mw": 29.0, "leakage_power_mw": 0.5, "clock_power_mw": 6.0,
- "ir_drop_pct": 1.2, "ir_drop_mv": 8.4},
- "checks": {"power": {"status": "pass"}, "ir": {"status": "pass", "items": [
-  {"name": "drop/VDD", "status": "pass", "text": "1.1 % (at most 2.5), 7.7 mV at u_first (10.0, 20.0)"},
-  {"name": "drop/VSS", "status": "pass", "text": "1.2 % (at most 2.5), 8.4 mV at u_second (30.0, 40.0)"}]}}}
-REPORT
-for net in VDD VSS; do
-  printf 'Net              : %s\nTotal power      : 4.00e-02 W\n' $net > "$work/good/ir/$net.log"
-done
+# Copy the good strap and layer reports and sign-off run of tests/cases
+cp tests/cases/track_ir_straps.txt "$work/straps.txt"
+cp tests/cases/track_ir_layers.txt "$work/layers.txt"
+cp -r tests/cases/track_ir_signoff "$work/good"
 
 # Check that the good inputs pass
 echo "track_ir_bad: running scripts/track_ir_report.py on good inputs"
