@@ -14,7 +14,6 @@ STRAP_LINE = re.compile(
 LAYER_LINE = re.compile(
     r"^(M\d)\s+(vertical|horizontal)\s+tracks\s+(\d+)\s+grid\s+([\d.]+)%\s+macros\s+([\d.]+)%\s+signals\s+([\d.]+)%$")
 DROP_TEXT = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)$")
-SOLVER_POWER = re.compile(r"^Total power\s*:\s*([\d.eE+-]+) W$")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_NETS = ["VDD", "VSS"]
 
@@ -91,17 +90,9 @@ def read_signoff(path):
     if abs(worst - float(figures["ir_drop_pct"])) > 0.001:
         fail(f"{path}: figure ir_drop_pct {figures['ir_drop_pct']} is not the worse net's drop {worst}")
 
-    # Take the power that the solver loaded on each net from its log beside the report
+    # The drop of each net comes from the whole block's power
     for net in SUPPLY_NETS:
-        log = Path(path).parent / "ir" / f"{net}.log"
-        try:
-            powers = [SOLVER_POWER.match(line.strip()) for line in open(log)]
-        except OSError as error:
-            fail(f"cannot read {log}: {error}")
-        powers = [float(match.group(1)) for match in powers if match]
-        if len(powers) != 1:
-            fail(f"{log} gives {len(powers)} total power lines, not one")
-        drops[net]["power_mw"] = 1000 * powers[0]
+        drops[net]["power_mw"] = float(figures["power_mw"])
     return figures, verdicts, drops
 
 

@@ -7,7 +7,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failed=0
 
-# Run the report on one set of inputs, the sign-off run being a folder with report.json and ir/
+# Run the report on one set of inputs, the sign-off run being a folder with report.json
 run_report() {
   python3 scripts/track_ir_report.py --straps "$1" --layers "$2" --signoff "$3/report.json" \
     --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --out "$work/out.txt" > "$work/check.log" 2>&1
