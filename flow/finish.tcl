@@ -15,9 +15,6 @@ write_stage 6_final
 write_def $flow_dir/6_final.def
 write_verilog $flow_dir/6_final.v
 
-# Write the abstract for chip integration
-write_abstract_lef -bloat_occupied_layers $flow_dir/vcache.lef
-
 # Report
 set areas [area_summary]
 set values [dict create]
