@@ -169,6 +169,92 @@ check-flow-bad: $(NETLIST)
 	grep -B2 '^Error' $(BAD)/sdc/unconstrained.log
 	@echo "check-flow-bad: the flow stopped on a constraint that matches nothing and on unconstrained outputs, as it must"
 
+# Hand-off views from the final database
+# Each corner is timed in a session of its own, since a second corner loaded beside it gives the fast model the
+# slow clock-to-output delays. Sessions run on one thread each, VIEW_JOBS at a time.
+VIEWS := build/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss tt ff
+VIEW_JOBS ?= 4
+VIEW_LOGS := $(VIEWS)/logs
+VIEW_OPENROAD := NUM_THREADS=1 VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -threads 1 -exit
+VIEW_STA := VIEWS_DIR=$(VIEWS) sta -no_init -no_splash -exit
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vcache_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS)/vcache.gds $(VIEWS)/vcache.lef $(VIEWS)/vcache.v $(VIEWS)/vcache_physical.v \
+  $(VIEW_CORNERS:%=$(VIEWS)/vcache_%.spef) $(VIEW_MODES:%=$(VIEWS)/vcache_%.sdc) $(VIEW_LIBS)
+FLAT_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/flat_$(mode)_$(corner).txt))
+
+.PHONY: views view-files check-views check-views-bad
+
+views:
+	$(MAKE) -j$(VIEW_JOBS) view-files
+	$(MAKE) -j$(VIEW_JOBS) check-views
+
+view-files: $(VIEW_FILES)
+
+$(VIEWS)/vcache.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/vcache.lef $(VIEWS)/vcache.v $(VIEWS)/vcache_physical.v &: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/load.tcl
+	@mkdir -p $(VIEW_LOGS)
+	$(VIEW_OPENROAD) flow/views.tcl > $(VIEW_LOGS)/views.log 2>&1 || (tail -20 $(VIEW_LOGS)/views.log; exit 1)
+	@grep '^views:' $(VIEW_LOGS)/views.log
+
+# Extract the final wires once: the kit's rules hold one corner, which sign-off applies at SS, TT and FF alike
+$(VIEWS)/vcache_ss.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl flow/load.tcl
+	@mkdir -p $(VIEW_LOGS)
+	EXTRACT_STAGE=6_final EXTRACT_SPEF=$@ $(VIEW_OPENROAD) flow/extract.tcl > $(VIEW_LOGS)/extract.log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/extract.log; exit 1)
+
+$(VIEWS)/vcache_tt.spef $(VIEWS)/vcache_ff.spef: $(VIEWS)/vcache_ss.spef
+	cp $< $@
+
+$(VIEWS)/vcache_%.sdc: $(FLOW_DIR)/6_final.odb $(VIEWS)/vcache_ss.spef constraints/vcache_%.sdc flow/mode_sdc.tcl flow/load.tcl
+	@mkdir -p $(VIEW_LOGS)
+	VIEWS_MODE=$* $(VIEW_OPENROAD) flow/mode_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
+	@grep '^mode sdc:' $(VIEW_LOGS)/sdc_$*.log
+
+# Timing model and flat port timing of one mode at one corner
+define view_timing
+$(VIEWS)/vcache_$(1)_$(2).lib: $(FLOW_DIR)/6_final.odb $(VIEWS)/vcache_$(2).spef constraints/vcache_$(1).sdc flow/timing_model.tcl flow/load.tcl
+	@mkdir -p $(VIEW_LOGS)
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(VIEW_OPENROAD) flow/timing_model.tcl > $(VIEW_LOGS)/model_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/model_$(1)_$(2).log; exit 1)
+	@grep '^timing model:' $(VIEW_LOGS)/model_$(1)_$(2).log
+
+$(VIEWS)/check/flat_$(1)_$(2).txt: $(VIEWS)/vcache.v $(VIEWS)/vcache_$(2).spef $(VIEWS)/vcache_$(1).sdc scripts/check_views_flat.tcl
+	@mkdir -p $(VIEW_LOGS)
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(VIEW_OPENROAD) scripts/check_views_flat.tcl > $(VIEW_LOGS)/flat_$(1)_$(2).log 2>&1 \
+	  || (grep -v '^\[INFO ODB\|^ clkload' $(VIEW_LOGS)/flat_$(1)_$(2).log | tail -20; exit 1)
+	@grep '^check views flat:' $(VIEW_LOGS)/flat_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
+
+# Read the views back: abstract against netlist, SDC text, SPEF annotation, and each model against flat timing
+check-views: $(VIEW_FILES) $(FLAT_TABLES)
+	$(VIEW_OPENROAD) scripts/check_views.tcl 2>&1 | grep -v '^\[INFO ODB\|^\[WARNING STA-1212\]'
+	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEW_STA) scripts/check_views_model.tcl || status=1; done; done; \
+	exit $$status
+	@echo "check-views: every view reads back"
+
+# Show the read-back failing on a Liberty with one input's setup and hold moved, and on an abstract without one pin
+# The views exist only after routing, which CI does not reach, so this target stays out of make faults.
+VIEWS_BAD := build/views_bad
+
+check-views-bad: $(VIEW_FILES) $(VIEWS)/check/flat_func_ss.txt
+	@mkdir -p $(VIEWS_BAD)
+	sed -E '/pin\("idx_valid"\)/,/^    \}/ s/values\("[-0-9.]+"\)/values("400.0")/' $(VIEWS)/vcache_func_ss.lib > $(VIEWS_BAD)/vcache_func_ss.lib
+	! cmp -s $(VIEWS)/vcache_func_ss.lib $(VIEWS_BAD)/vcache_func_ss.lib
+	! VIEWS_LIBRARY=$(VIEWS_BAD)/vcache_func_ss.lib VIEWS_MODE=func VIEWS_CORNER=ss $(VIEW_STA) scripts/check_views_model.tcl \
+	  > $(VIEWS_BAD)/model.log 2>&1
+	grep 'FAIL input_setup .* at idx_valid' $(VIEWS_BAD)/model.log
+	sed '/^  PIN idx_valid$$/,/^  END idx_valid$$/d' $(VIEWS)/vcache.lef > $(VIEWS_BAD)/vcache.lef
+	! VIEWS_LEF=$(VIEWS_BAD)/vcache.lef $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEWS_BAD)/abstract.log 2>&1
+	grep 'FAIL pin_count .* missing {idx_valid}' $(VIEWS_BAD)/abstract.log
+	@echo "check-views-bad: the read-back failed on the moved setup and on the missing pin, as it must"
+
 # Protocol models, outside CI
 .PHONY: model bench checks faults ci signoff signoff-checks
 
@@ -201,11 +287,12 @@ ci:
 	signoff run signoff/vcache.toml --early $(FLOW_DIR)/3_gplace.odb --out $(CI_OUT)/early -j $(SIGNOFF_JOBS)
 	$(MAKE) checks faults
 
-# Full sign-off from a clean checkout: the whole flow to GDS, the signoff command and the own checks
+# Full sign-off from a clean checkout: the whole flow to GDS, the signoff command, the own checks and the hand-off views
 signoff: gds
 	status=0; \
 	signoff run signoff/vcache.toml --out $(CI_OUT)/vcache -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-checks: $(FLOW_DIR)/6_final.odb
