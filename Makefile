@@ -186,7 +186,7 @@ FLAT_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(V
 
 .PHONY: views view-files check-views check-views-bad
 
-views:
+views: gds
 	$(MAKE) -j$(VIEW_JOBS) view-files
 	$(MAKE) -j$(VIEW_JOBS) check-views
 

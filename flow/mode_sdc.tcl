@@ -32,7 +32,8 @@ close $handle
 # Count each port budget from the mean arrival instead of from a register's clock pin
 # The project's SDC refers its port delays to the register nearest the mean, found by a script of the sign-off
 # tool. A top reads neither, so the budgets become plain numbers at the slow corner's mean arrival: an input
-# arrives that much later and an output is captured that much later.
+# arrives that much later and an output is captured that much later. Note that OpenSTA times a reference pin
+# at its late arrival, which in run N7's block lay 26 ps after the mean, so the two files differ by that much.
 set pattern {^set_(input|output)_delay (-?[0-9.]+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
 set written {}
 set budgets 0
@@ -43,6 +44,9 @@ foreach line $lines {
     incr budgets
   }
   lappend written $line
+}
+if {[llength [lsearch -all -regexp $written {-reference_pin}]]} {
+  error "mode sdc: a reference pin is left in the written constraints"
 }
 set handle [open $views_dir/vcache_$mode.sdc w]
 puts $handle "# Vertex cache, $mode mode, written by flow/mode_sdc.tcl from the routed block"

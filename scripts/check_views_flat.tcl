@@ -23,8 +23,8 @@ link_design vcache
 
 # Read the mode's SDC without its input driver and its derates, before the wires
 # The timing model was written without the driver, and write_timing_model sets the derates aside, so the
-# model holds nominal delays for the top to derate. The port loads must be set before the wires are read,
-# or the reduced wires leave them out.
+# model holds nominal delays for the top to derate. A port load set after the wires have been timed is left
+# out until they are read again, so the SDC comes first.
 set handle [open $views_dir/vcache_$mode.sdc]
 set lines [split [read $handle] \n]
 close $handle

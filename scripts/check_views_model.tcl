@@ -12,8 +12,8 @@ if {[info exists ::env(VIEWS_LIBRARY)]} {
 # Largest difference in ps between the model's and the flat slack at a port
 # Input checks are single numbers and match to rounding. Output tables treat the wire to the pin as a lumped
 # load, which leaves the model up to 3.2 ps early on the longest port wires. The faults that a model can carry
-# are larger: the clock port's driving cell (25 ps), the mode's derates (30 ps) or a port load counted twice
-# (10 ps). 5 ps lies between the two and stays under the hold uncertainty of 8 ps.
+# are larger: derates on one side only made 37 ps, and a port load counted twice 12.6 ps. 5 ps lies between
+# the two and stays under the hold uncertainty of 8 ps.
 set tolerance_ps 5.0
 
 # Read the flat port slacks
@@ -56,8 +56,8 @@ puts $handle "  vcache block (\n[join $connections ,\n]\n  );"
 puts $handle "endmodule"
 close $handle
 
-# Read the model and time its ports with the mode's clock, port delays and loads
-# The derates, case analysis and internal clock of the mode are inside the model already.
+# Read the model and time its ports with the mode's clock, port delays and loads alone
+# Case analysis and the clock tree are inside the model, and the flat timing leaves the derates out as it does.
 read_liberty $library
 read_verilog $check_dir/top_$name.v
 link_design vcache_top
@@ -73,10 +73,10 @@ read_sdc $check_dir/top_$name.sdc
 # Compare each port's setup and hold slack
 # The model gives each output one clock-to-output delay, the longest, so its hold slack at an output is
 # optimistic by the spread between the longest and shortest paths. That figure is reported and not checked.
-set worst [dict create input_setup {0 -} input_hold {0 -} output_setup {0 -} output_hold {0 -}]
 proc timed {slack} {
   return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }
+set worst [dict create input_setup {0 -} input_hold {0 -} output_setup {0 -} output_hold {0 -}]
 set compared [dict create input_setup 0 input_hold 0 output_setup 0 output_hold 0]
 set unmatched {}
 set figures {}
@@ -107,7 +107,7 @@ set failures [llength $unmatched]
 puts [format "check views model: %s against flat timing, slack in ps, flat then model" $name]
 foreach port {idx_valid idx_ready rst_n launch_ready launch_valid ret_valid ret_data[0] ret_credit tri_ready tri_valid
     tri_pos[383] attr_req_valid attr_rsp_data[511] attr_rel_slots[0] scan_in[0] scan_out[15]} {
-  if {[dict exists $figures $port]} {
+  if {[dict exists $figures $port setup] && [dict exists $figures $port hold]} {
     puts [format "  %-20s setup %s   hold %s" $port [dict get $figures $port setup] [dict get $figures $port hold]]
   }
 }
