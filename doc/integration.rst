@@ -8,20 +8,39 @@ cache interface). The design behind them is in the specification (Vertex cache s
 Block views
 -----------
 
-``make gds`` writes the block's views under ``build/flow``.
+``make views`` writes the hand-off views under ``build/views`` from the final database, and ``make signoff`` runs it.
+Each corner is timed in an OpenROAD session of its own.
 
-===================  ==========================================================================
-File                 Contents
-===================  ==========================================================================
-``6_final.gds``      layout, with the macros as their abstracts (the kit ships no layout of them)
-``vcache.lef``       abstract for placement in the front end
-``6_final.v``        netlist of the routed block
-``6_final.def``      routed block
-``6_final.odb``      OpenROAD database of the routed block
-===================  ==========================================================================
+============================  ==============================================================================
+File                          Contents
+============================  ==============================================================================
+``vcache.gds``                layout, with the macros as their abstracts (the kit ships no layout of them)
+``vcache.lef``                abstract with every signal pin, VDD and VSS as M7 straps from the south edge to
+                              the north edge, and obstructions on M1 to M7
+``vcache.v``                  routed netlist without taps, fill and decap
+``vcache_physical.v``         routed netlist with them
+``vcache_CORNER.spef``        extracted parasitics at ``ss``, ``tt`` and ``ff``
+``vcache_MODE.sdc``           constraints of ``func`` and ``shift``, standalone
+``vcache_MODE_CORNER.lib``    timing model of each mode at each corner
+============================  ==============================================================================
 
-The SDC of each mode is in ``constraints/``. The sign-off command extracts the parasitics itself and writes them with
-its timing reports.
+The kit's extraction rules have one corner, which sign-off uses at SS, TT and FF alike, so the three SPEF files hold
+the same extraction. In the SDC files the port budgets are plain numbers, counted from the block's mean clock arrival
+at SS, which the first lines state. The clock arrives earlier at TT and FF, so against these numbers outputs that meet
+hold at SS miss it by up to 120 ps at FF. Time hold at the fast corner against your own clock arrival.
+
+The timing models hold nominal delays. They were written without a driver on the ports, and OpenSTA leaves the
+mode's derates out of them, the SRAMs' 10% among them, so you apply your own driver and on-chip variation. Each
+output has one clock-to-output delay, the longest. Hold at your registers that take the block's outputs is therefore
+optimistic by the spread between the block's longest and shortest paths to that output, which reaches 230 ps at SS and
+136 ps at FF (``attr_rsp_valid``). Time those paths with the netlist and SPEF views.
+
+``make check-views`` reads every view back. The abstract and ``vcache.v`` must link with the same ports, the supply
+straps must match the feed points of the sign-off configuration, and the SDC files must source nothing. Each SPEF file
+must annotate every net of ``vcache.v``. Each model is timed at its ports against flat timing of ``vcache.v`` with the
+same SPEF, and must agree within 5 ps at every input (setup and hold) and at every output (setup). The measured
+differences are 0.01 ps at the inputs and up to 3.2 ps at the outputs, where the model treats the wire to the pin as
+a lumped load.
 
 Outline and pins
 ----------------

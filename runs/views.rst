@@ -1,0 +1,58 @@
+Hand-off views
+==============
+
+``make views`` writes the block's views from the final database and ``make check-views`` reads them back. Run V1 wrote
+them from run N7's routed database, with N7's checkpoints copied into a build folder of its own and only the final
+stage run again.
+
+Abstract
+--------
+
+``write_abstract_lef -bloat_occupied_layers`` gave each of the 80 M7 straps of VDD and of VSS three times as pin
+shapes (the strap and a 32 nm stub at each end), covered the straps with the M7 obstruction, and blocked the six
+threshold-voltage layers as well as M1 to M7::
+
+    RECT  457.96 92.308 458.504 92.34 ;
+    RECT  457.96 0 458.504 0.032 ;
+    RECT  457.96 0 458.504 92.34 ;
+    ...
+    LAYER M7 ;
+     RECT  0 0 461.7 92.34 ;
+
+``flow/views.tcl`` now writes each strap once from the south edge to the north edge, cuts the M7 blockage around the
+straps, and blocks M1 to M7 only. The read-back finds 80 straps of each net at exactly the feed points of the sign-off
+configuration, and no M7 blockage over them.
+
+Timing models
+-------------
+
+The read-back times each model at its ports in a top of its own and compares the slack with flat timing of
+``vcache.v`` and the same SPEF. The first comparison, at SS in functional mode, was off by up to 37 ps. OpenSTA's
+``write_timing_model`` sets the SDC's derates aside, and the flat timing had kept them. With the derates left out of
+the flat timing too, the inputs agreed and the outputs were still 10 to 12.6 ps late in the model. The model had
+counted the 4 fF port load twice: ``write_timing_model`` sets the port loads aside as well, but the wires reduced at the
+first timing kept them. ``flow/timing_model.tcl`` now reads the SDC without ``set_load``.
+
+===============================  ================  ===============  ================
+Worst difference at SS, func      input setup (ps)  input hold (ps)  output setup (ps)
+===============================  ================  ===============  ================
+First comparison                  36.94             29.19            34.42
+Flat timing without derates       0.00              0.00             12.63
+Model without port loads          0.00              0.00             2.97
+===============================  ================  ===============  ================
+
+The rest is the lumped load of the output tables against the wire that flat timing sees. At TT the outputs differ by
+2.71 ps and at FF by 3.17 ps (``tri_valid``), in both modes. The check allows 5 ps.
+
+What the views leave out
+------------------------
+
+Each output of a model has one clock-to-output delay, the longest, so hold at the outputs is optimistic. The spread
+reaches 230 ps at SS, 170 ps at TT and 136 ps at FF (``attr_rsp_valid``). The check reports it and does not hold it.
+
+The standalone SDC counts the port budgets from the mean clock arrival at SS (349.9 ps in functional mode, 339.5 ps in
+shift mode). The project's SDC, as OpenSTA reads it, counts them from the reference register's late arrival, 376.2 ps.
+Timed flat at SS, every input had 26.2 ps more slack and every output 26.2 ps less with the standalone SDC than with the
+project's, in setup and in hold alike. That comparison was run once, at ten ports, and is not part of the check.
+
+``make check-views-bad`` needs routed views, which CI does not build, so it is not part of ``make faults``.

@@ -126,12 +126,15 @@ their bad-input demonstrations.
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | the hand-off views under `build/views` from the final database, each read back by `make check-views` (about 12 minutes on four threads) |
+| `make check-views-bad` | the read-back failing on a damaged Liberty model and abstract (needs routed views, so outside CI) |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make picture` | the layout picture of the latest placed checkpoint |
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
+The views run `VIEW_JOBS` (default 4) sessions of one thread at a time.
 
 ## Layout of the repository
 
