@@ -126,15 +126,18 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N9` names the run in the track and IR report) |
+| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N9` names the run in the track and IR report) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
 | `make clock-insertion` | the clock arrival at the port registers at SS, TT and FF on the routed block, with the sign-off run's parasitics unless `CLOCK_SPEF_SS`, `CLOCK_SPEF_TT` and `CLOCK_SPEF_FF` name others (run by `make signoff`) |
+| `make views` | the hand-off views under `build/views` from the final database, each read back by `make check-views` (about 12 minutes on four threads) |
+| `make check-views-bad` | the read-back failing on a damaged Liberty model and abstract (needs routed views, so outside CI) |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make picture` | the layout picture of the latest placed checkpoint |
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
+The views run `VIEW_JOBS` (default 4) sessions of one thread at a time.
 
 A release run (`signoff run signoff/vcache.toml --release`) also plants the bad input of every demonstration in a copy
 of the project and expects the own check to fail on it. These are the `[[fault]]` entries of the configuration, which
