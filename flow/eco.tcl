@@ -325,11 +325,16 @@ while {$eco_insert_delay_cells && [llength [concat {*}[dict values $misses]]] > 
   }
   set short {}
   set count [llength $inserted]
+  set timed [dict create]
   foreach mode {func shift} {
     read_mode_constraints $mode
     foreach {name slack} [dict get $misses $mode] {
+      set before [llength $inserted]
       if {![repair_hold_miss $name [dict get $budgets $name]]} {
         lappend short $name
+      }
+      if {[llength $inserted] > $before} {
+        dict set timed $name [hold_slack $name]
       }
     }
   }
@@ -386,6 +391,12 @@ while {$eco_insert_delay_cells && [llength [concat {*}[dict values $misses]]] > 
   set misses [hold_misses]
   puts "eco: round $hold_rounds, [llength [dict get $misses func]] and [llength [dict get $misses shift]] endpoints\
     (functional, shift) below $eco_hold_target_ps ps of hold slack with the rerouted wires"
+  foreach mode {func shift} {
+    foreach {name slack} [dict get $misses $mode] {
+      puts [format "eco: round %d, %s miss at %s, %.1f ps, %s" $hold_rounds $mode $name $slack \
+        [expr {[dict exists $timed $name] ? "[format %.1f [dict get $timed $name]] ps timed in place" : "no cell"}]]
+    }
+  }
 }
 set short [lsort -unique [concat {*}[lmap {name slack} [concat {*}[dict values $misses]] {set name}]]]
 set touched [lsort -unique $touched]
