@@ -337,3 +337,73 @@ with N7's figures (setup +63.6 ps at SS, hold +3.0 ps at FF, port skew 35.2 ps, 
 46.8 mW, 67,002 standard cells), and the own checks passed again. ``lock`` is not applicable because a clone outside
 the project's folder has no lock to compare against; ``antenna`` because the kit has no antenna rules. The recorded
 figures equal N7's, so ``runs/signoff.csv`` is unchanged.
+
+Trial E12: hold delay cells timed in place
+==========================================
+
+Hold repair judges its delay cell at the endpoint pin's load and picks the cell with the most delay for its area, so
+after the tree in run N7 4,662 of its 4,732 cells were HB4, whatever the endpoint needed. Commit fbac0b6 sizes every
+delay cell where it stands after each mode's repair, and commit 627fe7d makes the sizing go straight to the smallest
+size that the cells' fast delays say keeps the margin, then steps up until the timed slack does. The first version,
+which stepped down one size at a time, took 20 min after the tree and left the scan input paths into lane 3 at
+-9.7 ps, since shift mode could only step cells up. A last pass in functional mode steps a cell down where it would
+leave under 20 ps of setup slack through it. Global routing now repairs hold to 15 ps. The trial ran the stages of
+commit 627fe7d on 8 threads in a separate working copy, on N7's synthesized netlist; make rebuilt the floorplan and
+global placement byte for byte equal to N7's::
+
+   size_hold_cells: func mode, 4709 delay cells timed in place, 3908 stepped down, 0 stepped up
+   size_hold_cells: shift mode, 4865 delay cells timed in place, 156 stepped down, 3 stepped up
+   hold_setup_floor: 0 steps down for setup, 0 cells under 20 ps of setup slack at the smallest size
+
+and at global route::
+
+   size_hold_cells: func mode, 7198 delay cells timed in place, 2743 stepped down, 4 stepped up
+   size_hold_cells: shift mode, 7402 delay cells timed in place, 204 stepped down, 0 stepped up
+   hold_setup_floor: HB1xp67_ASAP7_75t_R 5344 HB2xp67_ASAP7_75t_R 688 HB3xp67_ASAP7_75t_R 639 HB4xp67_ASAP7_75t_R 731
+
+==============================  ===========================  ===========================
+Figure                          N7 (2341986)                 E12 (627fe7d)
+==============================  ===========================  ===========================
+Setup after the tree            +10.8 ps                     +10.9 ps
+Shift hold after the tree       +7.2 ps                      +7.2 ps
+Delay cells after the tree      4,732 (4,662 HB4)            4,865 (2,767 HB1, 804 HB4)
+Cell area after the tree        10,002.5 um2                 9,869.7 um2
+Hold at global route            +10.0 ps (margin 10)         +12.5 ps (margin 15)
+Shift hold at global route      +5.4 ps                      +14.0 ps
+Setup at global route           +10.0 ps                     +7.0 ps
+Delay cells at global route     4,885 (153 added)            7,402 (5,344 HB1, 731 HB4)
+Cell area at global route       10,020.6 um2                 10,018.1 um2
+Overflow at global route        0                            0
+==============================  ===========================  ===========================
+
+The higher margin at global routing found 2,413 endpoints below it and added 2,333 cells, most of them stepped down to
+HB1, for the same cell area as N7. Every delay cell is sized at its own load and leaves at least 20 ps of setup slack
+through it at the stage that sizes it, after the tree and again at global route, so a rebuild sizes each cell afresh
+where it then stands. Setup at global route is 3 ps lower than N7's. The sizing takes a few minutes at each stage on 8
+threads, against 20 min for the first version. The trial stopped at the start of detailed routing, which run N9 does from a clean checkout.
+
+Trial E13: routed delay cells timed in place, in rounds
+=======================================================
+
+The routed repair (commit 627fe7d, ``flow/eco.tcl``) now times each delay cell where it is inserted, reading the
+endpoint's hold slack again after every insertion or step up, and repeats insertion, rerouting and extraction for up
+to three rounds until no endpoint is below the target. The trial ran it on 6 threads on N7's routed block with the
+target raised from the specification's 6 ps to 12 ps, so that the swaps would leave misses for delay cells::
+
+   eco: 1153 cells swapped to RVT on hold paths
+   eco: 42 and 6 endpoints (functional, shift) below 12 ps of hold slack after the swaps
+   eco: round 1, 22 delay cells inserted, 0 endpoints without setup slack for a full repair
+   eco: round 1, 26 and 6 endpoints (functional, shift) below 12 ps of hold slack with the rerouted wires
+   eco: round 2, 13 delay cells inserted, 0 endpoints without setup slack for a full repair
+   eco: round 2, 2 and 0 endpoints (functional, shift) below 12 ps of hold slack with the rerouted wires
+   eco: round 3, 1 delay cells inserted, 0 endpoints without setup slack for a full repair
+
+Each round's detailed route converged to no violation. After the third round hold was +12.0 ps in both modes, setup
++65.8 ps (N7 +65.3 ps), with 36 delay cells and 72 nets rerouted, in 1 h 59 min. With the specification's 6 ps, the
+same block needed 82 RVT swaps and no delay cell.
+
+Timed in place, every cell of the first round had met the target, yet 32 of 48 endpoints missed after rerouting and
+extraction. The trial did not show by how much; commit d6e32ed prints each remaining miss with the slack that was timed
+in place. The likely cause is that the inserted cell's input joins the old net, whose extracted wires still end at the
+load that the cell took over, while the cell's own net has no wire until it is routed again. The rounds converge, but
+each costs an incremental detailed route and an extraction (about 20 min on 6 threads here).
