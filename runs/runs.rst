@@ -278,3 +278,23 @@ area without fill, taps or macros.
      - 0 (N7's route)
      - 10,021
      - repair, final stage, GDS and sign-off redone: SIGNOFF PASS, 27 checks (Run N8: SIGNOFF PASS)
+   * - E12
+     - global route
+     - 627fe7d
+     - 0.0 (worst +7.0)
+     - 0.0
+     - +12.5
+     - 0
+     - n/a
+     - 10,018
+     - every hold delay cell sized in place after the tree (9,870 um2) and at global route, margin 15 ps; taken to N9 (Trial E12)
+   * - E13
+     - routed repair
+     - 627fe7d, on N7's routed block, hold target 12 ps
+     - 0.0 (routed, worst +65.8)
+     - 0.0
+     - +12.0 (routed)
+     - 0
+     - 0 after each of three rounds
+     - n/a
+     - 1,153 RVT swaps, 36 delay cells timed in place, three rounds of reroute and extraction (Trial E13)

@@ -4,8 +4,9 @@
 fetch, looks them up in a 128-slot cache, launches the misses to the shader array in batches of up to 32, stores the
 shaded vertices in eight 256x128 SRAM banks and three copies of their positions in six 128x64 register files, and hands
 triangles with slot IDs and positions to primitive setup, which reads attributes and releases the triangles. The block
-is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS corner, with about 59,800 synthesized
-cells and 14 macros.
+is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS corner, with 59,835 synthesized cells
+and 14 macros. The specification's planned size is 60,000 cells: the first plan gave about 52,000, and trial synthesis
+at the smallest window depth gave the figure that the limits now hold (run record Window depth from trial synthesis).
 
 ![vcache layout](runs/layout.png)
 
@@ -52,34 +53,40 @@ Closed: the specification and interface with the second review's cases settled, 
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
 both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
 crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
+`signoff/pending` is empty: the locked limits now plan 60,000 cells and hold the die area to the fixed outline.
 
-Signed off: run N8 ended `SIGNOFF PASS vcache: 27 passed`. `make signoff` from a clean checkout of commit 2341986 (run
-N7, 2 h 14 min on 8 threads) had passed every item of every check: setup +63.6 ps at SS, hold +3.0 ps at FF in both
-modes, no pin over the slew limit, port skew 35.2 ps, clock slew 53.8 ps, routing with no violation, DRC, LVS, the
-static drop (2.04%), power, gate-level simulation, equivalence, crossings, structure, placement, grid and macros, and
-the own scripts (scan shift through the 16 chains, no unknown control output after reset, the floorplan checks, the
-SLVT share, strap tracks of 11.50% and 24.40%, and the track and drop summary) passed on its final netlist and
-database. It ended SIGNOFF FAIL only because the pending rows of slack, clocks and electrical had nothing left under
-them. Commit 34a31c3 removes those rows; at that commit, in N7's build folder, make redid the routed repair (whose
-delay-cell setting 684f4d1 had turned on; it found nothing to insert), the final stage, the GDS, sign-off and the own
-checks (run N8). Every stage up to the detailed route is N7's, from a clean checkout; the commits after 34a31c3
-change only records. Run N6 (`make signoff` from a clean checkout of d7f64bc) had left setup at -3.5 ps, slew at FF
-on 42 pins and port skew at 65.3 ps; the causes and the changes that closed them (commits 16ec05e and 2341986) are in
-runs/signoff.rst, trials E9 and E10 and runs N7 and N8.
+Signed off so far: run N8 ended `SIGNOFF PASS vcache: 27 passed`, on the routed block of run N7 (`make signoff` from a
+clean checkout of commit 2341986, which passed every item of every check). The figures in the table above are N7's.
+The commits since then change the inputs of the flow's stages, so those figures describe the flow as it was at
+2341986:
 
-Open: the one pending row, limit-cells, lists a locked limit that misstates the requirements: the limit of 104,000
-cells is twice the 52,000 that the requirements plan, so the size check allows 156,000 synthesized cells instead of
-78,000 (the block has 59,835). A whole `make signoff` from a clean checkout at 34a31c3 or later has not run. In N8,
-make found every stage up to the detailed route unchanged from 2341986, so such a run is expected to give N7's
-stages and N8's; that is not shown yet.
+- The die and core are fixed settings of the floorplan stage (commit 482a258), derived once in the specification
+  (Floorplan) from the frozen netlist. The floorplan stage gives a database byte for byte equal to N7's, and the
+  floorplan check holds utilization within half a point of 53% (`make check-floorplan-bad` shows it failing on a
+  netlist grown by one point).
+- Every hold delay cell is now sized where it stands, at its own load, after each mode's repair, after the tree and
+  again at global route, and none may leave under 20 ps of setup slack through it (commits fbac0b6 and 627fe7d, trial
+  E12). Global routing repairs hold to 15 ps.
+- The routed repair aims at 6 ps, the hold margin that the specification (Timing budget) now gives a top that times
+  the block flat; a sign-off goal holds `hold_slack_ns` to it. Its delay cells are timed in place and repaired in up
+  to three rounds of insertion, rerouting and extraction (trial E13).
+- `make views` builds the hand-off views (abstract, Liberty models of both modes at SS, TT and FF, netlists, SPEF,
+  standalone SDC) and reads them back (`make check-views`, run V1 on N7's database); `make signoff` runs it.
+- The pin order of each edge is committed under `handoff/`, and CI fails when the floorplan stage writes another.
+- `make signoff-checks` also writes the track and IR report (signal tracks left on every layer, drop on VDD and VSS)
+  and the clock insertion delay at the port registers at SS, TT and FF.
+- Every own check's bad-input demonstration is a `[[fault]]` of the sign-off configuration, for the release run.
+
+Open: run N9, `make signoff` from a clean checkout of commit d6e32ed beside the lock (8 threads), was still running
+when this was written; up to global routing it gave trial E12's figures exactly. Its result, the release run and
+release 1.0 are not yet recorded. CI (`.ci/run` on a fresh clone of d6e32ed, 4 threads, empty HOME) passed in
+19 min 30 s.
 
 The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
 router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
-paths to RVT within the setup slack. On N5 it took hold from -6.6 to +3.2 ps and setup from -17.5 to -2.9 ps. Hold
-misses that the swaps leave get delay cells, and the nets whose pins changed are routed again: in trial E11 (a forced
-miss on N6's block) one cell and two nets routed clean in six incremental passes. In trial E6, whose session had
-extracted the wires itself and so dropped the router's patches, the same reroute had broken the block. Every open
-sign-off item is listed in `signoff/pending` with its reason and figure.
+paths to RVT within the setup slack, and puts delay cells in front of the hold misses that remain, rerouting the nets
+whose pins changed. In trial E13 (target raised to 12 ps on N7's routed block) 1,153 swaps and 36 delay cells in three
+rounds took hold from -7.2 to +12.0 ps, each round routing clean.
 
 Known weaknesses, not yet fixed:
 
@@ -95,21 +102,23 @@ Known weaknesses, not yet fixed:
   of the end-of-draw beat are left to the bench. It models one set of three ways, a window of three and a batch of two,
   so it cannot tell a full set that holds an open-batch slot from any full set.
 - A bench run with several phases numbers lookups and triangles over the whole run in its messages, not per phase.
-- Hold repair checks a delay cell's slow-corner delay against setup slack at the endpoint pin's load. Where the cell
-  takes over a loaded net it is far slower: in trial E4, two `HB4xp67` cells drove 9.5 and 12.6 fF at 219 and 250 ps
-  and broke setup by 106 ps. Run N3 met setup at global route, but nothing in the flow stops this yet.
-- In trial E7, with smaller buffers under the clock gates, the same repair put an `HB4xp67` on the shared input net of
-  `ret_valid` (172 ps at SS) and lost 93 ps of setup after the tree; in runs N4 to N6 a 108 ps delay cell sits there
-  too. Since commit 16ec05e the flow steps delay cells with under 60 ps of setup slack down to the smallest that keeps
-  the hold margin; the repair itself still sizes them at the endpoint's load, and cells on paths with more setup slack
-  keep their size.
-- The routed repair's delay cells have been seen once only (trial E11, one cell), and that cell fell 0.2 ps short of
-  its hold target: their delays come from a table at a light load, not from the cell's place in the path.
+- The routed repair times a new delay cell with the old net's extracted wires, which still end at the load that the
+  cell took over, and without wires on the cell's own net. In trial E13, 32 of 48 endpoints that had met the target
+  when timed in place missed it once rerouted and extracted, so it took three rounds (about 20 min each on 6 threads).
 - N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
-- Hold at FF is met by +3.0 ps in N7 and N8, the routed repair's own target: little margin for a top that times the
-  block flat with its own wires and clock.
 - The port register stages at global routing are sized from global-route parasitics; routed, lane 3's registers
   came out 35.2 ps from the mean in N7, but the routed difference is not checked by the flow, only by sign-off.
+- The Liberty models give each output one clock-to-output delay, the longest, so hold at a neighbour's register that
+  takes a block output is optimistic by up to 230 ps at SS and 136 ps at FF (`attr_rsp_valid`, run V1). The models
+  hold nominal delays without the SRAMs' 10% derate. Such paths must be timed with the netlist and SPEF views.
+- The standalone SDC files count the port budgets from the mean clock arrival at SS; at FF the clock arrives earlier,
+  and against them outputs that meet hold at SS miss it by up to 120 ps (run V1).
+- The project's SDC names a reference register for the port budgets, and OpenSTA counts from that register's late
+  arrival (376.2 ps at SS in N7) rather than the mean (349.9 ps); at ten ports the standalone SDC gave inputs 26.2 ps
+  more slack and outputs 26.2 ps less than the project's SDC (run V1). Sign-off's port skew check judges the registers
+  against the mean and passed.
+- The kit's extraction rules have one RC corner, so the SPEF of every corner holds the same wires.
+- The clock insertion faults of the release run need the routed block and the SPEF files of an earlier `make signoff`.
 
 ## Using the repository
 
