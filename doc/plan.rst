@@ -318,7 +318,8 @@ The routed block keeps at least 6 ps of hold slack at every corner and in both m
 extracted wires. This is the hold margin that the block gives a top that times it flat, with the top's own clock tree
 and wires, where hold inside a block reads some 4 to 6 ps worse than in the block alone. The flow's repairs aim above it,
 at 10 ps after the clock tree and 15 ps at global routing, since detailed routing took up to 17 ps of hold from global
-routing's estimate in run N7, and the routed repair aims at 6 ps.
+routing's estimate in run N7, and the routed repair aims at 6.5 ps: half a picosecond above the margin, since
+the sign-off extracts the routed wires on its own (in run N8 it read the routed hold 0.015 ps above the flow's).
 
 Ports are registered at their pins. With 555 ps of the period outside the block on the north edge, a return input has
 about 500 ps for its wire to the R0 register. The triangle outputs have about 540 ps.

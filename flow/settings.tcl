@@ -100,8 +100,9 @@ set route_end_iteration 64
 # Delay cells with their delay in ps at the fast and the slow corner, at a light load and a sharp input
 set eco_delay_cells {HB1xp67_ASAP7_75t_R 18 43 HB2xp67_ASAP7_75t_R 26 64 HB3xp67_ASAP7_75t_R 34 87 HB4xp67_ASAP7_75t_R 42 112}
 set eco_slow_delay_factor 1.5
-# The specification's hold margin for a top that times the block flat (Timing budget)
-set eco_hold_target_ps 6
+# The specification's hold margin for a top that times the block flat (Timing budget), 6 ps, and half a
+# picosecond more, since sign-off extracts the routed wires on its own
+set eco_hold_target_ps 6.5
 set eco_setup_target_ps 3
 set eco_setup_rounds 8
 # Setup slack in ps that a cell's output must keep above the target before a hold swap to RVT is tried there

@@ -294,7 +294,7 @@ area without fill, taps or macros.
      - 0.0 (routed, worst +65.8)
      - 0.0
      - +12.0 (routed)
-     - 0
+     - n/a
      - 0 after each of three rounds
      - n/a
      - 1,153 RVT swaps, 36 delay cells timed in place, three rounds of reroute and extraction (Trial E13)

@@ -268,3 +268,8 @@ command = "make -o build/flow/6_final.odb -o build/platform/platform.mk clock-in
 says = "is a SPEF of 'fetch_unit', not of vcache"
 needs = ["build/flow/6_final.odb", "build/signoff/vcache/parasitics/SS.spef", "build/signoff/vcache/parasitics/TT.spef", "build/signoff/vcache/parasitics/FF.spef"]
 release = true
+
+# Generated files committed for the neighbours: each edge's pin order equals the one that the floorplan stage writes
+[[rebuilt]]
+committed = "handoff/pin_order_*.txt"
+built = "build/flow/reports/pin_order_*.txt"
