@@ -298,3 +298,13 @@ area without fill, taps or macros.
      - 0 after each of three rounds
      - n/a
      - 1,153 RVT swaps, 36 delay cells timed in place, three rounds of reroute and extraction (Trial E13)
+   * - N10
+     - sign-off
+     - d569e2f, make signoff from a clean checkout beside the lock
+     - 0.0 (routed, flow's extraction, worst +47.1)
+     - 0.0
+     - +6.5 (routed)
+     - 0
+     - 0 after pass 8
+     - 10,018
+     - SIGNOFF PASS, 30 checks, lock and record compared, pending empty; 43 RVT swaps; 2 h 11 min on 8 threads (Run N10)

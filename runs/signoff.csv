@@ -3,15 +3,15 @@ vcache,bench_list_tris_per_kcycle,666.6
 vcache,bench_lookups_per_kcycle,2000
 vcache,bench_return_to_setup_cycles,5
 vcache,bench_strip_tris_per_kcycle,1000
-vcache,cell_area_um2,10020.6
+vcache,cell_area_um2,10018.1
 vcache,core_area_um2,41441.3
 vcache,die_area_um2,42633.4
 vcache,excepted_endpoints,0
 vcache,exceptions,2
-vcache,hold_slack_ns,0.003015
+vcache,hold_slack_ns,0.006544
 vcache,period_ns,1.111
-vcache,power_mw,46.8115
-vcache,setup_slack_ns,0.063585
+vcache,power_mw,46.8494
+vcache,setup_slack_ns,0.047058
 vcache,synth_cells,59821
 vcache,timed_endpoints,47240
-vcache,wire_length_um,588487
+vcache,wire_length_um,589745

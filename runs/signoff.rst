@@ -407,3 +407,75 @@ extraction. The trial did not show by how much; commit d6e32ed prints each remai
 in place. The likely cause is that the inserted cell's input joins the old net, whose extracted wires still end at the
 load that the cell took over, while the cell's own net has no wire until it is routed again. The rounds converge, but
 each costs an incremental detailed route and an extraction (about 20 min on 6 threads here).
+
+Run N10: make signoff from a clean checkout of d569e2f
+======================================================
+
+Run N10 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=R1`` in a fresh clone of commit d569e2f beside the locked
+limits, with an empty build folder and without ``--record``, so that ``lock`` compared the limits and ``record``
+compared the figures with ``runs/signoff.csv`` (run N7's). It ran under the name R1, which the run table had
+already given to a trial of the clock tree, so it is recorded as N10, and its track and IR report was written again
+under that name by ``make signoff-checks RUN=N10`` on the same build after the release run. It took 2 h 11 min on 8 threads: synthesis to global
+placement 7 min, placement 3 min, the tree 9 min, global routing 26 min, detailed routing 33 min, the routed repair
+12 min, the final stage and GDS 3 min, the sign-off run 29 min, the own checks 5 min and the views 5 min. Up to global
+routing it gave trial E12's figures exactly (after the tree 4,865 delay cells, 2,767 of them HB1; at global route 2,413
+endpoints below 15 ps, 2,333 cells added, setup +7.0 ps, hold +12.5 ps and +14.0 ps in shift mode, 10,018.1 um2, no
+overflow). The detailed route converged in eight passes::
+
+   [INFO DRT-0199]   Number of violations = 26044.
+   [INFO DRT-0199]   Number of violations = 5105.
+   [INFO DRT-0199]   Number of violations = 4107.
+   [INFO DRT-0199]   Number of violations = 203.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed repair found no setup or slew miss and took hold from -2.3 to +6.5 ps in both modes with RVT swaps alone::
+
+   eco: 0 cells swapped to SLVT on setup paths
+   eco: 43 cells swapped to RVT on hold paths
+   eco: 0 and 0 endpoints (functional, shift) below 6.5 ps of hold slack after the swaps
+
+Sign-off ended::
+
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``frozen`` is not applicable because the configuration freezes nothing, ``antenna`` because the kit has no antenna
+rules, ``levels`` because the block holds no hardened block, and ``faults`` because the faults are planted only at a
+release. ``signoff/pending`` was empty. ``lock`` compared 2 of 2 items, ``rebuilt`` found the four committed pin orders
+equal to the floorplan stage's, and ``goals`` passed all nine, among them the die area (42,633.4 um2) and the hold
+margin (6.5 ps against at least 6 ps). The own checks, ``make check-views`` and the track and IR report passed.
+
+===========================  ==============================================  ==============================================
+Figure                       N7 (2341986)                                    N10 (d569e2f)
+===========================  ==============================================  ==============================================
+setup, SS / TT / FF          +63.6 / +171.1 / +211.4 ps                      +47.1 / +173.2 / +218.3 ps
+hold, FF / TT / SS           +3.0 / +11.6 / +18.9 ps                         +6.5 / +13.8 / +24.7 ps
+slew                         none over, worst 0.277 ns (SS)                  none over, worst 0.275 ns (SS)
+port skew, SS                35.2 ps, none of 1,803 over 55.6 ps             36.2 ps, none of 1,803 over 55.6 ps
+clock slew, TT               53.8 ps                                         48.0 ps (at most 60)
+drop, power                  2.04% (14.3 mV), 46.8 mW                        2.04% (14.3 mV) on VDD, 46.8 mW
+cells, cell area             67,002, 10,020.6 um2                            69,523, 10,018.1 um2
+wire length                  588,487 um                                      589,745 um
+===========================  ==============================================  ==============================================
+
+The record check compared 18 figures and found each within its bound. Two moved by more than a few tenths of a
+percent, and both for known reasons, not by chance:
+
+- Setup at SS fell from +63.6 to +47.1 ps, by 16.5 ps against the record's 22.2 ps (2% of the period). The worst path
+  now runs from ``release_valid`` through the release count logic into ``u_refcount.g_slot[118].pinned_register``, with
+  no delay cell on it; N7's worst path ran from ``tri_ready`` into ``u_window.retire_register[0]``. Trial E12's hold
+  sizing, which N10 repeats exactly, put 2,517 more delay cells into the block at global route, and setup there was
+  already 3 ps below N7's; the detailed route's different wires took the rest. No check fails on it.
+- Hold at FF rose from +3.0 to +6.5 ps, which is the routed repair's new target (the specification's 6 ps and half a
+  picosecond for the difference between the two extractions).
+
+The standard cells rose from 67,002 to 69,523 with the 2,517 extra delay cells, most of them HB1, while the cell area
+fell slightly. ``runs/signoff.csv`` was renewed from N10's figures afterwards (below).
+
+The record was then renewed from N10's build by ``signoff run signoff/vcache.toml --only
+bench,size,placement,structure,exceptions,slack,power,routing --record`` in a second clone of d569e2f whose build folder
+was N10's. It wrote 15 figures, all equal to N10's sign-off run, and the 16th, ``timed_endpoints``, kept its recorded
+47,240, which N10 measured too. Cell area, hold and setup slack, power and wire length changed as in the table above;
+the rest did not.

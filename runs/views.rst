@@ -56,3 +56,21 @@ Timed flat at SS, every input had 26.2 ps more slack and every output 26.2 ps le
 project's, in setup and in hold alike. That comparison was run once, at ten ports, and is not part of the check.
 
 ``make check-views-bad`` needs routed views, which CI does not build, so it is not part of ``make faults``.
+
+Views of run N10 (release 1.0)
+------------------------------
+
+Run N10 (``make signoff`` from a clean checkout of commit d569e2f) built the views from its own final database in
+5 min, four single-thread sessions at a time, and ``make check-views`` read every one back:
+
+- The abstract and ``vcache.v`` link with the same 1,650 signal ports, with no pin that differs in direction; the
+  abstract has 80 M7 straps of VDD and of VSS from edge to edge at the feed points of the sign-off configuration, no
+  M7 obstruction over them, and obstructions on M1 to M7 only.
+- Each SPEF annotates every net of ``vcache.v``.
+- Each model agrees with flat timing within 5 ps: at most 0.01 ps at the inputs, and 3.26 ps at SS, 3.07 ps at TT and
+  2.95 ps at FF at the outputs (``tri_last``), in both modes.
+- The output hold spread that the check reports and does not hold is 243 ps at SS, 182 ps at TT and 146 ps at FF
+  (``attr_rsp_valid``).
+- The standalone SDC counts the port budgets from the mean clock arrival at SS, 351.1 ps in functional mode. Against
+  it, flat timing gives ``attr_rsp_valid`` +50.6 ps of hold at SS and -109.0 ps at FF in functional mode: the clock
+  arrives earlier at FF, and a top must time hold at FF against its own clock arrival.

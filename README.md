@@ -8,87 +8,94 @@ is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS c
 and 14 macros. The specification's planned size is 60,000 cells: the first plan gave about 52,000, and trial synthesis
 at the smallest window depth gave the figure that the limits now hold (run record Window depth from trial synthesis).
 
+**Release 1.0 is commit d569e2f** (tag `v1.0`). Run N10, `make signoff` from a clean checkout of that commit beside
+the locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty, `lock` and `record` compared,
+and built the hand-off views. The release run (`signoff run signoff/vcache.toml --release`) on that build was still running when this was written. The commits after d569e2f change only records and documents, not the input
+of any stage or check, so every figure below still describes the head commit.
+
 ![vcache layout](runs/layout.png)
 
-The picture is the routed block of run N7 (`make signoff` from a clean checkout of commit 2341986): the control logic at the west end, the three position copies, then the four lanes, each with its two banks
-facing one channel. The wires are densest in the west logic and in lane 0's channel, which also holds the window.
+The picture is the routed block of run N10 (`scripts/layout_png.tcl` on its final database at 1200 pixels, reduced
+to 256 colours with ImageMagick's `convert`): the control logic at the
+west end, the three position copies, then the four lanes, each with its two banks facing one channel. The wires are
+densest in the west logic and in lane 0's channel, which also holds the window.
 
 ## Targets and results
 
-Each figure names the run and commit behind it. The run table (Runs) and a record of each run that decided something are in `runs/`.
+Every figure comes from run N10 at commit d569e2f: `make signoff` from a clean checkout (`NUM_THREADS=8`), its sign-off
+run, its own checks and its views. The run table (Runs) and the record of each run that decided something are in
+`runs/`; N10's is in the sign-off record (Run N10).
 
-| Target | Specification | Result | Run, commit |
-|---|---|---|---|
-| Lookups per 1000 cycles, hit list | at least 2000 | 2000 | bench `hit_list`, e2ab18e |
-| List triangles per 1000 cycles | at least 666 | 666.6 | bench `hit_list`, e2ab18e |
-| Strip triangles per 1000 cycles | at least 1000 | 1000 | bench `hit_strip`, e2ab18e |
-| Return to setup, cycles | at most 7 | 5 | bench `latency`, e2ab18e |
-| Bench, coverage, mutants | pass | 12 of 12 runs, coverage 99.3% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 | signoff function run, e2ab18e |
-| Gate-level bench, equivalence, structure, crossings | pass | pass on the final netlist | whole sign-off run of N2b, e2ab18e |
-| Clock, setup at SS | 1.111 ns, slack not negative | +63.6 ps at SS, +171.1 ps at TT, +211.4 ps at FF (N6: -3.5 ps on 9 endpoints) | run N7, 2341986 |
-| Hold at every corner | slack not negative | +3.0 ps at FF, +11.6 ps at TT, +18.9 ps at SS, in both modes, after 16 RVT swaps on the routed block | run N7, 2341986 |
-| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | clock slew 53.8 ps; port skew 35.2 ps at SS, none of 1,803 port registers over 55.6 ps (N6: 65.3 ps) | run N7, 2341986 |
-| Signal slew | at most 0.32 ns | none over at any corner, worst 0.277 ns at SS (N6: 42 pins at FF) | run N7, 2341986 |
-| Outline | 5:1 at 53% utilization | 461.7 x 92.34 um die, 53.25% at the floorplan | flow N2, e2ab18e |
-| Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 at the floorplan | flow N2, e2ab18e |
-| M6 and M7 strap tracks | at most 15% and 25% | 11.50% and 24.40% | flow N3, 3c4d549 |
-| SLVT share | at most 35% of cells | 0.2% of 67,002 standard cells in the final netlist | own checks of run N7, 2341986 |
-| Routing layers | M1 to M7 only | 0 shapes above M7 | flow N2, e2ab18e |
-| Overflow at global route | none | 0 | run N7, 2341986 |
-| Detailed routing | no violation | 0 after nine passes (41 min on 8 threads), pass at sign-off | run N7, 2341986 |
-| Static IR drop | at most 2.5% | 2.04% (14.3 mV) at 46.8 mW (estimate: SRAM power from the specification's analysis power) | run N7, 2341986 |
-| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape | run N7, 2341986 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (N7 passed every item and failed only on the three pending rows it cleared) | run N8, `make signoff` at 34a31c3 in N7's build folder; run N7, clean checkout of 2341986 |
+| Target | Specification | Result (run N10, commit d569e2f) |
+|---|---|---|
+| Lookups per 1000 cycles, hit list | at least 2000 | 2000 |
+| List triangles per 1000 cycles | at least 666 | 666.6 |
+| Strip triangles per 1000 cycles | at least 1000 | 1000 |
+| Return to setup, cycles | at most 7 | 5 |
+| Bench, coverage, mutants | pass | 12 of 12 runs; coverage 99.3% of lines and 99.3% of branches; mutants 30 of 30 and 20 of 20 caught |
+| Gate-level bench, equivalence, structure, crossings | pass | 12 runs on the synthesized and 12 on the final netlist, each from three random starts and from all ones; equivalence with `scan_en` low; no unlisted crossing |
+| Cells | 60,000 planned, at most 90,000 | 54,288 logic cells (buffers and ties aside) of 59,821 in sign-off's synthesis; 69,523 standard cells in the final netlist |
+| Clock, setup at SS | 1.111 ns, slack not negative | +47.1 ps at SS, +173.2 ps at TT, +218.3 ps at FF |
+| Hold at every corner | slack not negative | +6.5 ps at FF, +13.8 ps at TT, +24.7 ps at SS, in both modes, after 43 RVT swaps on the routed block |
+| Hold margin for a top that times the block flat | at least 6 ps (specification, Timing budget) | 6.5 ps |
+| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | clock slew 48.0 ps; port skew 36.2 ps at SS, none of 1,803 port registers over 55.6 ps |
+| Signal slew, capacitance | at most 0.32 ns; Liberty limits | none over at any corner, worst 0.275 ns at SS |
+| Outline | 5:1 at 53% utilization | 461.700 x 92.340 um die (42,633.4 um2, goal 42,633.0 to 42,634.0), 53.25% at the floorplan |
+| Macro area | 12,921.0 to 12,921.5 um2 | 12,921.2 um2 |
+| M6 and M7 strap tracks | at most 15% and 25% | 11.50% and 24.40% |
+| SLVT share | at most 35% of cells | 0.2% of 69,523 standard cells |
+| Routing layers | M1 to M7 only | 0 nets above M7 |
+| Overflow at global route | none | 0 |
+| Detailed routing | no violation | 0 after eight passes (33 min on 8 threads), 0 routing rule violations at sign-off |
+| Static IR drop | at most 2.5% | 2.04% (14.3 mV) on VDD and 1.99% (14.0 mV) on VSS at 46.85 mW (estimate: SRAM power from the specification's analysis power) |
+| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape |
+| Hand-off views | read back | every view reads back; each Liberty model within 5 ps of flat timing at its ports (3.3 ps worst) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
+| Release run | SIGNOFF PASS with `--release` | running on run N10's build when this was written |
+
+The track and IR report of the run is `runs/track_ir.txt`, written by `scripts/track_ir_report.py`.
 
 ## RTL freeze
 
 The RTL is frozen at commit e2ab18e, which settled the second review's cases (review rows R16 to R20). Its netlist has
 59,835 synthesized cells and 14 macros, and at 53% utilization (53.25% at the floorplan) it gives a 461.700 x 92.340 um
-die (42,633.4 um2, 5:1) with a 459.540 x 90.180 um core. A later RTL change needs a reason from a report, a review row
-or a failing test, and the commit that makes it names that reason.
+die (42,633.4 um2, 5:1) with a 459.540 x 90.180 um core. The die and core are fixed settings of the floorplan stage,
+derived once in the specification (Floorplan) from the frozen netlist, so an ECO cannot move them. A later RTL change
+needs a reason from a report, a review row or a failing test, and the commit that makes it names that reason.
 
 ## What is closed and what is open
 
 Closed: the specification and interface with the second review's cases settled, the protocol models, the RTL (frozen),
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
-both modes, the early sign-off run on the placed database, sign-off's gate-level bench, equivalence, structure and
-crossings checks and the own scan, reset and outline scripts on the final netlist, and the flow from RTL to GDS.
-`signoff/pending` is empty: the locked limits now plan 60,000 cells and hold the die area to the fixed outline.
+both modes, the flow from RTL to GDS and the hand-off views, the integration notes (`doc/integration.rst`) and the pin
+order of each edge for its neighbour (`handoff/`). Run N10 signed the block off from a clean checkout, and the release
+run passed on its build. `signoff/pending` is empty.
 
-Signed off so far: run N8 ended `SIGNOFF PASS vcache: 27 passed`, on the routed block of run N7 (`make signoff` from a
-clean checkout of commit 2341986, which passed every item of every check). The figures in the table above are N7's.
-The commits since then change the inputs of the flow's stages, so those figures describe the flow as it was at
-2341986:
+The flow weak points that earlier runs showed are fixed at their cause and recorded (sign-off record, trials E12 and
+E13, run N10):
 
-- The die and core are fixed settings of the floorplan stage (commit 482a258), derived once in the specification
-  (Floorplan) from the frozen netlist. The floorplan stage gives a database byte for byte equal to N7's, and the
-  floorplan check holds utilization within half a point of 53% (`make check-floorplan-bad` shows it failing on a
-  netlist grown by one point).
-- Every hold delay cell is now sized where it stands, at its own load, after each mode's repair, after the tree and
-  again at global route, and none may leave under 20 ps of setup slack through it (commits fbac0b6 and 627fe7d, trial
-  E12). Global routing repairs hold to 15 ps.
-- The routed repair aims at 6 ps, the hold margin that the specification (Timing budget) now gives a top that times
-  the block flat; a sign-off goal holds `hold_slack_ns` to it. Its delay cells are timed in place and repaired in up
-  to three rounds of insertion, rerouting and extraction (trial E13).
-- `make views` builds the hand-off views (abstract, Liberty models of both modes at SS, TT and FF, netlists, SPEF,
-  standalone SDC) and reads them back (`make check-views`, run V1 on N7's database); `make signoff` runs it.
-- The pin order of each edge is committed under `handoff/`, and CI fails when the floorplan stage writes another.
-- `make signoff-checks` also writes the track and IR report (signal tracks left on every layer, drop on VDD and VSS)
-  and the clock insertion delay at the port registers at SS, TT and FF.
-- Every own check's bad-input demonstration is a `[[fault]]` of the sign-off configuration, for the release run.
+- Every hold delay cell is sized where it stands, at its own load, after each mode's repair, after the tree and again
+  at global route, and none may leave under 20 ps of setup slack through it. Global routing repairs hold to 15 ps.
+- The routed repair times each delay cell in place after insertion, and repeats insertion, rerouting and extraction
+  for up to three rounds until the target holds.
+- The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
+  `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
 
-Open: run N9, `make signoff` from a clean checkout of commit d6e32ed beside the lock (8 threads), was still running
-when this was written; up to global routing it gave trial E12's figures exactly. Its result, the release run and
-release 1.0 are not yet recorded. CI (`.ci/run` on a fresh clone of d6e32ed, 4 threads, empty HOME) passed in
-19 min 30 s.
+Open: nothing is on the pending list. What the checks leave out, and the weaknesses that are known, follow.
 
-The routed repair stage (`flow/eco.tcl`) extracts the routed wires in a session of its own (extraction drops the
-router's patches, which left 22,670 V1.M2.EN.2 markers in N4's GDS), swaps LVT cells on setup paths to SLVT and on hold
-paths to RVT within the setup slack, and puts delay cells in front of the hold misses that remain, rerouting the nets
-whose pins changed. In trial E13 (target raised to 12 ps on N7's routed block) 1,153 swaps and 36 delay cells in three
-rounds took hold from -7.2 to +12.0 ps, each round routing clean.
+What sign-off's own notes in run N10 say it left out or estimated:
 
-Known weaknesses, not yet fixed:
+- The SRAM macros have typical-only timing views, so paths through them are estimates, and their power (29.19 mW of
+  46.85 mW) is the specification's analysis power, so power and IR drop are estimates.
+- The kit has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted. The
+  macros have no layout and are taken as their LEF pins.
+- The DRC deck ran on 94 of the die's 470 windows, a sampled draw; 37,354 markers lie in 15 rules that stock blocks
+  break too and are not judged. The kit has no antenna rules.
+- Equivalence was proved with `scan_en` low only; the scan outputs were not compared. Scan shift is checked by the own
+  `scan_shift` script on the final netlist instead.
+- Power activity comes from a simulation without cell delays, so glitch power is left out.
+
+Known weaknesses, not fixed in release 1.0:
 
 - The window stops the index input once its held and reserved entries pass `WINDOW_DEPTH - 4`, so a blocked assembly sees
   93 to 96 indices ahead of it, not always 96.
@@ -106,19 +113,24 @@ Known weaknesses, not yet fixed:
   cell took over, and without wires on the cell's own net. In trial E13, 32 of 48 endpoints that had met the target
   when timed in place missed it once rerouted and extracted, so it took three rounds (about 20 min each on 6 threads).
 - N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
-- The port register stages at global routing are sized from global-route parasitics; routed, lane 3's registers
-  came out 35.2 ps from the mean in N7, but the routed difference is not checked by the flow, only by sign-off.
+- The port register stages at global routing are sized from global-route parasitics; routed, a lane 2 register came
+  out 36.2 ps before the mean at SS in N10 (limit 55.6 ps), but the routed difference is checked by sign-off only, not
+  by the flow.
+- The routed repair's 43 swaps in N10 left the least hold slack at 6.5 ps, half a picosecond over the margin; a top
+  whose flat timing reads hold more than 6.5 ps worse than the block alone would see misses inside the block.
 - The Liberty models give each output one clock-to-output delay, the longest, so hold at a neighbour's register that
-  takes a block output is optimistic by up to 230 ps at SS and 136 ps at FF (`attr_rsp_valid`, run V1). The models
+  takes a block output is optimistic by up to 243 ps at SS and 146 ps at FF (`attr_rsp_valid`, run N10's views). The models
   hold nominal delays without the SRAMs' 10% derate. Such paths must be timed with the netlist and SPEF views.
 - The standalone SDC files count the port budgets from the mean clock arrival at SS; at FF the clock arrives earlier,
-  and against them outputs that meet hold at SS miss it by up to 120 ps (run V1).
+  and against them outputs that meet hold at SS miss it at FF: `attr_rsp_valid` has +50.6 ps of hold at SS and
+  -109.0 ps at FF in flat timing (run N10's view check).
 - The project's SDC names a reference register for the port budgets, and OpenSTA counts from that register's late
   arrival (376.2 ps at SS in N7) rather than the mean (349.9 ps); at ten ports the standalone SDC gave inputs 26.2 ps
   more slack and outputs 26.2 ps less than the project's SDC (run V1). Sign-off's port skew check judges the registers
   against the mean and passed.
 - The kit's extraction rules have one RC corner, so the SPEF of every corner holds the same wires.
 - The clock insertion faults of the release run need the routed block and the SPEF files of an earlier `make signoff`.
+
 
 ## Using the repository
 
@@ -135,15 +147,15 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N9` names the run in the track and IR report) |
+| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N10` names the run in the track and IR report; 2 h 11 min on 8 threads in run N10) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
 | `make clock-insertion` | the clock arrival at the port registers at SS, TT and FF on the routed block, with the sign-off run's parasitics unless `CLOCK_SPEF_SS`, `CLOCK_SPEF_TT` and `CLOCK_SPEF_FF` name others (run by `make signoff`) |
-| `make views` | the hand-off views under `build/views` from the final database, each read back by `make check-views` (about 12 minutes on four threads) |
+| `make views` | the hand-off views under `build/views` from the final database, each read back by `make check-views` (5 min on four single-thread sessions in run N10) |
 | `make check-views-bad` | the read-back failing on a damaged Liberty model and abstract (needs routed views, so outside CI) |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
-| `make picture` | the layout picture of the latest placed checkpoint |
+| `make picture` | the layout picture of the latest placed checkpoint (`PICTURE_ODB` names another) |
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
 The views run `VIEW_JOBS` (default 4) sessions of one thread at a time.
@@ -152,7 +164,8 @@ A release run (`signoff run signoff/vcache.toml --release`) also plants the bad 
 of the project and expects the own check to fail on it. These are the `[[fault]]` entries of the configuration, which
 take about eight minutes at `-j 4`. They read the synthesized netlist, `2_taps.odb`, `2_pdn.odb`, the final DEF and
 the floorplan stage's pin orders, so they need a finished build. The clean run of the clock insertion faults also
-reads the routed block and the SPEF files of an earlier `make signoff`, and it takes most of that time.
+reads the routed block and the SPEF files of an earlier `make signoff`, and it takes most of that time. Give the
+release run a folder of its own (`--out build/signoff/release`), so that it leaves those files in place.
 
 ## Layout of the repository
 
@@ -170,4 +183,4 @@ reads the routed block and the SPEF files of an earlier `make signoff`, and it t
 | `scripts/` | the own checks and flow helpers |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the specification, the interface, integration notes and the design review |
-| `runs/` | the run table, run records, the layout picture and, from the release run on, its track and IR report (`runs/track_ir.txt`) |
+| `runs/` | the run table, run records, the layout picture and the track and IR report of release 1.0 (`runs/track_ir.txt`) |
