@@ -252,21 +252,23 @@ release = true
 
 # Clock insertion delay
 # Both bad inputs stop the script before it reads the routed block. A clean copy passes only with the routed block
-# and the sign-off run's three SPEF files, so these are listed although the faults never read them.
+# and three SPEF files, so these are listed although the faults never read them. The faults take the hand-off views'
+# SPEF files: signoff copies only report.json out of a sign-off run's folder, so the sign-off run's own SPEF files,
+# the script's default, never reach the copy.
 [[fault]]
 name = "clock_insertion_wrong_corner"
 build = "sed -i -e 's/foreach corner,SS TT FF,/foreach corner,SSG TT FF,/' -e 's/^CLOCK_SPEF_SS ?=/CLOCK_SPEF_SSG ?=/' Makefile"
-command = "make -o build/flow/6_final.odb -o build/platform/platform.mk clock-insertion NUM_THREADS=1"
+command = "make -o build/flow/6_final.odb -o build/platform/platform.mk clock-insertion NUM_THREADS=1 CLOCK_SPEF_SS=build/views/vcache_ss.spef CLOCK_SPEF_TT=build/views/vcache_tt.spef CLOCK_SPEF_FF=build/views/vcache_ff.spef"
 says = "corner 'SSG' is not SS, TT or FF"
-needs = ["build/flow/6_final.odb", "build/signoff/vcache/parasitics/SS.spef", "build/signoff/vcache/parasitics/TT.spef", "build/signoff/vcache/parasitics/FF.spef"]
+needs = ["build/flow/6_final.odb", "build/views/vcache_ss.spef", "build/views/vcache_tt.spef", "build/views/vcache_ff.spef"]
 release = true
 
 [[fault]]
 name = "clock_insertion_other_design"
-build = "sed -i '0,/^[*]DESIGN \"vcache\"$/s//*DESIGN \"fetch_unit\"/' build/signoff/vcache/parasitics/SS.spef"
-command = "make -o build/flow/6_final.odb -o build/platform/platform.mk clock-insertion NUM_THREADS=1"
+build = "sed -i '0,/^[*]DESIGN \"vcache\"$/s//*DESIGN \"fetch_unit\"/' build/views/vcache_ss.spef"
+command = "make -o build/flow/6_final.odb -o build/platform/platform.mk clock-insertion NUM_THREADS=1 CLOCK_SPEF_SS=build/views/vcache_ss.spef CLOCK_SPEF_TT=build/views/vcache_tt.spef CLOCK_SPEF_FF=build/views/vcache_ff.spef"
 says = "is a SPEF of 'fetch_unit', not of vcache"
-needs = ["build/flow/6_final.odb", "build/signoff/vcache/parasitics/SS.spef", "build/signoff/vcache/parasitics/TT.spef", "build/signoff/vcache/parasitics/FF.spef"]
+needs = ["build/flow/6_final.odb", "build/views/vcache_ss.spef", "build/views/vcache_tt.spef", "build/views/vcache_ff.spef"]
 release = true
 
 # Generated files committed for the neighbours: each edge's pin order equals the one that the floorplan stage writes
