@@ -308,3 +308,13 @@ area without fill, taps or macros.
      - 0 after pass 8
      - 10,018
      - SIGNOFF PASS, 30 checks, lock and record compared, pending empty; 43 RVT swaps; 2 h 11 min on 8 threads (Run N10)
+   * - N10 release
+     - release run
+     - d569e2f, on N10's build
+     - 0.0 (as N10)
+     - 0.0
+     - +6.5 (as N10)
+     - n/a
+     - n/a
+     - 10,018
+     - SIGNOFF FAIL on faults: 21 of 23 caught, the clean copies of the two clock insertion faults had no SPEF file (Release run of N10's build)

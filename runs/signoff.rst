@@ -414,8 +414,8 @@ Run N10: make signoff from a clean checkout of d569e2f
 Run N10 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=R1`` in a fresh clone of commit d569e2f beside the locked
 limits, with an empty build folder and without ``--record``, so that ``lock`` compared the limits and ``record``
 compared the figures with ``runs/signoff.csv`` (run N7's). It ran under the name R1, which the run table had
-already given to a trial of the clock tree, so it is recorded as N10, and its track and IR report was written again
-under that name by ``make signoff-checks RUN=N10`` on the same build after the release run. It took 2 h 11 min on 8 threads: synthesis to global
+already given to a trial of the clock tree, so it is recorded as N10 (its track and IR report names R1 and is not
+committed). It took 2 h 11 min on 8 threads: synthesis to global
 placement 7 min, placement 3 min, the tree 9 min, global routing 26 min, detailed routing 33 min, the routed repair
 12 min, the final stage and GDS 3 min, the sign-off run 29 min, the own checks 5 min and the views 5 min. Up to global
 routing it gave trial E12's figures exactly (after the tree 4,865 delay cells, 2,767 of them HB1; at global route 2,413
@@ -479,3 +479,24 @@ bench,size,placement,structure,exceptions,slack,power,routing --record`` in a se
 was N10's. It wrote 15 figures, all equal to N10's sign-off run, and the 16th, ``timed_endpoints``, kept its recorded
 47,240, which N10 measured too. Cell area, hold and setup slack, power and wire length changed as in the table above;
 the rest did not.
+
+Release run of N10's build
+==========================
+
+``signoff run signoff/vcache.toml --release --out build/signoff/release -j 8`` on N10's build, 30 min, ended::
+
+   SIGNOFF FAIL vcache (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Every check passed as in N10, and 21 of the 23 faults were caught. The two clock insertion faults did not run, since
+their clean copies failed without the fault::
+
+   clock_insertion_wrong_corner : the command fails without the fault: Error: clock_insertion.tcl, 18 clock_insertion:
+   SS: CLOCK_SPEF file build/signoff/vcache/parasitics/SS.spef is missing
+
+Their entries named the sign-off run's SPEF files under ``needs``, but signoff copies only ``report.json`` out of a
+folder that holds a sign-off run, whatever ``needs`` says, so the copy had the routed block and no SPEF file. Commit
+513a082 gives both faults the hand-off views' SPEF files (``build/views/vcache_CORNER.spef``), which ``make signoff``
+builds, through ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT`` and ``CLOCK_SPEF_FF``. On N10's build, that clean command gave
+the same clock arrivals as the sign-off SPEF files (336.3, 253.6 and 207.0 ps), and with the planted ``*DESIGN
+"fetch_unit"`` line it stopped with ``is a SPEF of 'fetch_unit', not of vcache``. Since the configuration changed,
+release 1.0 takes a new clean-checkout run at that commit (run N11).

@@ -10,7 +10,7 @@ at the smallest window depth gave the figure that the limits now hold (run recor
 
 **Release 1.0 is commit d569e2f** (tag `v1.0`). Run N10, `make signoff` from a clean checkout of that commit beside
 the locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty, `lock` and `record` compared,
-and built the hand-off views. The release run (`signoff run signoff/vcache.toml --release`) on that build was still running when this was written. The commits after d569e2f change only records and documents, not the input
+and built the hand-off views. The release run (`signoff run signoff/vcache.toml --release`) on that build failed only on two of its 23 faults, whose clean copies lacked the SPEF files that they named; commit 513a082 mends their entries, and run N11, a clean-checkout `make signoff` of that commit, was running when this was written. The commits after d569e2f change only records and documents, not the input
 of any stage or check, so every figure below still describes the head commit.
 
 ![vcache layout](runs/layout.png)
@@ -51,7 +51,7 @@ run, its own checks and its views. The run table (Runs) and the record of each r
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape |
 | Hand-off views | read back | every view reads back; each Liberty model within 5 ps of flat timing at its ports (3.3 ps worst) |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
-| Release run | SIGNOFF PASS with `--release` | running on run N10's build when this was written |
+| Release run | SIGNOFF PASS with `--release` | on N10's build: SIGNOFF FAIL on faults, 21 of 23 caught, two whose clean copies lacked their SPEF files (mended in 513a082); N11 running |
 
 The track and IR report of the run is `runs/track_ir.txt`, written by `scripts/track_ir_report.py`.
 
