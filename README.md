@@ -8,10 +8,12 @@ is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS c
 and 14 macros. The specification's planned size is 60,000 cells: the first plan gave about 52,000, and trial synthesis
 at the smallest window depth gave the figure that the limits now hold (run record Window depth from trial synthesis).
 
-**Release 1.0 is commit d569e2f** (tag `v1.0`). Run N10, `make signoff` from a clean checkout of that commit beside
-the locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty, `lock` and `record` compared,
-and built the hand-off views. The release run (`signoff run signoff/vcache.toml --release`) on that build failed only on two of its 23 faults, whose clean copies lacked the SPEF files that they named; commit 513a082 mends their entries, and run N11, a clean-checkout `make signoff` of that commit, was running when this was written. The commits after d569e2f change only records and documents, not the input
-of any stage or check, so every figure below still describes the head commit.
+**Release 1.0 is not yet tagged.** Run N10, `make signoff` from a clean checkout of commit d569e2f beside the locked
+limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty, `lock` and `record` compared, and built the
+hand-off views. The release run (`signoff run signoff/vcache.toml --release`) on that build failed only on two of its
+23 faults, whose clean copies lacked the SPEF files that they named. Commit 513a082 mends their entries and changes
+no stage's input; run N11, a clean-checkout `make signoff` of that commit for release 1.0, was running when this was
+written. The figures below are N10's.
 
 ![vcache layout](runs/layout.png)
 
@@ -51,7 +53,7 @@ run, its own checks and its views. The run table (Runs) and the record of each r
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape |
 | Hand-off views | read back | every view reads back; each Liberty model within 5 ps of flat timing at its ports (3.3 ps worst) |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
-| Release run | SIGNOFF PASS with `--release` | on N10's build: SIGNOFF FAIL on faults, 21 of 23 caught, two whose clean copies lacked their SPEF files (mended in 513a082); N11 running |
+| Release run | SIGNOFF PASS with `--release` | open: on N10's build SIGNOFF FAIL on faults, 21 of 23 caught, two whose clean copies lacked their SPEF files (mended in 513a082) |
 
 The track and IR report of the run is `runs/track_ir.txt`, written by `scripts/track_ir_report.py`.
 
