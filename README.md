@@ -70,8 +70,8 @@ needs a reason from a report, a review row or a failing test, and the commit tha
 Closed: the specification and interface with the second review's cases settled, the protocol models, the RTL (frozen),
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
 both modes, the flow from RTL to GDS and the hand-off views, the integration notes (`doc/integration.rst`) and the pin
-order of each edge for its neighbour (`handoff/`). Run N10 signed the block off from a clean checkout, and the release
-run passed on its build. `signoff/pending` is empty.
+order of each edge for its neighbour (`handoff/`). Run N10 signed the block off from a clean checkout. `signoff/pending`
+is empty.
 
 The flow weak points that earlier runs showed are fixed at their cause and recorded (sign-off record, trials E12 and
 E13, run N10):
@@ -83,7 +83,9 @@ E13, run N10):
 - The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
   `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
 
-Open: nothing is on the pending list. What the checks leave out, and the weaknesses that are known, follow.
+Open: the release run, which failed on N10's build only because two faults' clean copies lacked their SPEF files, and
+so release 1.0 itself (run N11). Nothing is on the pending list. What the checks leave out, and the weaknesses that are
+known, follow.
 
 What sign-off's own notes in run N10 say it left out or estimated:
 
@@ -166,8 +168,8 @@ A release run (`signoff run signoff/vcache.toml --release`) also plants the bad 
 of the project and expects the own check to fail on it. These are the `[[fault]]` entries of the configuration, which
 take about eight minutes at `-j 4`. They read the synthesized netlist, `2_taps.odb`, `2_pdn.odb`, the final DEF and
 the floorplan stage's pin orders, so they need a finished build. The clean run of the clock insertion faults also
-reads the routed block and the SPEF files of an earlier `make signoff`, and it takes most of that time. Give the
-release run a folder of its own (`--out build/signoff/release`), so that it leaves those files in place.
+reads the routed block and the hand-off views' SPEF files of an earlier `make signoff`, and it takes most of that
+time. Signoff copies only `report.json` out of a sign-off run's folder, so no fault can read a file there.
 
 ## Layout of the repository
 
