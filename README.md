@@ -133,7 +133,8 @@ Known weaknesses, not fixed in release 1.0:
   more slack and outputs 26.2 ps less than the project's SDC (run V1). Sign-off's port skew check judges the registers
   against the mean and passed.
 - The kit's extraction rules have one RC corner, so the SPEF of every corner holds the same wires.
-- The clock insertion faults of the release run need the routed block and the SPEF files of an earlier `make signoff`.
+- The clock insertion faults of the release run need the routed block and the hand-off views' SPEF files of an earlier
+  `make signoff`.
 
 
 ## Using the repository
