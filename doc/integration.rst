@@ -7,9 +7,9 @@ whose south edge faces primitive setup. Scan test reaches it on the east edge. I
 ports and their protocol are given in the interface specification (Vertex cache interface), and the design behind them
 in the specification (Vertex cache specification).
 
-The figures in these notes come from run N10, the ``make signoff`` from a clean checkout of commit d569e2f (release
-1.0) that ended in SIGNOFF PASS, and whose build the release run then passed. Figures that the specification fixes,
-such as the port budgets, name no run.
+The figures in these notes come from run N11, the ``make signoff`` from a clean checkout of commit 513a082 (release
+1.0) that ended in SIGNOFF PASS, and on whose build the release run then passed. Run N10 at commit d569e2f, with the
+same stage inputs, gave the same figures. Figures that the specification fixes, such as the port budgets, name no run.
 
 Outline
 -------
@@ -46,18 +46,18 @@ File                          Contents
 The kit's extraction rules have one corner, which sign-off uses at SS, TT and FF alike, so the three SPEF files hold
 the same extraction. In the SDC files the port budgets are plain numbers, counted from the block's mean clock arrival
 at SS, which the first lines state. The clock arrives earlier at TT and FF, so against these numbers outputs that meet
-hold at SS miss it at FF: ``attr_rsp_valid`` has +50.6 ps of hold at SS and -109.0 ps at FF in flat timing (run N10). Time hold at the fast corner against your own clock arrival.
+hold at SS miss it at FF: ``attr_rsp_valid`` has +50.6 ps of hold at SS and -109.0 ps at FF in flat timing (run N11). Time hold at the fast corner against your own clock arrival.
 
 The timing models hold nominal delays. They were written without a driver on the ports, and OpenSTA leaves the
 mode's derates out of them, the SRAMs' 10% among them, so you apply your own driver and on-chip variation. Each
 output has one clock-to-output delay, the longest. Hold at your registers that take the block's outputs is therefore
 optimistic by the spread between the block's longest and shortest paths to that output, which reaches 243 ps at SS and
-146 ps at FF (``attr_rsp_valid``, run N10). Time those paths with the netlist and SPEF views.
+146 ps at FF (``attr_rsp_valid``, run N11). Time those paths with the netlist and SPEF views.
 
 ``make check-views`` reads every view back. The abstract and ``vcache.v`` must link with the same ports, the supply
 straps must match the feed points of the sign-off configuration, and the SDC files must source nothing. Each SPEF file
 must annotate every net of ``vcache.v``. Each model is timed at its ports against flat timing of ``vcache.v`` with the
-same SPEF, and must agree within 5 ps at every input (setup and hold) and at every output (setup). In run N10 the
+same SPEF, and must agree within 5 ps at every input (setup and hold) and at every output (setup). In run N11 the
 differences were at most 0.01 ps at the inputs and up to 3.3 ps at the outputs (``tri_last``), where the model treats
 the wire to the pin as a lumped load.
 
@@ -67,7 +67,7 @@ Pins
 The pin order of each edge is committed as ``handoff/pin_order_<edge>.txt``, with one line for each pin that gives its
 layer and the place of its centre in um. The long edges are listed west to east and the short edges south to north.
 The floorplan stage writes the same files from the pin placement in every build, so you can lay out each neighbour's
-pins from them. The places below are the ranges of centres in run N10, equal to every run's since N7.
+pins from them. The places below are the ranges of centres in run N11, equal to every run's since N7.
 
 ======  ========================  =====  =====  ==================================================================
 Edge    Neighbour                 Layer  Pins   Place of the pins (um)
@@ -97,7 +97,7 @@ mean clock arrival (Vertex cache specification, Clocking and test).
 
 Your tree must deliver the clock to the neighbours' registers on these paths with the same insertion delay as the
 block's port registers, so that the port budgets below hold. The port registers are the registers that an input other
-than ``clk`` and ``scan_en`` reaches, or that reach an output, through logic alone. Run N10 has 1,803 of them, 1,287 fed
+than ``clk`` and ``scan_en`` reaches, or that reach an output, through logic alone. Run N11 has 1,803 of them, 1,287 fed
 from inputs and 982 driving outputs, some both. Their clock arrival from the ``clk`` pin was as follows.
 
 ======  ==============  ==========  ===============  =============
@@ -112,9 +112,9 @@ Each arrival is midway between the early and the late arrival of the rising edge
 equals the arrival without derate. ``make clock-insertion`` measures it on the routed block with the Liberty and the
 SPEF of one corner in each session, and writes ``build/flow/reports/clock_insertion.txt``. It takes the SPEF files
 from ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT`` and ``CLOCK_SPEF_FF``, by default those that the sign-off run extracts. In
-run N10 those three files hold the same wire RC, so the corners differ by the cells' Liberty alone.
+run N11 those three files hold the same wire RC, so the corners differ by the cells' Liberty alone.
 
-The SDC counts the port budgets from the register nearest the mean arrival of all the block's registers. In run N10
+The SDC counts the port budgets from the register nearest the mean arrival of all the block's registers. In run N11
 that mean was 351.1 ps at SS, 263.7 ps at TT and 214.7 ps at FF (the sign-off run's clock figures), 8 to 15 ps later
 than the port registers' mean.
 
@@ -145,7 +145,7 @@ timed. The same budgets are the sign-off limits of the block.
 Every path that ends at a register or a macro inside the block keeps at least 6 ps of hold slack at every
 corner in both modes, timed alone with its own extracted wires (Vertex cache specification, Timing budget). Flat timing
 of a top with the block's netlist and SPEF reads hold inside a block some 4 to 6 ps worse than the block alone, and this
-margin covers it. In run N10 the least hold slack was 6.5 ps at FF, 13.8 ps at TT and 24.7 ps at SS, and the least
+margin covers it. In run N11 the least hold slack was 6.5 ps at FF, 13.8 ps at TT and 24.7 ps at SS, and the least
 setup slack 47.1 ps at SS.
 
 Reset
@@ -179,7 +179,7 @@ Hold ``scan_en`` low in functional mode. With ``scan_en`` high, the 16 chains sh
 shifts out the complement of what it takes in. The layout flow stitches the chains by place after global placement,
 and the chain report in that stage's log gives each chain's length and its first and last cell. ``make
 signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``). The chains of
-run N10 were these.
+run N11 were these.
 
 ==========  ==========  ================  ==========================================
 Chains      Cells       Output            First and last cells
@@ -205,12 +205,12 @@ edge, which gives 160 feed points for each net. VDD straps are centred at x 3.19
 + 5.76 n um, for n from 0 to 79. The feed points are listed in the sign-off configuration (``signoff/vcache.toml``,
 ``[power]``), and the power grid stage writes them in ``build/flow/reports/power_sources.txt``.
 
-The static drop of run N10 was found with ideal supplies at those feed points, at the TT corner (0.7 V), on the bench's
+The static drop of run N11 was found with ideal supplies at those feed points, at the TT corner (0.7 V), on the bench's
 sustained workload. These figures are estimates, because the 29.19 mW of the SRAM macros rests on the specification's
 analysis power (2.8 mW for each bank and 1.1 mW for each position macro).
 
 =====================  ==================================  =================
-Figure                 Run N10 (estimate)                  Specification
+Figure                 Run N11 (estimate)                  Specification
 =====================  ==================================  =================
 power                  46.85 mW, of which macros 29.19 mW
 drop on VDD            2.04% (14.3 mV)                     at most 2.5%

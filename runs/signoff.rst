@@ -500,3 +500,22 @@ builds, through ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT`` and ``CLOCK_SPEF_FF``. On N
 the same clock arrivals as the sign-off SPEF files (336.3, 253.6 and 207.0 ps), and with the planted ``*DESIGN
 "fetch_unit"`` line it stopped with ``is a SPEF of 'fetch_unit', not of vcache``. Since the configuration changed,
 release 1.0 takes a new clean-checkout run at that commit (run N11).
+
+Run N11: make signoff from a clean checkout of 513a082 (release 1.0)
+====================================================================
+
+Run N11 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=N11`` in a fresh clone of commit 513a082 beside the locked
+limits, with an empty build folder and without ``--record``, so that ``lock`` compared the limits and ``record``
+compared the figures with ``runs/signoff.csv`` (renewed from N10). Commit 513a082 changes no stage's input from
+d569e2f: only the two clock insertion faults of the release run, the records and the README. N11 repeated N10 to the
+digit. Trial E12's figures came again up to global routing, the detailed route converged in the same eight passes
+(26044, 5105, 4107, 203, 10, 1, 1, 0 violations; the stage took 35 min), the routed repair made the same 43 RVT swaps, and the final
+DEF equals N10's once its header is set aside. It took 2 h 17 min on 8 threads, a few minutes more than N10 with CI and
+then the release run beside it. Sign-off ended::
+
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Of the 89 figures in its report, all but the RTL simulation time equal N10's: setup +47.1 ps at SS, hold +6.5 ps at FF
+in both modes, port skew 36.2 ps, clock slew 48.0 ps, drop 2.04% on VDD and 1.99% on VSS at 46.85 mW, 69,523 standard
+cells and 10,018.1 um2. ``record`` compared 18 items against N10's renewed figures and passed them all. The own checks
+and ``make check-views`` passed, and ``runs/track_ir.txt`` is N11's track and IR report.

@@ -8,27 +8,28 @@ is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS c
 and 14 macros. The specification's planned size is 60,000 cells: the first plan gave about 52,000, and trial synthesis
 at the smallest window depth gave the figure that the limits now hold (run record Window depth from trial synthesis).
 
-**Release 1.0 is not yet tagged.** Run N10, `make signoff` from a clean checkout of commit d569e2f beside the locked
-limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty, `lock` and `record` compared, and built the
-hand-off views. The release run (`signoff run signoff/vcache.toml --release`) on that build failed only on two of its
-23 faults, whose clean copies lacked the SPEF files that they named. Commit 513a082 mends their entries and changes
-no stage's input; run N11, a clean-checkout `make signoff` of that commit for release 1.0, was running when this was
-written. The figures below are N10's.
+**Release 1.0 is commit 513a082** (tag `v1.0`). Run N11, `make signoff` from a clean checkout of that commit beside
+the locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record`
+compared, and built the hand-off views; RELEASE_SENTENCE The commits after 513a082 change only records and documents,
+not the input of any stage or check, so every figure below still describes the head commit. Run N10 at d569e2f, whose
+stages had the same inputs, gave the same figures to the digit; its release run failed only because two faults' clean
+copies lacked the SPEF files that they named, which 513a082 mends.
 
 ![vcache layout](runs/layout.png)
 
-The picture is the routed block of run N10 (`scripts/layout_png.tcl` on its final database at 1200 pixels, reduced
+The picture is the routed block of run N11 (`scripts/layout_png.tcl` on its final database at 1200 pixels, reduced
 to 256 colours with ImageMagick's `convert`): the control logic at the
 west end, the three position copies, then the four lanes, each with its two banks facing one channel. The wires are
 densest in the west logic and in lane 0's channel, which also holds the window.
 
 ## Targets and results
 
-Every figure comes from run N10 at commit d569e2f: `make signoff` from a clean checkout (`NUM_THREADS=8`), its sign-off
-run, its own checks and its views. The run table (Runs) and the record of each run that decided something are in
-`runs/`; N10's is in the sign-off record (Run N10).
+Every figure comes from run N11 at commit 513a082: `make signoff` from a clean checkout (`NUM_THREADS=8`), its sign-off
+run, its own checks and its views, and the release run on its build. The run table (Runs) and the record of each run
+that decided something are in `runs/`; N11's is in the sign-off record (Run N11), and N10's, with the same figures, just
+before it.
 
-| Target | Specification | Result (run N10, commit d569e2f) |
+| Target | Specification | Result (run N11, commit 513a082) |
 |---|---|---|
 | Lookups per 1000 cycles, hit list | at least 2000 | 2000 |
 | List triangles per 1000 cycles | at least 666 | 666.6 |
@@ -48,12 +49,12 @@ run, its own checks and its views. The run table (Runs) and the record of each r
 | SLVT share | at most 35% of cells | 0.2% of 69,523 standard cells |
 | Routing layers | M1 to M7 only | 0 nets above M7 |
 | Overflow at global route | none | 0 |
-| Detailed routing | no violation | 0 after eight passes (33 min on 8 threads), 0 routing rule violations at sign-off |
+| Detailed routing | no violation | 0 after eight passes (35 min on 8 threads), 0 routing rule violations at sign-off |
 | Static IR drop | at most 2.5% | 2.04% (14.3 mV) on VDD and 1.99% (14.0 mV) on VSS at 46.85 mW (estimate: SRAM power from the specification's analysis power) |
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape |
 | Hand-off views | read back | every view reads back; each Liberty model within 5 ps of flat timing at its ports (3.3 ps worst) |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
-| Release run | SIGNOFF PASS with `--release` | open: on N10's build SIGNOFF FAIL on faults, 21 of 23 caught, two whose clean copies lacked their SPEF files (mended in 513a082) |
+| Release run | SIGNOFF PASS with `--release` | RELEASE_CELL |
 
 The track and IR report of the run is `runs/track_ir.txt`, written by `scripts/track_ir_report.py`.
 
@@ -70,11 +71,11 @@ needs a reason from a report, a review row or a failing test, and the commit tha
 Closed: the specification and interface with the second review's cases settled, the protocol models, the RTL (frozen),
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
 both modes, the flow from RTL to GDS and the hand-off views, the integration notes (`doc/integration.rst`) and the pin
-order of each edge for its neighbour (`handoff/`). Run N10 signed the block off from a clean checkout. `signoff/pending`
-is empty.
+order of each edge for its neighbour (`handoff/`). Run N11 signed the block off from a clean checkout of the release
+commit, and the release run passed on its build. `signoff/pending` is empty.
 
 The flow weak points that earlier runs showed are fixed at their cause and recorded (sign-off record, trials E12 and
-E13, run N10):
+E13, runs N10 and N11):
 
 - Every hold delay cell is sized where it stands, at its own load, after each mode's repair, after the tree and again
   at global route, and none may leave under 20 ps of setup slack through it. Global routing repairs hold to 15 ps.
@@ -83,11 +84,10 @@ E13, run N10):
 - The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
   `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
 
-Open: the release run, which failed on N10's build only because two faults' clean copies lacked their SPEF files, and
-so release 1.0 itself (run N11). Nothing is on the pending list. What the checks leave out, and the weaknesses that are
-known, follow.
+Open: nothing is on the pending list, and no check of the sign-off or of the release run failed. What the checks
+leave out, and the weaknesses that are known, follow.
 
-What sign-off's own notes in run N10 say it left out or estimated:
+What sign-off's own notes in run N11 say it left out or estimated:
 
 - The SRAM macros have typical-only timing views, so paths through them are estimates, and their power (29.19 mW of
   46.85 mW) is the specification's analysis power, so power and IR drop are estimates.
@@ -118,16 +118,16 @@ Known weaknesses, not fixed in release 1.0:
   when timed in place missed it once rerouted and extracted, so it took three rounds (about 20 min each on 6 threads).
 - N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
 - The port register stages at global routing are sized from global-route parasitics; routed, a lane 2 register came
-  out 36.2 ps before the mean at SS in N10 (limit 55.6 ps), but the routed difference is checked by sign-off only, not
+  out 36.2 ps before the mean at SS in N11 (limit 55.6 ps), but the routed difference is checked by sign-off only, not
   by the flow.
-- The routed repair's 43 swaps in N10 left the least hold slack at 6.5 ps, half a picosecond over the margin; a top
+- The routed repair's 43 swaps in N11 left the least hold slack at 6.5 ps, half a picosecond over the margin; a top
   whose flat timing reads hold more than 6.5 ps worse than the block alone would see misses inside the block.
 - The Liberty models give each output one clock-to-output delay, the longest, so hold at a neighbour's register that
-  takes a block output is optimistic by up to 243 ps at SS and 146 ps at FF (`attr_rsp_valid`, run N10's views). The models
+  takes a block output is optimistic by up to 243 ps at SS and 146 ps at FF (`attr_rsp_valid`, run N11's views). The models
   hold nominal delays without the SRAMs' 10% derate. Such paths must be timed with the netlist and SPEF views.
 - The standalone SDC files count the port budgets from the mean clock arrival at SS; at FF the clock arrives earlier,
   and against them outputs that meet hold at SS miss it at FF: `attr_rsp_valid` has +50.6 ps of hold at SS and
-  -109.0 ps at FF in flat timing (run N10's view check).
+  -109.0 ps at FF in flat timing (run N11's view check).
 - The project's SDC names a reference register for the port budgets, and OpenSTA counts from that register's late
   arrival (376.2 ps at SS in N7) rather than the mean (349.9 ps); at ten ports the standalone SDC gave inputs 26.2 ps
   more slack and outputs 26.2 ps less than the project's SDC (run V1). Sign-off's port skew check judges the registers
@@ -152,7 +152,7 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N10` names the run in the track and IR report; 2 h 11 min on 8 threads in run N10) |
+| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N11` names the run in the track and IR report; about 2 h 15 min on 8 threads in runs N10 and N11) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
 | `make clock-insertion` | the clock arrival at the port registers at SS, TT and FF on the routed block, with the sign-off run's parasitics unless `CLOCK_SPEF_SS`, `CLOCK_SPEF_TT` and `CLOCK_SPEF_FF` name others (run by `make signoff`) |
