@@ -10,7 +10,7 @@ at the smallest window depth gave the figure that the limits now hold (run recor
 
 **Release 1.0 is commit 513a082** (tag `v1.0`). Run N11, `make signoff` from a clean checkout of that commit beside
 the locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record`
-compared, and built the hand-off views; RELEASE_SENTENCE The commits after 513a082 change only records and documents,
+compared, and built the hand-off views; the release run (`signoff run signoff/vcache.toml --release`) on its build was running when this was written. The commits after 513a082 change only records and documents,
 not the input of any stage or check, so every figure below still describes the head commit. Run N10 at d569e2f, whose
 stages had the same inputs, gave the same figures to the digit; its release run failed only because two faults' clean
 copies lacked the SPEF files that they named, which 513a082 mends.
@@ -54,7 +54,7 @@ before it.
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape |
 | Hand-off views | read back | every view reads back; each Liberty model within 5 ps of flat timing at its ports (3.3 ps worst) |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
-| Release run | SIGNOFF PASS with `--release` | RELEASE_CELL |
+| Release run | SIGNOFF PASS with `--release` | running on N11's build when this was written |
 
 The track and IR report of the run is `runs/track_ir.txt`, written by `scripts/track_ir_report.py`.
 
@@ -72,7 +72,7 @@ Closed: the specification and interface with the second review's cases settled, 
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
 both modes, the flow from RTL to GDS and the hand-off views, the integration notes (`doc/integration.rst`) and the pin
 order of each edge for its neighbour (`handoff/`). Run N11 signed the block off from a clean checkout of the release
-commit, and the release run passed on its build. `signoff/pending` is empty.
+commit. `signoff/pending` is empty.
 
 The flow weak points that earlier runs showed are fixed at their cause and recorded (sign-off record, trials E12 and
 E13, runs N10 and N11):
@@ -84,7 +84,7 @@ E13, runs N10 and N11):
 - The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
   `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
 
-Open: nothing is on the pending list, and no check of the sign-off or of the release run failed. What the checks
+Open: the release run on N11's build, running when this was written. Nothing is on the pending list. What the checks
 leave out, and the weaknesses that are known, follow.
 
 What sign-off's own notes in run N11 say it left out or estimated:
