@@ -510,7 +510,7 @@ compared the figures with ``runs/signoff.csv`` (renewed from N10). Commit 513a08
 d569e2f: only the two clock insertion faults of the release run, the records and the README. N11 repeated N10 to the
 digit. Trial E12's figures came again up to global routing, the detailed route converged in the same eight passes
 (26044, 5105, 4107, 203, 10, 1, 1, 0 violations; the stage took 35 min), the routed repair made the same 43 RVT swaps, and the final
-DEF equals N10's once its header is set aside. It took 2 h 17 min on 8 threads, a few minutes more than N10 with CI and
+DEF equals N10's once its header is set aside. It took 2 h 18 min on 8 threads, a few minutes more than N10 with CI and
 then the release run beside it. Sign-off ended::
 
    SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults

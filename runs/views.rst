@@ -57,11 +57,12 @@ project's, in setup and in hold alike. That comparison was run once, at ten port
 
 ``make check-views-bad`` needs routed views, which CI does not build, so it is not part of ``make faults``.
 
-Views of run N10 (release 1.0)
-------------------------------
+Views of runs N10 and N11 (release 1.0)
+---------------------------------------
 
 Run N10 (``make signoff`` from a clean checkout of commit d569e2f) built the views from its own final database in
-5 min, four single-thread sessions at a time, and ``make check-views`` read every one back:
+5 min, four single-thread sessions at a time, and ``make check-views`` read every one back. Run N11 (commit 513a082,
+release 1.0) built them again from an equal database, and its read-back gave the same figures:
 
 - The abstract and ``vcache.v`` link with the same 1,650 signal ports, with no pin that differs in direction; the
   abstract has 80 M7 straps of VDD and of VSS from edge to edge at the feed points of the sign-off configuration, no
