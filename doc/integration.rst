@@ -8,7 +8,7 @@ ports and their protocol are given in the interface specification (Vertex cache 
 in the specification (Vertex cache specification).
 
 The figures in these notes come from run N11, the ``make signoff`` from a clean checkout of commit 513a082 (release
-1.0) that ended in SIGNOFF PASS, and on whose build the release run ran. Run N10 at commit d569e2f, with the
+1.0) that ended in SIGNOFF PASS, and on whose build the release run then passed. Run N10 at commit d569e2f, with the
 same stage inputs, gave the same figures. Figures that the specification fixes, such as the port budgets, name no run.
 
 Outline

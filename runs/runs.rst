@@ -318,3 +318,23 @@ area without fill, taps or macros.
      - n/a
      - 10,018
      - SIGNOFF FAIL on faults: 21 of 23 caught, the clean copies of the two clock insertion faults had no SPEF file (Release run of N10's build)
+   * - N11
+     - sign-off
+     - 513a082, make signoff from a clean checkout beside the lock (release 1.0)
+     - 0.0 (routed, flow's extraction, worst +47.1)
+     - 0.0
+     - +6.5 (routed)
+     - 0
+     - 0 after pass 8
+     - 10,018
+     - SIGNOFF PASS, 30 checks, N10's figures to the digit; 2 h 18 min on 8 threads (Run N11)
+   * - N11 release
+     - release run
+     - 513a082, on N11's build
+     - 0.0 (as N11)
+     - 0.0
+     - +6.5 (as N11)
+     - n/a
+     - n/a
+     - 10,018
+     - SIGNOFF PASS, 31 checks, 23 of 23 faults caught, 30 min (Release run of N11's build)

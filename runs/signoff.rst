@@ -519,3 +519,17 @@ Of the 89 figures in its report, all but the RTL simulation time equal N10's: se
 in both modes, port skew 36.2 ps, clock slew 48.0 ps, drop 2.04% on VDD and 1.99% on VSS at 46.85 mW, 69,523 standard
 cells and 10,018.1 um2. ``record`` compared 18 items against N10's renewed figures and passed them all. The own checks
 and ``make check-views`` passed, and ``runs/track_ir.txt`` is N11's track and IR report.
+
+Release run of N11's build
+==========================
+
+``signoff run signoff/vcache.toml --release --out build/signoff/release -j 8`` on N11's build, started as the sign-off
+run of ``make signoff`` ended and run beside its own checks and views, took 30 min and ended::
+
+   PASS  faults       23 of 23 items passed, 371 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels
+
+Every check gave N11's items and figures again, and each of the 23 faults, planted in a copy of the project and its
+build, made its own check fail with the text that its entry names, while the clean copy passed; the two clock
+insertion faults did so with the hand-off views' SPEF files. Commit 513a082 is release 1.0.

@@ -8,19 +8,20 @@ is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS c
 and 14 macros. The specification's planned size is 60,000 cells: the first plan gave about 52,000, and trial synthesis
 at the smallest window depth gave the figure that the limits now hold (run record Window depth from trial synthesis).
 
-**Release 1.0 is commit 513a082** (tag `v1.0`). Run N11, `make signoff` from a clean checkout of that commit beside
-the locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record`
-compared, and built the hand-off views; the release run (`signoff run signoff/vcache.toml --release`) on its build was running when this was written. The commits after 513a082 change only records and documents,
-not the input of any stage or check, so every figure below still describes the head commit. Run N10 at d569e2f, whose
-stages had the same inputs, gave the same figures to the digit; its release run failed only because two faults' clean
-copies lacked the SPEF files that they named, which 513a082 mends.
+**Release 1.0 is commit 513a082** (tag `v1.0`). Run N11, `make signoff` from a clean checkout of that commit beside the
+locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record` compared, and
+built the hand-off views. `signoff run signoff/vcache.toml --release` on its build then ended `SIGNOFF PASS vcache: 31
+passed` with all 23 faults caught. The commits after 513a082 change only records and documents, not the input of any
+stage or check, so every figure below still describes the head commit. Run N10 at d569e2f, whose stages had the same
+inputs, gave the same figures to the digit; its release run failed only because two faults' clean copies lacked the SPEF
+files that they named, which 513a082 mends.
 
 ![vcache layout](runs/layout.png)
 
-The picture is the routed block of run N11 (`scripts/layout_png.tcl` on its final database at 1200 pixels, reduced
-to 256 colours with ImageMagick's `convert`): the control logic at the
-west end, the three position copies, then the four lanes, each with its two banks facing one channel. The wires are
-densest in the west logic and in lane 0's channel, which also holds the window.
+The picture is the routed block of run N11 (`scripts/layout_png.tcl` on its final database at 1200 pixels, reduced to
+256 colours with ImageMagick's `convert`): the control logic at the west end, the three position copies, then the four
+lanes, each with its two banks facing one channel. The wires are densest in the west logic and in lane 0's channel,
+which also holds the window.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ before it.
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape |
 | Hand-off views | read back | every view reads back; each Liberty model within 5 ps of flat timing at its ports (3.3 ps worst) |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
-| Release run | SIGNOFF PASS with `--release` | running on N11's build when this was written |
+| Release run | SIGNOFF PASS with `--release` | `SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels`, 23 of 23 faults caught |
 
 The track and IR report of the run is `runs/track_ir.txt`, written by `scripts/track_ir_report.py`.
 
@@ -72,7 +73,7 @@ Closed: the specification and interface with the second review's cases settled, 
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
 both modes, the flow from RTL to GDS and the hand-off views, the integration notes (`doc/integration.rst`) and the pin
 order of each edge for its neighbour (`handoff/`). Run N11 signed the block off from a clean checkout of the release
-commit. `signoff/pending` is empty.
+commit, and the release run passed on its build. `signoff/pending` is empty.
 
 The flow weak points that earlier runs showed are fixed at their cause and recorded (sign-off record, trials E12 and
 E13, runs N10 and N11):
@@ -84,7 +85,7 @@ E13, runs N10 and N11):
 - The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
   `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
 
-Open: the release run on N11's build, running when this was written. Nothing is on the pending list. What the checks
+Open: nothing is on the pending list, and no check of the sign-off or of the release run failed. What the checks
 leave out, and the weaknesses that are known, follow.
 
 What sign-off's own notes in run N11 say it left out or estimated:
