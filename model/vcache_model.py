@@ -118,6 +118,8 @@ class Beat:
     exact: bool = False
     exact_start: bool = False
     steady: bool = False
+    fill: bool = False
+    fill_start: bool = False
 
 
 @dataclasses.dataclass(frozen=True)
@@ -315,6 +317,14 @@ class Stream:
             self.items.append(Beat(data=data, keep=keep, last=position + 2 >= len(values),
                                    steady=first <= position and position + 2 <= last))
 
+    def fill_draw(self, beats, gaps):
+        """A draw whose beats the bench follows while they fill the window ahead of a blocked assembly."""
+        for position, ((first, second), gap) in enumerate(zip(beats, gaps)):
+            keep = (first is not None) | (second is not None) << 1
+            data = (first or 0) & MASK32 | ((second or 0) & MASK32) << 32
+            self.items.append(Beat(data=data, keep=keep, last=position == len(beats) - 1, gap=gap, fill=True,
+                                   fill_start=position == 0))
+
     def reset(self, at_cycle, length, timing=RESET_IN_BURST, offset=0):
         self.items.append(Reset(at_cycle, length, timing, offset))
 
@@ -362,7 +372,7 @@ def case_text(name, phases):
     for item, count in zip(stream.items, counts):
         if isinstance(item, Beat):
             flags = int(item.config) | item.keep << 1 | int(item.last) << 3 | count << 4
-            region = int(item.exact) | int(item.exact_start) << 1
+            region = int(item.exact) | int(item.exact_start) << 1 | int(item.fill) << 2 | int(item.fill_start) << 3
             lines.append(f"{KIND_BEAT:02x}{item.gap:04x}{flags:02x}{region:08x}{item.data:016x}")
         elif isinstance(item, Reset):
             if item.timing not in (RESET_IN_BURST, RESET_PHASE_END) and not 1 <= item.offset <= 255:
@@ -757,6 +767,42 @@ def phase_window_hits(rng):
                         slow_index=slow, slow_delay=250)
 
 
+# Beats of a window fill, enough to fill a window of 176 entries behind the port queue
+FILL_BEATS = 100
+
+
+def window_fill(stream, slow, base, odd, gaps):
+    """A list draw that waits on the late vertex slow in its first triangle while index fetch offers beats of one new
+    index and one hit on slow, with an odd entry third when odd names one."""
+    stream.barrier()
+    stream.configure(Configuration(restart=True, attributes=1))
+    beats = [(slow, base)] + [(base + step, slow) for step in range(1, FILL_BEATS)]
+    if odd == "single":
+        beats[2] = (base + 2, None)
+    elif odd == "lane 1":
+        beats[2] = (None, base + 2)
+    elif odd == "marker":
+        beats.insert(2, (RESTART32, None))
+    stream.fill_draw(beats, gaps[:len(beats)] + [0] * (len(beats) - len(gaps)))
+
+
+def phase_window_fill(rng):
+    """Window fills behind a list triangle whose first vertex returns late, so that assembly waits while index fetch
+    offers beats. The fills come in pairs only or with one odd entry, back to back, with one idle clock before every
+    beat, and with random idle clocks, so that the input stops at every alignment of the last reservation."""
+    stream = Stream()
+    slow = 0x00C00000
+    fills = 0
+    for odd in (None, "single", "marker", "lane 1"):
+        patterns = [[0] * FILL_BEATS, [1] * FILL_BEATS, [2 * (step % 2) for step in range(FILL_BEATS)]]
+        patterns += [[rng.choice((0, 0, 0, 1, 2)) for _ in range(FILL_BEATS)] for _ in range(3)]
+        for gaps in patterns:
+            window_fill(stream, slow, 0x00D00000 + 0x1000 * fills, odd, gaps)
+            fills += 1
+    return stream, dict(seed=28, max_cycles=30000, shader_delay_min=2, shader_delay_max=6, setup_mode=SETUP_RELEASE,
+                        slow_index=slow, slow_delay=300)
+
+
 def phase_config_midway(rng):
     stream = Stream()
     stream.configure(Configuration(attributes=4))
@@ -1022,6 +1068,7 @@ PHASES = {
     "degenerate": phase_degenerate,
     "evictions": phase_evictions,
     "window_hits": phase_window_hits,
+    "window_fill": phase_window_fill,
     "config_midway": phase_config_midway,
     "reset_midway": phase_reset_midway,
     "bank_conflicts": phase_bank_conflicts,
@@ -1043,7 +1090,7 @@ RUNS = {
     "restart_tails": ["restart_tails"],
     "degenerate": ["degenerate"],
     "evictions": ["evictions"],
-    "window_hits": ["window_hits"],
+    "window_hits": ["window_hits", "window_fill"],
     "config_midway": ["config_midway", "draw_fields", "draw_ends"],
     "reset_midway": ["reset_midway", "reset_held"],
     "bank_conflicts": ["bank_conflicts", "batch_sizes"],
