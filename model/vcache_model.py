@@ -767,35 +767,52 @@ def phase_window_hits(rng):
                         slow_index=slow, slow_delay=250)
 
 
-# Beats of a window fill, enough to fill a window of 176 entries behind the port queue
+# Beats of a window fill, enough to fill a window of 176 entries behind the port queue with beats of two entries, and
+# with a lone index in every other beat
 FILL_BEATS = 100
+ALTERNATE_FILL_BEATS = 130
 
 
 def window_fill(stream, slow, base, odd, gaps):
     """A list draw that waits on the late vertex slow in its first triangle while index fetch offers beats of one new
-    index and one hit on slow, with an odd entry third when odd names one."""
+    index and one hit on slow. The new indices keep out of the set of slow, so that a window of 176 entries finds
+    ways for them. An odd entry comes third, or a lone index comes in every other beat after a given number of lone
+    indices."""
     stream.barrier()
     stream.configure(Configuration(restart=True, attributes=1))
-    beats = [(slow, base)] + [(base + step, slow) for step in range(1, FILL_BEATS)]
+    count = ALTERNATE_FILL_BEATS if odd.startswith("alternate") else FILL_BEATS
+    fresh = [value for value in range(base, base + 2 * count) if value % 32 != slow % 32][:count]
+    beats = [(slow, fresh[0])] + [(value, slow) for value in fresh[1:]]
     if odd == "single":
-        beats[2] = (base + 2, None)
+        beats[2] = (fresh[2], None)
     elif odd == "lane 1":
-        beats[2] = (None, base + 2)
+        beats[2] = (None, fresh[2])
     elif odd == "marker":
         beats.insert(2, (RESTART32, None))
+    elif odd.startswith("alternate"):
+        lone = int(odd.split()[1])
+        beats = beats[:2] + [(value, None) for value in fresh[2:2 + lone]]
+        beats += [(value, slow) if step % 2 == 0 else (value, None) for step, value in enumerate(fresh[2 + lone:])]
     stream.fill_draw(beats, gaps[:len(beats)] + [0] * (len(beats) - len(gaps)))
 
 
 def phase_window_fill(rng):
     """Window fills behind a list triangle whose first vertex returns late, so that assembly waits while index fetch
-    offers beats. The fills come in pairs only or with one odd entry, back to back, with one idle clock before every
-    beat, and with random idle clocks, so that the input stops at every alignment of the last reservation."""
+    offers beats. The fills come with beats of two entries only and with one odd entry, each back to back, with one
+    idle clock before every beat, with two before every other beat and with random idle clocks, so that the input stops
+    at every alignment of the last reservation. Fills with a lone index in every other beat follow, after none, one or
+    two lone indices, so that at every depth a lone index is reserved in the clock in which the count reaches two below
+    the depth."""
     stream = Stream()
     slow = 0x00C00000
     fills = 0
-    for odd in (None, "single", "marker", "lane 1"):
-        patterns = [[0] * FILL_BEATS, [1] * FILL_BEATS, [2 * (step % 2) for step in range(FILL_BEATS)]]
-        patterns += [[rng.choice((0, 0, 0, 1, 2)) for _ in range(FILL_BEATS)] for _ in range(3)]
+    for odd in ("pairs", "single", "marker", "lane 1", "alternate 0", "alternate 1", "alternate 2"):
+        patterns = [[0] * ALTERNATE_FILL_BEATS, [1] * ALTERNATE_FILL_BEATS]
+        if odd.startswith("alternate"):
+            patterns += [[rng.choice((0, 0, 0, 1, 2)) for _ in range(ALTERNATE_FILL_BEATS)]]
+        else:
+            patterns += [[2 * (step % 2) for step in range(FILL_BEATS)]]
+            patterns += [[rng.choice((0, 0, 0, 1, 2)) for _ in range(FILL_BEATS)] for _ in range(3)]
         for gaps in patterns:
             window_fill(stream, slow, 0x00D00000 + 0x1000 * fills, odd, gaps)
             fills += 1

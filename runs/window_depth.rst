@@ -28,7 +28,7 @@ Lookahead of a blocked assembly
 -------------------------------
 
 The phase ``window_fill`` of the ``window_hits`` run measures how many looked-up entries the window holds once the
-index input has stopped behind a waiting assembly. Each of its 24 fills is a list draw whose first triangle waits on a
+index input has stopped behind a waiting assembly. Each of its 33 fills is a list draw whose first triangle waits on a
 vertex that returns 300 clocks late, while index fetch offers beats of one new index and one hit. After the index input
 has stayed stopped for 32 clocks, the bench counts the entries up to the newest beat whose new index was launched.
 Nothing has left on ``tri_`` by then, so every entry looked up since the draw began is still in the window.
@@ -40,16 +40,15 @@ The frozen RTL (commit e2ab18e, unchanged since) was run with these commands::
 
 Both passed, and the run at the frozen depth printed ``FIGURE min_lookahead 93``. The function checks of sign-off
 (``signoff run signoff/vcache.toml --only lock,design,bench,coverage,mutants -j 4``) passed with the new phase, with
-``bench_min_lookahead=93``, coverage of 99.3% of lines and branches and 30 of 30 and 20 of 20 mutants caught. The fills
-stopped as follows.
+``bench_min_lookahead=93``. The fills stopped as follows.
 
-============  =====================  =====================  ===================
-Depth         Beats of two entries   With one odd entry     ``min_lookahead``
-============  =====================  =====================  ===================
-96            94 (2), 96 (4)         93 (9), 95 (9)         93
-128           126 (5), 128 (1)       125 (11), 127 (7)      125
-176           174 (2), 176 (4)       173 (8), 175 (10)      173
-============  =====================  =====================  ===================
+============  =====================  ====================================  ===================
+Depth         Beats of two entries   With an odd entry                     ``min_lookahead``
+============  =====================  ====================================  ===================
+96            94 (2), 96 (4)         93 (12), 94 (3), 95 (12)              93
+128           126 (5), 128 (1)       125 (15), 126 (2), 127 (10)           125
+176           174 (2), 176 (4)       173 (10), 174 (3), 175 (14)           173
+============  =====================  ====================================  ===================
 
 The count in parentheses is the number of fills that stopped there. The frozen window compares its count of held and
 reserved entries, which takes in a reservation one clock after it is made, with ``WINDOW_DEPTH - 4``. It therefore
