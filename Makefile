@@ -296,6 +296,28 @@ bench:
 	tb/run_bench.sh
 	tb/run_depths.sh
 
+# Functional ECO vcache_eco1, applied to a copy of the frozen sources
+ECO1 := build/eco1
+ECO1_SOURCES := rtl tb models model design.json
+
+.PHONY: eco-source eco-bench
+
+eco-source:
+	rm -rf $(ECO1)/src
+	mkdir -p $(ECO1)/src/tests
+	cp -r $(ECO1_SOURCES) $(ECO1)/src/
+	cp -r tests/cases $(ECO1)/src/tests/
+	patch -d $(ECO1)/src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/vcache_eco1.patch \
+	  || { rm -rf $(ECO1)/src; echo "eco-source: eco/vcache_eco1.patch does not apply cleanly"; exit 1; }
+
+# Stop on a patched case, because sign-off runs the copy's bench from the root, where it reads the frozen cases.
+	diff -r tests/cases $(ECO1)/src/tests/cases
+	python3 scripts/eco_design.py $(ECO1)/src $(ECO1)/design.json
+
+eco-bench:
+	cd $(ECO1)/src && BENCH_BUILD=../tb tb/run_bench.sh
+	cd $(ECO1)/src && BENCH_BUILD=../tb tb/run_depths.sh
+
 # Own checks on the RTL and the synthesized netlist
 checks: $(NETLIST)
 	python3 scripts/check_vt_mix.py $(NETLIST)

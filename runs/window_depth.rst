@@ -55,3 +55,61 @@ reserved entries, which takes in a reservation one clock after it is made, with 
 always keeps room for a pair reserved in the clock of the comparison. When index fetch leaves that clock idle just as
 the count passes the mark, the room stays empty and the window stops three entries short, which is the 93 that the
 specification allows at depth 96. With beats of two entries the count stays even, so the window stops at 94 or 96.
+
+Lookahead with the ECO vcache_eco1
+----------------------------------
+
+The functional ECO ``vcache_eco1`` counts the reservation of the current clock exactly (specification, Window). Its
+patch changes ``rtl/vc_window.sv`` and the bench's bounds, and it was run on the patched copy with these commands::
+
+   make eco-source eco-bench
+   signoff run signoff/vcache_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function -j 4
+
+Every run of the bench and every depth run passed, and the run at depth 96 printed ``FIGURE min_lookahead 95``.
+
+============  =====================  ====================================  ===================
+Depth         Beats of two entries   With an odd entry                     ``min_lookahead``
+============  =====================  ====================================  ===================
+96            96 (6)                 95 (24), 96 (3)                       95
+128           128 (6)                127 (24), 128 (3)                     127
+176           176 (6)                175 (24), 176 (3)                     175
+============  =====================  ====================================  ===================
+
+The sign-off run ended ``SIGNOFF PARTIAL vcache_eco1 (not signed off): 5 passed`` with ``bench_min_lookahead=95``,
+coverage of 99.3% of lines and branches and 30 of 30 and 20 of 20 mutants caught. Its goal on ``bench_min_lookahead``
+is judged only with the goals check, which also needs the layout's figures. A run of ``--only bench,goals`` passed that
+goal (95, at least 95) and could not judge ``die_area_um2`` and ``macro_area_um2``.
+
+None of the drawn mutants falls on the changed lines, so three changes to them were also simulated, each in its own
+copy, with ``tb/run_bench.sh window_hits``. Phase ``window_fill`` caught each of them.
+
+=============================================================  ====================================================
+Change in the patched ``vc_window.sv``                         Outcome
+=============================================================  ====================================================
+no reservation selects the compare for two                     fill 2 stopped at 94, expected 96
+a reservation of two selects the compare for one               fill 7 stopped at 97, expected 95 to 96
+the compare for one entry against ``WINDOW_DEPTH - 2``         fill 28 stopped at 97 (129 and 177 at depths 128 and
+                                                               176), expected 95 to 96
+=============================================================  ====================================================
+
+The third change was first missed, because no fill reserved a lone index in the clock in which the count reached two
+below the depth. The fills with a lone index in every other beat were added for it.
+
+Both netlists were synthesized with the frozen script (``make synth``, and ``make synth
+DESIGN_JSON=build/eco1/design.json SYNTH_DIR=build/eco1/synth FLOW_DIR=build/eco1/flow`` for the copy). They hold the
+same 10,403 ``DFFHQNx1`` flops, 238 ``ICGx2`` clock gates and 14 macros, under the same instance names and cells. The
+frozen netlist has 59,835 cells and the patched one 59,538.
+
+OpenSTA on the two synthesized netlists at SS, without wires and with an ideal clock, gave these paths into the flag
+register (``u_index_in.window_space``).
+
+=========================  ==================  ============  ===========================================
+Netlist                    Arrival (ps)        Slack (ps)    Start of the path
+=========================  ==================  ============  ===========================================
+frozen                     330.6               731.5         ``u_window.held_count[1]``
+patched                    677.9               391.7         ``blocked_set[1]``, through the L2 stall
+=========================  ==================  ============  ===========================================
+
+In the patched netlist the reservation reaches the flag through two cells (73 ps), and the compares are off that path.
+The worst endpoint of either netlist has about 240 ps of slack (``batch_space``). These are estimates before placement. The
+physical side of the ECO, gate-level runs, equivalence and timing with wires were not run here.
