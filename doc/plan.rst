@@ -141,10 +141,63 @@ Window
 
 ``vc_window`` is a ring of ``WINDOW_DEPTH`` entries. Each entry holds a kind (vertex, restart or configuration), a slot
 and the draw-end flag. The topology travels with the configuration entry. L2 writes up to two entries a clock,
-assembly reads the three oldest and retires up to three a clock. Room for the pairs in L1 and L2 is reserved, so a pair
-that has left the index input always finds a place. The count of held and reserved entries is registered, so the window
-stops the index input once that count passes ``WINDOW_DEPTH - 4``. A blocked assembly therefore sees between
-``WINDOW_DEPTH - 3`` and ``WINDOW_DEPTH`` looked-up indices ahead of it.
+assembly reads the three oldest and retires up to three a clock.
+
+Room for a beat's entries is reserved when the index input hands the beat to L1, so a pair that has left the index
+input always finds a place, also while it waits in L2 for a way. The window keeps a registered count of held and
+reserved entries and a registered flag, ``window_space``, without which the index input hands over no beat. The
+reservation is made late in the clock, after the victim choice in L2, so it enters the count through a register one
+clock later. A retirement enters the count the same way, and the places that it frees reach the flag two clocks after
+it.
+
+Two revisions of the stop are built, and they differ only in how the flag is set.
+
+=====================================  ======================================  ==========================================
+Revision                               Flag set for the next clock while       Looked-up entries ahead of a blocked
+                                                                               assembly
+=====================================  ======================================  ==========================================
+frozen RTL (``make synth``)            the count is at most                    ``WINDOW_DEPTH - 3`` to ``WINDOW_DEPTH``
+                                       ``WINDOW_DEPTH - 4``
+functional ECO ``vcache_eco1``         the count, with this clock's            ``WINDOW_DEPTH`` after beats of two
+(``make eco-source``)                  reservation, is at most                 entries, otherwise ``WINDOW_DEPTH - 1``
+                                       ``WINDOW_DEPTH - 2``                    to ``WINDOW_DEPTH``
+=====================================  ======================================  ==========================================
+
+At a depth of 96 a blocked assembly therefore sees 93 to 96 entries with the frozen RTL and 96, or 95 after an odd
+entry, with the ECO. The frozen count leaves out the reservation of the clock in which it is compared, so it always keeps
+room for a pair in that clock. When index fetch leaves that clock idle, the room stays empty and the window stops three
+entries short. The ECO counts that reservation exactly and admits a beat whenever two places will be free. You apply it
+to a copy of the sources with ``make eco-source`` (``eco/vcache_eco1.patch``), and ``make eco-bench`` runs the
+testbench on that copy.
+
+The ECO keeps the late reservation off the long path. The count is compared with ``WINDOW_DEPTH - 2``,
+``WINDOW_DEPTH - 3`` and ``WINDOW_DEPTH - 4`` ahead of time, one compare for each reservation that the clock can make
+(none, one entry or two), and the reservation only selects one result at the input of the flag. The ECO adds no
+register, so the register set, the scan chains and the clock tree of the frozen design stay as they are.
+
+An odd entry (a restart marker, a lone index or a configuration beat) can leave one free place at the end of the
+window, and that place stays empty. The flag is a single bit for whatever beat comes next, and it is set in the clock
+before, when that beat may not have reached the index input yet, so it must promise two places. Telling a lone index
+from a pair would need a second registered flag, which the ECO cannot add. The place is used again once assembly
+retires an entry.
+
+The ECO is safe against a full window and against slot reclaim, for these reasons.
+
+- The count never exceeds ``WINDOW_DEPTH``. The flag is set only when two places are free after every reservation
+  made up to and including the clock in which it is set, and the beat handed over in the next clock reserves at most
+  two. Retirements that the count has not yet taken in only add free places.
+- The frozen RTL also fills the window to ``WINDOW_DEPTH`` with beats of two entries, so the ECO reaches no fill level
+  that the frozen design does not. The window pins (8 bits), ``head_count`` and the ring already hold
+  ``WINDOW_DEPTH`` entries.
+- A full window cannot hold back slot reclaim. Every held vertex entry names a slot that is shaded, launched or in the
+  open batch, and the batch closing rules launch any vertex that assembly waits for, so assembly drains the window
+  without the index input. A pair that waits in L2 for a way already holds its reservation, so it waits for a free
+  slot and never for window room, and the entries ahead of it retire and lower their pins in turn.
+
+The lookup pipeline model holds the stop as a reservation for the pairs in L1 and L2 that admits a beat whenever its
+own entries fit, which covers both revisions. ``make model`` also runs it with the ECO's rule of two free places for
+any beat, which passes, and with that rule less the pair in L1, which fails when a fifth entry lifts a window pin past
+the model's depth of four. The slot life cycle model takes one index at a time, so it has no pair stop.
 
 Launch
 ------

@@ -153,6 +153,14 @@ variant slot_lifecycle_idle_count slot_lifecycle stuck \
 # Two-stage lookup pipeline
 clean lookup_pipeline off
 
+# Take a beat only with two places free whatever it carries, as the stop of ECO vcache_eco1 does
+two_places=(-e 's/ + beat_lanes(first, second) <= WINDOW_DEPTH$/ + 2 <= WINDOW_DEPTH/')
+variant lookup_pipeline_two_places lookup_pipeline off "${two_places[@]}"
+
+# Leave the pair in L1 out of that count, so that a fifth entry raises a window pin past the depth
+seeded lookup_pipeline_two_places_without_l1 lookup_pipeline off "out-of-range value into slots[s].window_pin" \
+  "${two_places[@]}" -e 's/ + lanes_of(l1) + 2 <= WINDOW_DEPTH$/ + 2 <= WINDOW_DEPTH/'
+
 # Keep an L1 hit on the way that L2 evicts
 seeded lookup_pipeline_no_eviction_bypass lookup_pipeline off \
   "hit on a slot that does not hold its index" \

@@ -11,8 +11,9 @@ at the smallest window depth gave the figure that the limits now hold (run recor
 **Release 1.0 is commit 513a082** (tag `v1.0`). Run N11, `make signoff` from a clean checkout of that commit beside the
 locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record` compared, and
 built the hand-off views. `signoff run signoff/vcache.toml --release` on its build then ended `SIGNOFF PASS vcache: 31
-passed` with all 23 faults caught. The commits after 513a082 change only records and documents, not the input of any
-stage or check, so every figure below still describes the head commit. Run N10 at d569e2f, whose stages had the same
+passed` with all 23 faults caught. The commits after 513a082 change records and documents, add the bench phase
+`window_fill` and the function side of the ECO `vcache_eco1`, and leave the RTL and every layout stage's input as they
+were, so every layout figure below still describes the head commit. Run N10 at d569e2f, whose stages had the same
 inputs, gave the same figures to the digit; its release run failed only because two faults' clean copies lacked the SPEF
 files that they named, which 513a082 mends.
 
@@ -103,7 +104,9 @@ What sign-off's own notes in run N11 say it left out or estimated:
 Known weaknesses, not fixed in release 1.0:
 
 - The window stops the index input once its held and reserved entries pass `WINDOW_DEPTH - 4`, so a blocked assembly sees
-  93 to 96 indices ahead of it, not always 96.
+  93 to 96 indices ahead of it, not always 96. The functional ECO `vcache_eco1` (`eco/vcache_eco1.patch`, specification
+  section Window) gives 96, or 95 after an odd entry, and passes sign-off's function checks on the patched copy
+  (`signoff/vcache_eco1.toml`). Its physical side is not written yet, so the released database keeps the frozen window.
 - A read can wait longer than one clock for its bank only while return beats collide on its half; the credit hold bounds
   it at `RET_CREDITS + 2` clocks. The bench checks a bound, not the exact clock.
 - Some bench phases are tuned to the present timing. `batch_sizes` expects full batches in its steady regions, which
@@ -161,6 +164,7 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make check-views-bad` | the read-back failing on a damaged Liberty model and abstract (needs routed views, so outside CI) |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
+| `make eco-source`, `make eco-bench` | a copy of the frozen sources under `build/eco1/src` with `eco/vcache_eco1.patch` applied, and the bench's twelve runs and the window depth runs on that copy |
 | `make picture` | the layout picture of the latest placed checkpoint (`PICTURE_ODB` names another) |
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
@@ -187,6 +191,7 @@ time. Signoff copies only `report.json` out of a sign-off run's folder, so no fa
 | `flow/` | one Tcl script per stage, and the settings |
 | `handoff/` | the pin order of each edge for its neighbouring block, generated at the floorplan stage by `handoff/pin_order.tcl` |
 | `scripts/` | the own checks and flow helpers |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the block and of the ECO `vcache_eco1`, the locked limits and the open items |
 | `doc/` | the specification, the interface, integration notes and the design review |
+| `eco/` | the RTL and bench changes of each functional ECO, as a patch that make applies to a copy |
 | `runs/` | the run table, run records, the layout picture and the track and IR report of release 1.0 (`runs/track_ir.txt`) |
