@@ -144,11 +144,21 @@ and the draw-end flag. The topology travels with the configuration entry. L2 wri
 assembly reads the three oldest and retires up to three a clock.
 
 Room for a beat's entries is reserved when the index input hands the beat to L1, so a pair that has left the index
-input always finds a place, also while it waits in L2 for a way. The window keeps a registered count of held and
-reserved entries and a registered flag, ``window_space``, without which the index input hands over no beat. The
-reservation is made late in the clock, after the victim choice in L2, so it enters the count through a register one
-clock later. A retirement enters the count the same way, and the places that it frees reach the flag two clocks after
-it.
+input always finds a place, also while it waits in L2 for a way. The index input hands over no beat while the registered
+flag ``window_space`` is low. The reservation of a clock (r, none, one or two entries) is known only after the victim
+choice in L2, and the retirements only after assembly's choice, so the window registers both before it counts them.
+
+==================  ======================  ==============================================  ============================
+Register            RTL name                Holds                                           Next value
+==================  ======================  ==============================================  ============================
+count C             ``held_count``          held and reserved entries, as far as R and T    C + R - T
+                                            have been taken in
+reservation R       ``reserve_register``    the entries reserved in the clock before        r
+retirement T        ``retire_register``     the entries retired in the clock before         this clock's retirements
+==================  ======================  ==============================================  ============================
+
+The entries held and reserved in a clock are therefore C + R, less the T entries that have just retired. A place that a
+retirement frees reaches the flag two clocks after it.
 
 Two revisions of the stop are built, and they differ only in how the flag is set.
 
@@ -156,48 +166,73 @@ Two revisions of the stop are built, and they differ only in how the flag is set
 Revision                               Flag set for the next clock while       Looked-up entries ahead of a blocked
                                                                                assembly
 =====================================  ======================================  ==========================================
-frozen RTL (``make synth``)            the count is at most                    ``WINDOW_DEPTH - 3`` to ``WINDOW_DEPTH``
+frozen RTL (``make synth``)            C + R - T is at most                    ``WINDOW_DEPTH - 3`` to ``WINDOW_DEPTH``
                                        ``WINDOW_DEPTH - 4``
-functional ECO ``vcache_eco1``         the count, with this clock's            ``WINDOW_DEPTH`` after beats of two
-(``make eco-source``)                  reservation, is at most                 entries, otherwise ``WINDOW_DEPTH - 1``
-                                       ``WINDOW_DEPTH - 2``                    to ``WINDOW_DEPTH``
+functional ECO ``vcache_eco1``         C + R - T + r is at most                ``WINDOW_DEPTH - 1`` to ``WINDOW_DEPTH``,
+(``make eco-source``)                  ``WINDOW_DEPTH - 2``                    and ``WINDOW_DEPTH`` when the count is
+                                                                               even as the input stops
 =====================================  ======================================  ==========================================
 
-At a depth of 96 a blocked assembly therefore sees 93 to 96 entries with the frozen RTL and 96, or 95 after an odd
-entry, with the ECO. The frozen count leaves out the reservation of the clock in which it is compared, so it always keeps
-room for a pair in that clock. When index fetch leaves that clock idle, the room stays empty and the window stops three
-entries short. The ECO counts that reservation exactly and admits a beat whenever two places will be free. You apply it
-to a copy of the sources with ``make eco-source`` (``eco/vcache_eco1.patch``), and ``make eco-bench`` runs the
-testbench on that copy.
+In the next clock C holds C + R - T and R holds r, so the ECO's flag is high in a clock exactly when C + R of that clock
+is at most ``WINDOW_DEPTH - 2``. The compare must include R. Without it the flag would admit a pair while the pair
+before still sits in R, and the window would reach ``WINDOW_DEPTH + 2`` entries. The frozen flag compares the next count
+alone, so it always keeps room for R and for the beat of the clock in which it is used.
 
-The ECO keeps the late reservation off the long path. The count is compared with ``WINDOW_DEPTH - 2``,
+At a depth of 96 a blocked assembly sees 93 to 96 looked-up entries with the frozen RTL. With the ECO it sees 95 or 96
+looked-up entries once the window's stop has halted the index input, and 96 when the count is even as the input stops,
+as it is when only beats of two entries arrive after assembly has stopped retiring at an even count. When index fetch
+leaves a clock idle just as the frozen count passes its mark, the room that it kept stays empty and the window stops
+three entries short. The ECO counts the reservation of the clock exactly and admits a beat whenever two places will be
+free. You apply it to a copy of the sources with ``make eco-source`` (``eco/vcache_eco1.patch``), and ``make
+eco-bench`` runs the testbench on that copy.
+
+Beats of two entries alone do not keep the count even, because retirements change it too. A triangle retires one entry
+in a strip and three in a list, and a restart marker or a configuration entry retires alone. If assembly retires one
+entry a clock while pairs come in and then blocks with the count odd, the window stops at 95. A pair no longer fits
+there, and only a lone index would. The flag is a single bit for whatever beat comes next, and it is set in the clock
+before, when that beat may not have reached the index input yet, so it must promise two places. Telling a lone index
+from a pair would need a second registered flag, which the ECO cannot add. The empty place is used again once assembly
+retires an entry.
+
+These bounds hold when the window's stop halts the index input. A lookup stall can halt it first. While a pair waits in
+L2 for a way, for example because all four ways of its set are pinned by held entries behind a late vertex, it and the
+pair behind it in L1 keep their reservations. A full window then holds as few as 92 looked-up entries, or 91 after an
+odd count, until the late vertex returns and assembly retires the entries that free a way. The frozen RTL behaves the
+same.
+
+The ECO keeps the late reservation off the long path. The next count C + R - T is compared with ``WINDOW_DEPTH - 2``,
 ``WINDOW_DEPTH - 3`` and ``WINDOW_DEPTH - 4`` ahead of time, one compare for each reservation that the clock can make
 (none, one entry or two), and the reservation only selects one result at the input of the flag. The ECO adds no
-register, so the register set, the scan chains and the clock tree of the frozen design stay as they are.
-
-An odd entry (a restart marker, a lone index or a configuration beat) can leave one free place at the end of the
-window, and that place stays empty. The flag is a single bit for whatever beat comes next, and it is set in the clock
-before, when that beat may not have reached the index input yet, so it must promise two places. Telling a lone index
-from a pair would need a second registered flag, which the ECO cannot add. The place is used again once assembly
-retires an entry.
+register to the netlist, so the register set, the scan chains and the clock tree of the frozen design stay as they are.
 
 The ECO is safe against a full window and against slot reclaim, for these reasons.
 
-- The count never exceeds ``WINDOW_DEPTH``. The flag is set only when two places are free after every reservation
-  made up to and including the clock in which it is set, and the beat handed over in the next clock reserves at most
-  two. Retirements that the count has not yet taken in only add free places.
+- C + R never exceeds ``WINDOW_DEPTH``. The flag is high in a clock only when C + R is at most ``WINDOW_DEPTH - 2``,
+  and the beat handed over in that clock reserves at most two places. A clock without a beat leaves C + R as it is or
+  lowers it, and retirements that the count has not yet taken in only add free places.
+- The patched ``vc_window.sv`` asserts in every clock after reset that C + R is at most ``WINDOW_DEPTH``, and a failed
+  assertion fails the bench run. Synthesis drops the assertion together with the register that arms it, so the netlist
+  keeps the frozen register set. The frozen ``vc_window.sv`` has no such assertion. Its nearest check is the range of
+  each slot's window pin in ``vc_refcount``.
 - The frozen RTL also fills the window to ``WINDOW_DEPTH`` with beats of two entries, so the ECO reaches no fill level
-  that the frozen design does not. The window pins (8 bits), ``head_count`` and the ring already hold
+  that the frozen design does not. The window pins (8 bits), the ring and the count of written entries that assembly
+  has not yet taken (``head_count``, which ``vc_window`` gives assembly, 7 bits at a depth of 96) already hold
   ``WINDOW_DEPTH`` entries.
 - A full window cannot hold back slot reclaim. Every held vertex entry names a slot that is shaded, launched or in the
   open batch, and the batch closing rules launch any vertex that assembly waits for, so assembly drains the window
   without the index input. A pair that waits in L2 for a way already holds its reservation, so it waits for a free
   slot and never for window room, and the entries ahead of it retire and lower their pins in turn.
 
-The lookup pipeline model holds the stop as a reservation for the pairs in L1 and L2 that admits a beat whenever its
-own entries fit, which covers both revisions. ``make model`` also runs it with the ECO's rule of two free places for
-any beat, which passes, and with that rule less the pair in L1, which fails when a fifth entry lifts a window pin past
-the model's depth of four. The slot life cycle model takes one index at a time, so it has no pair stop.
+The lookup pipeline model stops the input with a rule of its own, which admits a beat whenever its entries and those of
+the pairs in L1 and L2 fit in the window. Neither revision admits a beat that this rule refuses, so the model's checks
+of window overflow, window pins, ownership and data cover both. ``make model`` also runs it with the ECO's rule of two
+free places for any beat, which passes, and with that rule less the pair in L1, which fails when a fifth entry lifts a
+window pin past the model's depth of four. The model retires entries at any clock without forming triangles and runs
+without deadlock detection, so it checks the liveness of neither stop. The frozen stop could not be modelled at a depth
+of four in any case. Its compare with ``WINDOW_DEPTH - 4`` would admit a beat only into an empty window, and a strip,
+which needs three entries for its first triangle, would stall for good. The liveness of both stops rests on the depth of
+96, at which the stop admits beats until at least 93 entries are held and assembly drains the window without the index
+input. The slot life cycle model takes one index at a time, so it has no pair stop.
 
 Launch
 ------

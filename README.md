@@ -105,8 +105,10 @@ Known weaknesses, not fixed in release 1.0:
 
 - The window stops the index input once its held and reserved entries pass `WINDOW_DEPTH - 4`, so a blocked assembly sees
   93 to 96 indices ahead of it, not always 96. The functional ECO `vcache_eco1` (`eco/vcache_eco1.patch`, specification
-  section Window) gives 96, or 95 after an odd entry, and passes sign-off's function checks on the patched copy
-  (`signoff/vcache_eco1.toml`). Its physical side is not written yet, so the released database keeps the frozen window.
+  section Window) gives 95 or 96 once the window's stop halts the input, and 96 when the count is even as it stops. It
+  asserts that held and reserved entries never exceed `WINDOW_DEPTH`, and passes sign-off's function checks on the
+  patched copy (`signoff/vcache_eco1.toml`). Its physical side is not written yet, so the released database keeps the
+  frozen window.
 - A read can wait longer than one clock for its bank only while return beats collide on its half; the credit hold bounds
   it at `RET_CREDITS + 2` clocks. The bench checks a bound, not the exact clock.
 - Some bench phases are tuned to the present timing. `batch_sizes` expects full batches in its steady regions, which
