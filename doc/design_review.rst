@@ -5,7 +5,10 @@ The plan was reviewed before design work by readers who had no part in it and go
 Each finding below has its failing case, its severity, the fix now in the specification, and the bench run, model or
 flow run that covers it. Bench runs are named by their ``+test=`` argument, and a phase of a run by its own name.
 Findings R12 and later came from reading the plan while writing the specification, from the protocol models and from the
-first layout runs. Findings R16 to R20 came from a second reading of the plan against the requirements.
+first layout runs. Findings R16 to R20 came from a second reading of the plan against the requirements. Findings R21 to
+R25 came from a reading of the functional ECO ``vcache_eco1`` against the requirements and the changed specification,
+which found no overflow and no deadlock. In R21 to R23, C is the window's count, R its reservation register and T its
+retirement register (specification, Window).
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +155,60 @@ first layout runs. Findings R16 to R20 came from a second reading of the plan ag
      - serious
      - Every draw ends with an end-of-draw beat of its own that carries ``tri_last`` and no triangle.
      - ``config_midway`` (phase ``draw_ends``)
+   * - R21
+     - The ECO promised ``WINDOW_DEPTH`` looked-up entries after beats of two entries, but retirements change the
+       parity of the count. In a strip of pairs whose assembly retires one entry a clock until it blocks, clock 5 has
+       C 93, R 0, T 1 and the flag high, and a pair is handed over while one entry retires. Clock 6 has C 92, R 2, T 1
+       and the flag high, and a pair is handed over while assembly blocks. Clock 7 has C 93, R 2, T 0 and the flag low,
+       and from clock 8 on C stays at 95, so assembly sees 95 with every beat a pair.
+     - minor
+     - The ECO's bound is 95 or 96, and 96 when the count is even as the input stops, as it is when only pairs arrive
+       after assembly has stopped retiring at an even count. The specification says why one flag cannot promise 96 for
+       pairs. The bench keeps its check of exactly 96 for the fills that it measures, whose pairs reach an assembly
+       that already waits, and says so.
+     - ``window_hits`` (phase ``window_fill``)
+   * - R22
+     - The specification said that the reservation enters the count through a register one clock later, and not what
+       the flag compares. Read literally, a flag on the count register and this clock's reservation, without R, admits
+       a pair while the pair before still sits in R, and the window reaches 98 entries at depth 96.
+     - minor
+     - The specification gives the next count as C + R - T and each revision's compare, and shows that the ECO's
+       flag bounds C + R. The patched ``vc_window.sv`` asserts that C + R never exceeds ``WINDOW_DEPTH``. The frozen
+       ``vc_window.sv`` has no such assertion, and the specification says so.
+     - the count assertion in every bench run of the patched copy, which fails on a copy with its compares loosened by
+       one (run record Window depth)
+   * - R23
+     - The looked-up bound ignored a lookup stall. While a pair waits in L2 for a way, with all four ways of its set
+       pinned by held entries behind a late vertex, it and the pair in L1 hold their reservations, so assembly sees 92
+       looked-up entries, or 91 after an odd count, until the return arrives. The frozen RTL behaves the same.
+     - minor
+     - The bounds are stated for an input that the window's stop halts, and the stall case is given beside them.
+     - ``window_hits`` (phase ``window_fill``, whose new indices keep out of the late vertex's set), ``set_pinned``
+   * - R24
+     - The specification said that the lookup pipeline model covers both revisions. At the model's depth of four the
+       frozen rule (C at most ``WINDOW_DEPTH - 4``, which is 0) would admit a beat only into an empty window and stall a
+       strip. The model's own rule admits a beat whenever its entries fit, so it checks overflow for both revisions, and
+       it checks liveness for neither, since it runs without deadlock detection.
+     - minor
+     - The specification says what the model checks, and that the liveness of both stops rests on the depth of 96.
+     - ``make model`` (lookup pipeline model and its two-place runs)
+   * - R25
+     - ``head_count`` appeared once in the ECO's safety reasons and was defined nowhere.
+     - minor
+     - It is named as the count of written entries that assembly has not yet taken, 7 bits at depth 96.
+     - the count assertion, since ``head_count`` never exceeds C + R
+
+The reading of the ECO also worked these cases through, and each held:
+
+- continuous pairs into a blocked assembly, which stop at exactly 96
+- any mix of beats of 0 to 2 entries with 0 to 3 retirements a clock, which never takes C + R past 96 when the compare
+  includes R (an exhaustive search of the count's states)
+- a lone index reserved at a count of 94, which drops the flag
+- the end of a draw, and a configuration beat after it
+- a restart pair at a count of 95, which waits for a retirement without deadlock
+- ``idx_last`` with a full window
+- L2 waiting for a way at a count of 96
+- assembly waiting on a slot of the open batch with a full window
+- reset, and reset in mid-traffic
+- the frozen bound of 93 to 96
+- the ECO's lower bound of 95 when the stop halts the input
