@@ -54,7 +54,8 @@ The count in parentheses is the number of fills that stopped there. The frozen w
 reserved entries, which takes in a reservation one clock after it is made, with ``WINDOW_DEPTH - 4``. It therefore
 always keeps room for a pair reserved in the clock of the comparison. When index fetch leaves that clock idle just as
 the count passes the mark, the room stays empty and the window stops three entries short, which is the 93 that the
-specification allows at depth 96. With beats of two entries the count stays even, so the window stops at 94 or 96.
+specification allows at depth 96. Beats of two entries into a waiting assembly keep the count even, so those fills stop
+at 94 or 96.
 
 Lookahead with the ECO vcache_eco1
 ----------------------------------
@@ -67,13 +68,14 @@ patch changes ``rtl/vc_window.sv`` and the bench's bounds, and it was run on the
 
 Every run of the bench and every depth run passed, and the run at depth 96 printed ``FIGURE min_lookahead 95``.
 
-============  =====================  ====================================  ===================
-Depth         Beats of two entries   With an odd entry                     ``min_lookahead``
-============  =====================  ====================================  ===================
-96            96 (6)                 95 (24), 96 (3)                       95
-128           128 (6)                127 (24), 128 (3)                     127
-176           176 (6)                175 (24), 176 (3)                     175
-============  =====================  ====================================  ===================
+============  ============================  ====================================  ===================
+Depth         Beats of two entries into a   With an odd entry                     ``min_lookahead``
+              waiting assembly
+============  ============================  ====================================  ===================
+96            96 (6)                        95 (24), 96 (3)                       95
+128           128 (6)                       127 (24), 128 (3)                     127
+176           176 (6)                       175 (24), 176 (3)                     175
+============  ============================  ====================================  ===================
 
 The sign-off run ended ``SIGNOFF PARTIAL vcache_eco1 (not signed off): 5 passed`` with ``bench_min_lookahead=95``,
 coverage of 99.3% of lines and branches and 30 of 30 and 20 of 20 mutants caught. Its goal on ``bench_min_lookahead``
@@ -113,3 +115,44 @@ patched                    677.9               391.7         ``blocked_set[1]``,
 In the patched netlist the reservation reaches the flag through two cells (73 ps), and the compares are off that path.
 The worst endpoint of either netlist has about 240 ps of slack (``batch_space``). These are estimates before placement. The
 physical side of the ECO, gate-level runs, equivalence and timing with wires were not run here.
+
+Count assertion
+---------------
+
+The patch now also asserts in ``vc_window.sv`` that the count and the reservation register together never hold more
+than ``WINDOW_DEPTH`` entries (specification, Window). The frozen ``vc_window.sv`` has no such assertion. The bench now
+says that its check of exactly ``WINDOW_DEPTH`` after beats of two entries holds for pairs that reach an assembly that
+already waits, which is what its fills measure. Pairs that meet an odd number of retirements can stop one short. The
+patched copy was run again with the commands above.
+
+Every bench run and every depth run passed without a failed assertion, and the fills stopped exactly as in the table
+above, with ``FIGURE min_lookahead`` 95, 127 and 175. The sign-off run ended ``SIGNOFF PARTIAL vcache_eco1 (not signed
+off): 5 passed`` with ``bench_min_lookahead=95``, 99.3% of lines (579 of 583) and of branches (294 of 296), and 30 of 30
+and 20 of 20 mutants caught. ``make model``, whose models the ECO leaves as they were, ended ``model checks: all
+passed``, with 637,418 states for the lookup pipeline and 570,206 for its run with the ECO's two-place stop.
+
+To show that the assertion fires, two copies of the patched sources were made under ``build/eco1_assert`` and not
+committed. Each has one change to the compares in its ``rtl/vc_window.sv``, and the ``window_hits`` run was built and
+run in each, for example::
+
+   cp -r build/eco1/src build/eco1_assert/loose
+   cd build/eco1_assert/loose && BENCH_BUILD=../loose_tb tb/run_bench.sh window_hits
+
+=====================================================================  =============================================
+Change to the compares                                                 Outcome of ``window_hits``
+=====================================================================  =============================================
+each limit raised by one (``WINDOW_DEPTH - 1``, ``- 2`` and ``- 3``)   assertion failed at time 182000, run FAIL
+C - T compared in place of C + R - T                                   assertion failed at time 66000, run FAIL
+=====================================================================  =============================================
+
+The first error in each log was the assertion, in this order::
+
+   [182000] %Error: vc_window.sv:104: Assertion failed in vcache_tb.dut.u_window: 'assert' failed.
+   [66000] %Error: vc_window.sv:104: Assertion failed in vcache_tb.dut.u_window: 'assert' failed.
+
+Both runs stopped at the assertion during the first phase, before any fill was measured.
+
+Yosys read ``vc_window.sv`` alone as the flow reads it (``read_slang``, then ``chformal -remove``) and synthesized it
+without a cell library, once as patched and once with the assertion and the register that arms it cut out. Both gave
+the same 8,106 cells, with the same 1,171 flops as the frozen window, so the assertion leaves the netlist as it was.
+Gate-level runs were not made here.
