@@ -318,6 +318,79 @@ eco-bench:
 	cd $(ECO1)/src && BENCH_BUILD=../tb tb/run_bench.sh
 	cd $(ECO1)/src && BENCH_BUILD=../tb tb/run_depths.sh
 
+# Synthesis of the patched copy, for equivalence and as the source of the new logic
+ECO1_NETLIST := $(ECO1)/synth/vcache.v
+ECO1_FLOW := $(ECO1)/flow
+ECO1_PATCH := $(ECO1)/patch.tcl
+ECO1_RUN := ECO_DIR=$(ECO1_FLOW) ECO_PLAN=$(ECO1_PATCH) ECO_SETTINGS=flow/eco1_settings.tcl
+
+.PHONY: eco-synth eco1-groute eco1 eco1-signoff eco1-checks eco1-views signoff-frozen
+
+eco-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): eco/vcache_eco1.patch scripts/eco_design.py $(SYNTH_INPUTS)
+	$(MAKE) eco-source
+	@mkdir -p $(ECO1)/synth
+	DESIGN_JSON=$(ECO1)/design.json SYNTH_DIR=$(ECO1)/synth yosys -c flow/synth.tcl > $(ECO1)/synth/synth.log 2>&1 \
+	  || (tail -20 $(ECO1)/synth/synth.log; exit 1)
+	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(ECO1)/synth/stat.txt
+
+# Functional patch: the endpoints whose logic changed and the cells that the change needs
+$(ECO1_PATCH): $(ECO1_NETLIST) $(FLOW_DIR)/6_final.odb scripts/eco_patch.py
+	python3 scripts/eco_patch.py --routed $(FLOW_DIR)/6_final.v --new $(ECO1_NETLIST) --inserted 'scan_out*' \
+	  --liberty $(LIB_SS) --out $@ | tee $(ECO1)/patch.log
+
+# The ECO stage on the frozen routed database, judged first at incremental global route
+ECO1_INPUTS := $(FLOW_DIR)/6_final.odb $(ECO1_PATCH) flow/eco1.tcl flow/eco1_settings.tcl flow/load.tcl flow/corners.tcl \
+  flow/extract.tcl $(SETTINGS)
+
+eco1-groute: $(ECO1_INPUTS)
+	@mkdir -p $(ECO1_FLOW)/logs
+	ECO_STOP=groute $(ECO1_RUN) $(OPENROAD) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1_groute.log 2>&1 \
+	  || (grep -v '^\[INFO' $(ECO1_FLOW)/logs/eco1_groute.log | tail -20; exit 1)
+	@grep '^eco1:' $(ECO1_FLOW)/logs/eco1_groute.log
+
+$(ECO1_FLOW)/6_final.odb: $(ECO1_INPUTS)
+	@mkdir -p $(ECO1_FLOW)/logs
+	ECO_STOP=none $(ECO1_RUN) $(OPENROAD) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1.log 2>&1 \
+	  || (grep -v '^\[INFO' $(ECO1_FLOW)/logs/eco1.log | tail -20; exit 1)
+	@grep '^eco1:' $(ECO1_FLOW)/logs/eco1.log
+
+$(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/6_final.odb scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$(ECO1_FLOW)/6_final.def -rd out=$@ -rd lyt=$(LYT) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" > $(ECO1_FLOW)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(ECO1_FLOW)/logs/6_gds.log; exit 1)
+	@tail -3 $(ECO1_FLOW)/logs/6_gds.log
+
+eco1: $(ECO1_FLOW)/6_final.gds
+
+# Sign-off of the ECO, its own checks on the ECO's database and the hand-off views from it
+# Make is told (-o) to take the ECO's database as built, since the frozen stage rules would rebuild it.
+ECO1_AS_BUILT := -o $(ECO1_FLOW)/6_final.odb -o $(ECO1_FLOW)/6_final.gds
+
+eco1-signoff: eco1
+	signoff run signoff/vcache_eco1.toml --out $(CI_OUT)/vcache_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+eco1-checks: eco1
+	python3 scripts/check_vt_mix.py $(ECO1_FLOW)/6_final.v
+	scripts/xprop_reset.sh $(ECO1_FLOW)/6_final.v
+	scripts/scan_shift.sh $(ECO1_FLOW)/6_final.v --report $(LOGS)/3_gplace.log
+	CHECK_REPORT=$(ECO1_FLOW)/reports/check_floorplan_6_final.txt $(CHECK) -db $(ECO1_FLOW)/6_final.odb scripts/check_floorplan.tcl \
+	  2>&1 | grep -v '^\[INFO ODB'
+	STRAP_REPORT=$(ECO1_FLOW)/reports/strap_tracks_6_final.txt $(CHECK) -db $(ECO1_FLOW)/6_final.odb scripts/strap_tracks.tcl \
+	  2>&1 | grep -v '^\[INFO ODB'
+	LAYER_REPORT=$(ECO1_FLOW)/reports/layer_tracks_6_final.txt $(CHECK) -db $(ECO1_FLOW)/6_final.odb scripts/layer_tracks.tcl \
+	  2>&1 | grep -v '^\[INFO ODB'
+	python3 scripts/track_ir_report.py --straps $(ECO1_FLOW)/reports/strap_tracks_6_final.txt \
+	  --layers $(ECO1_FLOW)/reports/layer_tracks_6_final.txt --signoff $(CI_OUT)/vcache_eco1/report.json \
+	  --limits signoff/vcache.limits.toml --run $(RUN) --commit $(COMMIT) --out $(ECO1_FLOW)/reports/track_ir.txt
+	$(MAKE) $(ECO1_AS_BUILT) clock-insertion FLOW_DIR=$(ECO1_FLOW) CLOCK_SPEF_SS=$(CI_OUT)/vcache_eco1/parasitics/SS.spef \
+	  CLOCK_SPEF_TT=$(CI_OUT)/vcache_eco1/parasitics/TT.spef CLOCK_SPEF_FF=$(CI_OUT)/vcache_eco1/parasitics/FF.spef
+
+eco1-views: eco1
+	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) view-files FLOW_DIR=$(ECO1_FLOW)
+	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) check-views FLOW_DIR=$(ECO1_FLOW)
+
 # Own checks on the RTL and the synthesized netlist
 checks: $(NETLIST)
 	python3 scripts/check_vt_mix.py $(NETLIST)
