@@ -209,10 +209,12 @@ VIEW_JOBS ?= 4
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_OPENROAD := NUM_THREADS=1 VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -threads 1 -exit
 VIEW_STA := VIEWS_DIR=$(VIEWS) sta -no_init -no_splash -exit
-VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vcache_$(mode)_$(corner).lib))
+VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),vcache_$(mode)_$(corner)))
+VIEW_LIBS := $(VIEW_NAMES:%=$(VIEWS)/%.lib) $(VIEW_NAMES:%=$(VIEWS)/%_early.lib)
+VIEW_SDCS := $(VIEW_NAMES:%=$(VIEWS)/%.sdc)
 VIEW_FILES := $(VIEWS)/vcache.gds $(VIEWS)/vcache.lef $(VIEWS)/vcache.v $(VIEWS)/vcache_physical.v \
-  $(VIEW_CORNERS:%=$(VIEWS)/vcache_%.spef) $(VIEW_MODES:%=$(VIEWS)/vcache_%.sdc) $(VIEW_LIBS)
-FLAT_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check/flat_$(mode)_$(corner).txt))
+  $(VIEW_CORNERS:%=$(VIEWS)/vcache_%.spef) $(VIEW_SDCS) $(VIEW_LIBS)
+FLAT_TABLES := $(VIEW_NAMES:vcache_%=$(VIEWS)/check/flat_%.txt)
 
 .PHONY: views view-files check-views check-views-bad
 
@@ -240,20 +242,22 @@ $(VIEWS)/vcache_ss.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl flow/load.tcl
 $(VIEWS)/vcache_tt.spef $(VIEWS)/vcache_ff.spef: $(VIEWS)/vcache_ss.spef
 	cp $< $@
 
-$(VIEWS)/vcache_%.sdc: $(FLOW_DIR)/6_final.odb $(VIEWS)/vcache_ss.spef constraints/vcache_%.sdc flow/mode_sdc.tcl flow/load.tcl
-	@mkdir -p $(VIEW_LOGS)
-	VIEWS_MODE=$* $(VIEW_OPENROAD) flow/mode_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
-	@grep '^mode sdc:' $(VIEW_LOGS)/sdc_$*.log
-
-# Timing model and flat port timing of one mode at one corner
+# Standalone SDC, timing models and flat port timing of one mode at one corner
 define view_timing
-$(VIEWS)/vcache_$(1)_$(2).lib: $(FLOW_DIR)/6_final.odb $(VIEWS)/vcache_$(2).spef constraints/vcache_$(1).sdc flow/timing_model.tcl flow/load.tcl
+$(VIEWS)/vcache_$(1)_$(2).sdc: $(FLOW_DIR)/6_final.odb $(VIEWS)/vcache_$(2).spef constraints/vcache_$(1).sdc flow/mode_sdc.tcl flow/load.tcl
+	@mkdir -p $(VIEW_LOGS)
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(VIEW_OPENROAD) flow/mode_sdc.tcl > $(VIEW_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/sdc_$(1)_$(2).log; exit 1)
+	@grep '^mode sdc:' $(VIEW_LOGS)/sdc_$(1)_$(2).log
+
+$(VIEWS)/vcache_$(1)_$(2).lib $(VIEWS)/vcache_$(1)_$(2)_early.lib &: $(FLOW_DIR)/6_final.odb $(VIEWS)/vcache_$(2).spef \
+    $(VIEWS)/vcache_$(1)_$(2).sdc flow/timing_model.tcl flow/load.tcl
 	@mkdir -p $(VIEW_LOGS)
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(VIEW_OPENROAD) flow/timing_model.tcl > $(VIEW_LOGS)/model_$(1)_$(2).log 2>&1 \
 	  || (tail -20 $(VIEW_LOGS)/model_$(1)_$(2).log; exit 1)
 	@grep '^timing model:' $(VIEW_LOGS)/model_$(1)_$(2).log
 
-$(VIEWS)/check/flat_$(1)_$(2).txt: $(VIEWS)/vcache.v $(VIEWS)/vcache_$(2).spef $(VIEWS)/vcache_$(1).sdc scripts/check_views_flat.tcl
+$(VIEWS)/check/flat_$(1)_$(2).txt: $(VIEWS)/vcache.v $(VIEWS)/vcache_$(2).spef $(VIEWS)/vcache_$(1)_$(2).sdc scripts/check_views_flat.tcl
 	@mkdir -p $(VIEW_LOGS)
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(VIEW_OPENROAD) scripts/check_views_flat.tcl > $(VIEW_LOGS)/flat_$(1)_$(2).log 2>&1 \
 	  || (grep -v '^\[INFO ODB\|^ clkload' $(VIEW_LOGS)/flat_$(1)_$(2).log | tail -20; exit 1)
@@ -269,21 +273,47 @@ check-views: $(VIEW_FILES) $(FLAT_TABLES)
 	exit $$status
 	@echo "check-views: every view reads back"
 
-# Show the read-back failing on a Liberty with one input's setup and hold moved, and on an abstract without one pin
+# Show the read-back failing on bad inputs: a Liberty with one input's setup and hold arcs at zero, an early model with
+# the longest clock-to-output delays, models written without the block's derates, an abstract without one pin, and
+# FF timing against the SS constraints. A model written without only the SRAMs' extra derate is compared too: no
+# port path passes through a macro's delay arc, so it comes out equal to the good model and can't fail.
 # The views exist only after routing, which CI does not reach, so this target stays out of make faults.
 VIEWS_BAD := build/views_bad
+VIEW_BAD_MODEL := VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS_BAD)/check VIEWS_MODE=func VIEWS_CORNER=ss $(VIEW_STA) \
+  scripts/check_views_model.tcl
 
 check-views-bad: $(VIEW_FILES) $(VIEWS)/check/flat_func_ss.txt
-	@mkdir -p $(VIEWS_BAD)
-	sed -E '/pin\("idx_valid"\)/,/^    \}/ s/values\("[-0-9.]+"\)/values("400.0")/' $(VIEWS)/vcache_func_ss.lib > $(VIEWS_BAD)/vcache_func_ss.lib
-	! cmp -s $(VIEWS)/vcache_func_ss.lib $(VIEWS_BAD)/vcache_func_ss.lib
-	! VIEWS_LIBRARY=$(VIEWS_BAD)/vcache_func_ss.lib VIEWS_MODE=func VIEWS_CORNER=ss $(VIEW_STA) scripts/check_views_model.tcl \
-	  > $(VIEWS_BAD)/model.log 2>&1
-	grep 'FAIL input_setup .* at idx_valid' $(VIEWS_BAD)/model.log
+	@rm -rf $(VIEWS_BAD)
+	@mkdir -p $(VIEWS_BAD)/zeroed $(VIEWS_BAD)/nominal $(VIEWS_BAD)/sram $(VIEWS_BAD)/check
+	sed -E '/pin\("idx_valid"\)/,/^    \}/ s/values\("[-0-9.]+"\)/values("0.0")/' $(VIEWS)/vcache_func_ss.lib \
+	  > $(VIEWS_BAD)/zeroed/vcache_func_ss.lib
+	! cmp -s $(VIEWS)/vcache_func_ss.lib $(VIEWS_BAD)/zeroed/vcache_func_ss.lib
+	! VIEWS_LIBRARY=$(VIEWS_BAD)/zeroed/vcache_func_ss.lib $(VIEW_BAD_MODEL) > $(VIEWS_BAD)/zeroed.log 2>&1
+	grep 'FAIL input_setup .* at idx_valid' $(VIEWS_BAD)/zeroed.log
+	sed '1s/^library (vcache_func_ss)/library (vcache_func_ss_early)/' $(VIEWS)/vcache_func_ss.lib > $(VIEWS_BAD)/longest_early.lib
+	! VIEWS_EARLY_LIBRARY=$(VIEWS_BAD)/longest_early.lib $(VIEW_BAD_MODEL) > $(VIEWS_BAD)/longest.log 2>&1
+	grep 'FAIL output_hold' $(VIEWS_BAD)/longest.log
+	ln -sfn $(abspath $(VIEWS))/vcache_ss.spef $(VIEWS_BAD)/nominal/vcache_ss.spef
+	grep -v '^set_timing_derate' $(VIEWS)/vcache_func_ss.sdc > $(VIEWS_BAD)/nominal/vcache_func_ss.sdc
+	VIEWS_DIR=$(VIEWS_BAD)/nominal VIEWS_MODE=func VIEWS_CORNER=ss NUM_THREADS=1 openroad -no_init -no_splash -threads 1 -exit \
+	  flow/timing_model.tcl > $(VIEWS_BAD)/nominal/model.log 2>&1
+	! VIEWS_LIBRARY=$(VIEWS_BAD)/nominal/vcache_func_ss.lib VIEWS_EARLY_LIBRARY=$(VIEWS_BAD)/nominal/vcache_func_ss_early.lib \
+	  $(VIEW_BAD_MODEL) > $(VIEWS_BAD)/nominal.log 2>&1
+	grep 'FAIL input_setup' $(VIEWS_BAD)/nominal.log
+	ln -sfn $(abspath $(VIEWS))/vcache_ss.spef $(VIEWS_BAD)/sram/vcache_ss.spef
+	grep -v '^set_timing_derate -cell_delay' $(VIEWS)/vcache_func_ss.sdc > $(VIEWS_BAD)/sram/vcache_func_ss.sdc
+	VIEWS_DIR=$(VIEWS_BAD)/sram VIEWS_MODE=func VIEWS_CORNER=ss NUM_THREADS=1 openroad -no_init -no_splash -threads 1 -exit \
+	  flow/timing_model.tcl > $(VIEWS_BAD)/sram/model.log 2>&1
+	cmp $(VIEWS)/vcache_func_ss.lib $(VIEWS_BAD)/sram/vcache_func_ss.lib
+	cmp $(VIEWS)/vcache_func_ss_early.lib $(VIEWS_BAD)/sram/vcache_func_ss_early.lib
+	@echo "check-views-bad: the models without the SRAMs' extra derate equal the good ones, so that input can't fail"
 	sed '/^  PIN idx_valid$$/,/^  END idx_valid$$/d' $(VIEWS)/vcache.lef > $(VIEWS_BAD)/vcache.lef
 	! VIEWS_LEF=$(VIEWS_BAD)/vcache.lef $(VIEW_OPENROAD) scripts/check_views.tcl > $(VIEWS_BAD)/abstract.log 2>&1
 	grep 'FAIL pin_count .* missing {idx_valid}' $(VIEWS_BAD)/abstract.log
-	@echo "check-views-bad: the read-back failed on the moved setup and on the missing pin, as it must"
+	! VIEWS_SDC=$(VIEWS)/vcache_func_ss.sdc VIEWS_CHECK_DIR=$(VIEWS_BAD)/check VIEWS_MODE=func VIEWS_CORNER=ff $(VIEW_OPENROAD) \
+	  scripts/check_views_flat.tcl > $(VIEWS_BAD)/ff_against_ss.log 2>&1
+	grep 'port checks miss against vcache_func_ss.sdc' $(VIEWS_BAD)/ff_against_ss.log
+	@echo "check-views-bad: the read-back failed on zeroed input arcs, longest early delays, missing derates, a missing pin and FF timing against the SS constraints, as it must"
 
 # Protocol models, outside CI
 .PHONY: model bench checks faults ci signoff signoff-checks clock-insertion
@@ -318,12 +348,14 @@ ci:
 	signoff run signoff/vcache.toml --early $(FLOW_DIR)/3_gplace.odb --out $(CI_OUT)/early -j $(SIGNOFF_JOBS)
 	$(MAKE) checks faults
 
-# Full sign-off from a clean checkout: the whole flow to GDS, the signoff command, the own checks and the hand-off views
+# Full sign-off from a clean checkout: the whole flow to GDS, the signoff command, the own checks, the hand-off views
+# and their read-back on bad inputs
 signoff: gds
 	status=0; \
 	signoff run signoff/vcache.toml --out $(CI_OUT)/vcache -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) check-views-bad || status=1; \
 	exit $$status
 
 # Run name and commit on the first line of the track and IR report

@@ -166,18 +166,25 @@ lassign [count_cells $views_dir/vcache_physical.v $physical] full_logic full_spa
 check physical_netlist [expr {$full_logic == $logic && $full_spare > 0}] \
   "vcache_physical.v: $full_logic cells beside $full_spare taps, fill and decap"
 
-# Check that each mode's SDC stands alone with plain port budgets
+# Check that each mode's SDC at each corner stands alone with plain port budgets, and names its corner and arrival
 set expected [expr {2 * ([dict size $ports] - 1)}]
 foreach mode {func shift} {
-  set text [read_text $views_dir/vcache_$mode.sdc]
-  set sourced [regexp -all -line {^\s*source\M} $text]
-  set installed [regexp -all {/opt/|/usr/|\$::env|\$env\(} $text]
-  set referenced [regexp -all -- {-reference_pin|at_mean_arrival|mean_clock_arrival} $text]
-  set inputs [regexp -all -line {^set_input_delay -?[0-9.]+ -clock \[get_clocks \{clk\}\] -(min|max) } $text]
-  set outputs [regexp -all -line {^set_output_delay -?[0-9.]+ -clock \[get_clocks \{clk\}\] -(min|max) } $text]
-  check sdc_$mode [expr {!$sourced && !$installed && !$referenced && $inputs + $outputs == $expected}] \
-    "$sourced sourced files, $installed installed paths, $referenced reference pins,\
-    [expr {$inputs + $outputs}] plain port delays of $expected"
+  foreach corner {ss tt ff} {
+    set label [string toupper $corner]
+    set text [read_text $views_dir/vcache_${mode}_$corner.sdc]
+    set header [lrange [split $text \n] 0 1]
+    set named [expr {[string match "# Vertex cache, $mode mode at the $label corner*" [lindex $header 0]]
+      && [regexp "^# Port budgets count from the mean clock arrival at the registers at $label, \[0-9.\]+ ps\$" \
+        [lindex $header 1]]}]
+    set sourced [regexp -all -line {^\s*source\M} $text]
+    set installed [regexp -all {/opt/|/usr/|\$::env|\$env\(} $text]
+    set referenced [regexp -all -- {-reference_pin|at_mean_arrival|mean_clock_arrival} $text]
+    set inputs [regexp -all -line {^set_input_delay -?[0-9.]+ -clock \[get_clocks \{clk\}\] -(min|max) } $text]
+    set outputs [regexp -all -line {^set_output_delay -?[0-9.]+ -clock \[get_clocks \{clk\}\] -(min|max) } $text]
+    check sdc_${mode}_$corner [expr {$named && !$sourced && !$installed && !$referenced && $inputs + $outputs == $expected}] \
+      "header [expr {$named ? "names" : "does not name"}] $label and its arrival, $sourced sourced files,\
+      $installed installed paths, $referenced reference pins, [expr {$inputs + $outputs}] plain port delays of $expected"
+  }
 }
 
 if {$failures} {

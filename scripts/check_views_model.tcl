@@ -3,23 +3,39 @@ set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set check_dir $views_dir/check
+set top_dir $check_dir
+if {[info exists ::env(VIEWS_CHECK_DIR)]} {
+  set top_dir $::env(VIEWS_CHECK_DIR)
+}
+file mkdir $top_dir
 set name vcache_${mode}_$corner
 set library $views_dir/$name.lib
+set early_library $views_dir/${name}_early.lib
 if {[info exists ::env(VIEWS_LIBRARY)]} {
   set library $::env(VIEWS_LIBRARY)
 }
+if {[info exists ::env(VIEWS_EARLY_LIBRARY)]} {
+  set early_library $::env(VIEWS_EARLY_LIBRARY)
+}
 
-# Largest difference in ps between the model's and the flat slack at a port
+# Largest amount in ps by which the model's slack at a port may exceed the flat slack
 # Input checks are single numbers and match to rounding. Output tables treat the wire to the pin as a lumped
-# load, which leaves the model up to 3.2 ps early on the longest port wires. The faults that a model can carry
+# load, which leaves the model up to 3.3 ps early on the longest port wires. The faults that a model can carry
 # are larger: derates on one side only made 37 ps, and a port load counted twice 12.6 ps. 5 ps lies between
-# the two and stays under the hold uncertainty of 8 ps.
+# the two and stays under the hold uncertainty of 8 ps. A model more pessimistic than flat timing passes.
 set tolerance_ps 5.0
+
+# On-chip variation that a top applies to the models' delay arcs
+set top_early 0.95
+set top_late 1.05
 
 # Read the flat port slacks
 set handle [open $check_dir/flat_${mode}_$corner.txt]
 set flat {}
 foreach line [split [string trim [read $handle]] \n] {
+  if {[llength $line] != 6} {
+    error "check views model: unparsed line in flat_${mode}_$corner.txt: $line"
+  }
   lassign $line port direction setup hold
   dict set flat $port [list $direction $setup $hold]
 }
@@ -49,35 +65,41 @@ dict for {base bits} $buses {
   lappend declarations "  [dict get $directions $base] $range$base;"
   lappend connections "    .$base\($base\)"
 }
-set handle [open $check_dir/top_$name.v w]
+set handle [open $top_dir/top_$name.v w]
 puts $handle "module vcache_top ([join [dict keys $buses] {, }]);"
 puts $handle [join $declarations \n]
 puts $handle "  vcache block (\n[join $connections ,\n]\n  );"
 puts $handle "endmodule"
 close $handle
 
-# Read the model and time its ports with the mode's clock, port delays and loads alone
-# Case analysis and the clock tree are inside the model, and the flat timing leaves the derates out as it does.
-read_liberty $library
-read_verilog $check_dir/top_$name.v
+# Read the late and the early model and time their ports with the corner's clock, port delays and loads
+# Case analysis and the clock tree are inside the models. The top's own derate applies to delays, not to checks.
+read_liberty -max $library
+read_liberty -min $early_library
+read_verilog $top_dir/top_$name.v
 link_design vcache_top
-set handle [open $views_dir/vcache_$mode.sdc]
+set handle [open $views_dir/$name.sdc]
 set kept [lsearch -all -inline -regexp [split [read $handle] \n] \
   {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load|set_input_delay|set_output_delay) }]
 close $handle
-set handle [open $check_dir/top_$name.sdc w]
+set handle [open $top_dir/top_$name.sdc w]
+lappend kept "set_timing_derate -early $top_early" "set_timing_derate -late $top_late"
 puts $handle [join $kept \n]
 close $handle
-read_sdc $check_dir/top_$name.sdc
+read_sdc $top_dir/top_$name.sdc
 
 # Compare each port's setup and hold slack
-# The model gives each output one clock-to-output delay, the longest, so its hold slack at an output is
-# optimistic by the spread between the longest and shortest paths. That figure is reported and not checked.
 proc timed {slack} {
   return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }
-set worst [dict create input_setup {0 -} input_hold {0 -} output_setup {0 -} output_hold {0 -}]
-set compared [dict create input_setup 0 input_hold 0 output_setup 0 output_hold 0]
+set kinds {input_setup input_hold output_setup output_hold}
+set optimistic [dict create]
+set pessimistic [dict create]
+foreach kind $kinds {
+  dict set optimistic $kind {-1e30 - - -}
+  dict set pessimistic $kind {1e30 - - -}
+  dict set compared $kind 0
+}
 set unmatched {}
 set figures {}
 dict for {port entry} $flat {
@@ -95,37 +117,40 @@ dict for {port entry} $flat {
     set kind ${direction}_$check
     dict incr compared $kind
     set difference [expr {$model_slack - $flat_slack}]
-    if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-      dict set worst $kind [list $difference $port $flat_slack $model_slack]
+    if {$difference > [lindex [dict get $optimistic $kind] 0]} {
+      dict set optimistic $kind [list $difference $port $flat_slack $model_slack]
+    }
+    if {$difference < [lindex [dict get $pessimistic $kind] 0]} {
+      dict set pessimistic $kind [list $difference $port $flat_slack $model_slack]
     }
     dict set figures $port $check [format "%8.1f %8.1f" $flat_slack $model_slack]
   }
 }
 
-# Report some ports of each edge and the worst difference of each kind
+# Report some ports of each edge and the extremes of each kind
 set failures [llength $unmatched]
-puts [format "check views model: %s against flat timing, slack in ps, flat then model" $name]
+puts [format "check views model: %s and %s_early against flat timing, slack in ps, flat then model" $name $name]
 foreach port {idx_valid idx_ready rst_n launch_ready launch_valid ret_valid ret_data[0] ret_credit tri_ready tri_valid
-    tri_pos[383] attr_req_valid attr_rsp_data[511] attr_rel_slots[0] scan_in[0] scan_out[15]} {
+    tri_pos[383] attr_req_valid attr_rsp_valid attr_rsp_data[511] attr_rel_slots[0] scan_in[0] scan_out[15]} {
   if {[dict exists $figures $port setup] && [dict exists $figures $port hold]} {
     puts [format "  %-20s setup %s   hold %s" $port [dict get $figures $port setup] [dict get $figures $port hold]]
   }
 }
-dict for {kind entry} $worst {
-  lassign $entry difference port flat_slack model_slack
-  set verdict [expr {abs($difference) <= $tolerance_ps && [dict get $compared $kind] > 0 ? "pass" : "FAIL"}]
-  if {$kind eq "output_hold"} {
-    set verdict note
-  } elseif {$verdict eq "FAIL"} {
+foreach kind $kinds {
+  lassign [dict get $optimistic $kind] difference port flat_slack model_slack
+  set verdict [expr {$difference <= $tolerance_ps && [dict get $compared $kind] > 0 ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
     incr failures
   }
-  puts [format "check views model: %-4s %-12s %4d ports, worst difference %6.2f ps at %s (flat %s, model %s)" \
-    $verdict $kind [dict get $compared $kind] $difference $port $flat_slack $model_slack]
+  lassign [dict get $pessimistic $kind] low low_port
+  puts [format "check views model: %-4s %-12s %4d ports, model at most %6.2f ps above flat at %s (flat %s, model %s),\
+    at least %6.2f at %s" $verdict $kind [dict get $compared $kind] $difference $port $flat_slack $model_slack \
+    $low $low_port]
 }
 foreach line [lrange $unmatched 0 9] {
   puts "check views model: FAIL timed on one side only: $line"
 }
 if {$failures} {
-  error "check views model: $name differs from flat timing by more than $tolerance_ps ps at $failures checks"
+  error "check views model: $name reads more than $tolerance_ps ps better than flat timing at $failures checks"
 }
-puts "check views model: $name pass, setup and hold at every input and setup at every output within $tolerance_ps ps"
+puts "check views model: $name pass, setup and hold at every port within $tolerance_ps ps of flat timing or below it"
