@@ -7,9 +7,10 @@ whose south edge faces primitive setup. Scan test reaches it on the east edge. I
 ports and their protocol are given in the interface specification (Vertex cache interface), and the design behind them
 in the specification (Vertex cache specification).
 
-The figures in these notes come from run N11, the ``make signoff`` from a clean checkout of commit 513a082 (release
-1.0) that ended in SIGNOFF PASS, and on whose build the release run then passed. Run N10 at commit d569e2f, with the
-same stage inputs, gave the same figures. Figures that the specification fixes, such as the port budgets, name no run.
+The figures in these notes come from run N12, the ``make signoff`` from a clean checkout of commit 22e6e36 (release
+1.1) that ended in SIGNOFF PASS, and on whose build the release run then passed. Its routed block is byte for byte that
+of run N11 (release 1.0), so the block's figures are N11's as well. Figures that the specification fixes, such as the
+port budgets, name no run.
 
 Outline
 -------
@@ -28,38 +29,79 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views under ``build/views`` from the final database, and ``make signoff`` runs it.
-Each corner is timed in an OpenROAD session of its own.
+Each mode is timed at each corner in an OpenROAD session of its own, because a second corner loaded beside the first
+gives the fast model the slow corner's clock-to-output delays.
 
-============================  ==============================================================================
-File                          Contents
-============================  ==============================================================================
-``vcache.gds``                layout, with the macros as their abstracts (the kit ships no layout of them)
-``vcache.lef``                abstract with every signal pin, VDD and VSS as M7 straps from the south edge to
-                              the north edge, and obstructions on M1 to M7
-``vcache.v``                  routed netlist without taps, fill and decap
-``vcache_physical.v``         routed netlist with them
-``vcache_CORNER.spef``        extracted parasitics at ``ss``, ``tt`` and ``ff``
-``vcache_MODE.sdc``           constraints of ``func`` and ``shift``, standalone
-``vcache_MODE_CORNER.lib``    timing model of each mode at each corner
-============================  ==============================================================================
+================================  ==========================================================================
+File                              Contents
+================================  ==========================================================================
+``vcache.gds``                    layout, with the macros as their abstracts (the kit ships no layout of them)
+``vcache.lef``                    abstract with every signal pin, VDD and VSS as M7 straps from the south edge to
+                                  the north edge, and obstructions on M1 to M7
+``vcache.v``                      routed netlist without taps, fill and decap
+``vcache_physical.v``             routed netlist with them
+``vcache_CORNER.spef``            extracted parasitics at ``ss``, ``tt`` and ``ff``
+``vcache_MODE_CORNER.sdc``        constraints of ``func`` and ``shift`` at each corner, standalone
+``vcache_MODE_CORNER.lib``        late timing model of each mode at each corner
+``vcache_MODE_CORNER_early.lib``  early timing model of each mode at each corner
+================================  ==========================================================================
 
 The kit's extraction rules have one corner, which sign-off uses at SS, TT and FF alike, so the three SPEF files hold
-the same extraction. In the SDC files the port budgets are plain numbers, counted from the block's mean clock arrival
-at SS, which the first lines state. The clock arrives earlier at TT and FF, so against these numbers outputs that meet
-hold at SS miss it at FF: ``attr_rsp_valid`` has +50.6 ps of hold at SS and -109.0 ps at FF in flat timing (run N11). Time hold at the fast corner against your own clock arrival.
+the same extraction.
 
-The timing models hold nominal delays. They were written without a driver on the ports, and OpenSTA leaves the
-mode's derates out of them, the SRAMs' 10% among them, so you apply your own driver and on-chip variation. Each
-output has one clock-to-output delay, the longest. Hold at your registers that take the block's outputs is therefore
-optimistic by the spread between the block's longest and shortest paths to that output, which reaches 243 ps at SS and
-146 ps at FF (``attr_rsp_valid``, run N11). Time those paths with the netlist and SPEF views.
+Timing models
+~~~~~~~~~~~~~
 
-``make check-views`` reads every view back. The abstract and ``vcache.v`` must link with the same ports, the supply
-straps must match the feed points of the sign-off configuration, and the SDC files must source nothing. Each SPEF file
-must annotate every net of ``vcache.v``. Each model is timed at its ports against flat timing of ``vcache.v`` with the
-same SPEF, and must agree within 5 ps at every input (setup and hold) and at every output (setup). In run N11 the
-differences were at most 0.01 ps at the inputs and up to 3.3 ps at the outputs (``tri_last``), where the model treats
-the wire to the pin as a lumped load.
+Each mode and corner has two models of the cell ``vcache``. The late model gives each output its longest
+clock-to-output delay and the early model its shortest. Both carry the same setup and hold arcs at the inputs, the
+setup arc from the longest path to a register and the hold arc from the shortest. Load the late model as the maximum
+library and the early model as the minimum library, at one corner in each session, and apply your on-chip variation
+to cell and net delays only:
+
+.. code-block:: tcl
+
+   read_liberty -max vcache_func_ss.lib
+   read_liberty -min vcache_func_ss_early.lib
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+
+The arcs carry the block's own derates, which are 5% on every cell and wire and 10% on the SRAM macros. The delay arcs
+are the derated delays divided by 1.05 or 0.95, so your 5% brings them back to the block's figures. The check arcs
+hold the derated margins as they are, because ``set_timing_derate`` without ``-cell_check`` leaves checks alone. Do
+not derate the checks as well, or the block's variation is counted twice. A top that uses another derate should
+scale the delay arcs to match. No port path of this block passes through a macro's delay, since every output leaves a
+register and the inputs end at register and macro pins, so the SRAMs' larger derate does not change any arc. Neither
+model has a driver on the ports, so your drivers and their slew are timed at your side. The clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the tree's nominal insertion delay.
+
+``make check-views`` times each pair of models in a top of its own, with the corner's SDC and your 5% derate, and
+compares each port's setup and hold slack with flat timing of ``vcache.v`` and the same SPEF under the block's own
+derates. A port passes when the model reads at most 5 ps better than flat timing, and a model that reads worse passes.
+The input arcs agree to 0.01 ps. The output tables treat the wire to the pin as a lumped load, which leaves the model up
+to 3.4 ps optimistic at setup and up to 3.2 ps pessimistic at hold (``tri_last`` and ``tri_valid``, run N12). The 5 ps
+tolerance lies above that and below the faults that it must catch, which made 12.6 ps and more.
+
+Standalone SDC
+~~~~~~~~~~~~~~
+
+The block's own SDC counts the port budgets from a reference register through a script of the sign-off tool, which
+a top does not have. Each ``vcache_MODE_CORNER.sdc`` gives the same budgets as plain numbers, counted from the mean
+clock arrival at the block's registers at that corner, which is what sign-off measures the budgets from. Its first two
+lines name the corner and that arrival. Use the file of the corner that you time, because the clock arrives about
+136 ps earlier at FF than at SS, and a file of another corner moves every budget by that much.
+
+==========  ==============================  ==============================
+Corner      ``func`` mean arrival (ps)      ``shift`` mean arrival (ps)
+==========  ==============================  ==============================
+SS          351.1                           340.4
+TT          263.7                           256.5
+FF          214.7                           209.3
+==========  ==============================  ==============================
+
+The read-back times ``vcache.v`` flat against each corner's SDC, with its driver and derates, and fails on any port
+that misses setup or hold. In run N12 the least port slack against the corner's own file was 82.2 ps of setup at SS
+(``ret_valid``) and 12.2 ps of hold at FF (``attr_rsp_data[262]``) in functional mode. Timed at FF against the SS file,
+991 port checks miss, ``attr_rsp_valid`` by 110.8 ps of hold.
 
 Pins
 ----
@@ -67,7 +109,7 @@ Pins
 The pin order of each edge is committed as ``handoff/pin_order_<edge>.txt``, with one line for each pin that gives its
 layer and the place of its centre in um. The long edges are listed west to east and the short edges south to north.
 The floorplan stage writes the same files from the pin placement in every build, so you can lay out each neighbour's
-pins from them. The places below are the ranges of centres in run N11, equal to every run's since N7.
+pins from them. The places below are the ranges of centres in run N12, equal to every run's since N7.
 
 ======  ========================  =====  =====  ==================================================================
 Edge    Neighbour                 Layer  Pins   Place of the pins (um)
@@ -97,7 +139,7 @@ mean clock arrival (Vertex cache specification, Clocking and test).
 
 Your tree must deliver the clock to the neighbours' registers on these paths with the same insertion delay as the
 block's port registers, so that the port budgets below hold. The port registers are the registers that an input other
-than ``clk`` and ``scan_en`` reaches, or that reach an output, through logic alone. Run N11 has 1,803 of them, 1,287 fed
+than ``clk`` and ``scan_en`` reaches, or that reach an output, through logic alone. Run N12 has 1,803 of them, 1,287 fed
 from inputs and 982 driving outputs, some both. Their clock arrival from the ``clk`` pin was as follows.
 
 ======  ==============  ==========  ===============  =============
@@ -112,11 +154,13 @@ Each arrival is midway between the early and the late arrival of the rising edge
 equals the arrival without derate. ``make clock-insertion`` measures it on the routed block with the Liberty and the
 SPEF of one corner in each session, and writes ``build/flow/reports/clock_insertion.txt``. It takes the SPEF files
 from ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT`` and ``CLOCK_SPEF_FF``, by default those that the sign-off run extracts. In
-run N11 those three files hold the same wire RC, so the corners differ by the cells' Liberty alone.
+run N12 those three files hold the same wire RC, so the corners differ by the cells' Liberty alone.
 
-The SDC counts the port budgets from the register nearest the mean arrival of all the block's registers. In run N11
+The SDC counts the port budgets from the register nearest the mean arrival of all the block's registers. In run N12
 that mean was 351.1 ps at SS, 263.7 ps at TT and 214.7 ps at FF (the sign-off run's clock figures), 8 to 15 ps later
-than the port registers' mean.
+than the port registers' mean. OpenSTA counts from that register's late arrival, which in functional mode lies
+25.7 ps after the mean at SS, 19.7 ps at TT and 15.2 ps at FF (run N12). The block's own SDC therefore gives inputs
+that much more slack and outputs that much less than the standalone files, which count from the mean.
 
 Port budgets
 ------------
@@ -145,7 +189,7 @@ timed. The same budgets are the sign-off limits of the block.
 Every path that ends at a register or a macro inside the block keeps at least 6 ps of hold slack at every
 corner in both modes, timed alone with its own extracted wires (Vertex cache specification, Timing budget). Flat timing
 of a top with the block's netlist and SPEF reads hold inside a block some 4 to 6 ps worse than the block alone, and this
-margin covers it. In run N11 the least hold slack was 6.5 ps at FF, 13.8 ps at TT and 24.7 ps at SS, and the least
+margin covers it. In run N12 the least hold slack was 6.5 ps at FF, 13.8 ps at TT and 24.7 ps at SS, and the least
 setup slack 47.1 ps at SS.
 
 Reset
@@ -179,7 +223,7 @@ Hold ``scan_en`` low in functional mode. With ``scan_en`` high, the 16 chains sh
 shifts out the complement of what it takes in. The layout flow stitches the chains by place after global placement,
 and the chain report in that stage's log gives each chain's length and its first and last cell. ``make
 signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``). The chains of
-run N11 were these.
+run N12 were these.
 
 ==========  ==========  ================  ==========================================
 Chains      Cells       Output            First and last cells
@@ -205,12 +249,12 @@ edge, which gives 160 feed points for each net. VDD straps are centred at x 3.19
 + 5.76 n um, for n from 0 to 79. The feed points are listed in the sign-off configuration (``signoff/vcache.toml``,
 ``[power]``), and the power grid stage writes them in ``build/flow/reports/power_sources.txt``.
 
-The static drop of run N11 was found with ideal supplies at those feed points, at the TT corner (0.7 V), on the bench's
+The static drop of run N12 was found with ideal supplies at those feed points, at the TT corner (0.7 V), on the bench's
 sustained workload. These figures are estimates, because the 29.19 mW of the SRAM macros rests on the specification's
 analysis power (2.8 mW for each bank and 1.1 mW for each position macro).
 
 =====================  ==================================  =================
-Figure                 Run N11 (estimate)                  Specification
+Figure                 Run N12 (estimate)                  Specification
 =====================  ==================================  =================
 power                  46.85 mW, of which macros 29.19 mW
 drop on VDD            2.04% (14.3 mV)                     at most 2.5%

@@ -338,3 +338,23 @@ area without fill, taps or macros.
      - n/a
      - 10,018
      - SIGNOFF PASS, 31 checks, 23 of 23 faults caught, 30 min (Release run of N11's build)
+   * - N12
+     - sign-off
+     - 22e6e36, make signoff from a clean checkout beside the lock (release 1.1)
+     - 0.0 (routed, flow's extraction, worst +47.1)
+     - 0.0
+     - +6.5 (routed)
+     - 0
+     - 0 after pass 8
+     - 10,018
+     - SIGNOFF PASS, 30 checks, N11's figures and DEF; new views read back; 1 h 30 min on 8 threads (Run N12)
+   * - N12 release
+     - release run
+     - 22e6e36, on N12's build
+     - 0.0 (as N12)
+     - 0.0
+     - +6.5 (as N12)
+     - n/a
+     - n/a
+     - 10,018
+     - SIGNOFF PASS, 31 checks, 23 of 23 faults caught, 19 min (Release run of N12's build)

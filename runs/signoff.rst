@@ -253,17 +253,17 @@ adds the split of nets over 64 loads after placement's repair, the scan ends on 
    split_wide_nets: 42 nets over 64 loads split, 44 buffers added
    balance_port_registers: mean 380.8 ps at SS, 1803 port registers, 9 clock nets with registers over 25 ps early
 
-=========================  =====================  =====================  =====================
-Figure                     N6 (d7f64bc)           E9 (16ec05e)           E10 (2341986)
-=========================  =====================  =====================  =====================
-Setup after placement      +100.7 ps              +100.7 ps              +79.5 ps
-Setup after the tree       -3.5 ps                +40.4 ps               +10.8 ps
-Hold after the tree        +3.4 ps                +3.4 ps                +0.1 ps
-Setup at global route      +1.7 ps                +6.1 ps                +10.0 ps
-Hold at global route       +9.6 ps                +9.7 ps                +10.0 ps
-Shift hold at global route +7.7 ps                +7.5 ps                +5.4 ps
-Cell area at global route  10,023.9 um2           10,019.4 um2           10,020.6 um2
-=========================  =====================  =====================  =====================
+==========================  =====================  =====================  =====================
+Figure                      N6 (d7f64bc)           E9 (16ec05e)           E10 (2341986)
+==========================  =====================  =====================  =====================
+Setup after placement       +100.7 ps              +100.7 ps              +79.5 ps
+Setup after the tree        -3.5 ps                +40.4 ps               +10.8 ps
+Hold after the tree         +3.4 ps                +3.4 ps                +0.1 ps
+Setup at global route       +1.7 ps                +6.1 ps                +10.0 ps
+Hold at global route        +9.6 ps                +9.7 ps                +10.0 ps
+Shift hold at global route  +7.7 ps                +7.5 ps                +5.4 ps
+Cell area at global route   10,023.9 um2           10,019.4 um2           10,020.6 um2
+==========================  =====================  =====================  =====================
 
 The split costs setup at placement and after the tree, where the estimate sees short wires and the copies' inputs load
 the nets that feed them; its gain, if any, is in the routed wire, which only a detailed route shows. One stage of
@@ -533,3 +533,34 @@ run of ``make signoff`` ended and run beside its own checks and views, took 30 m
 Every check gave N11's items and figures again, and each of the 23 faults, planted in a copy of the project and its
 build, made its own check fail with the text that its entry names, while the clean copy passed; the two clock
 insertion faults did so with the hand-off views' SPEF files. Commit 513a082 is release 1.0.
+
+Run N12: make signoff from a clean checkout of 22e6e36 (release 1.1)
+====================================================================
+
+Commit 22e6e36 changes only the hand-off views and their read-back: the timing models, the standalone SDC files, the
+flat port timing, the read-back checks and their bad inputs, which ``make signoff`` now runs after the views (Views of
+release 1.1 in the views record). No stage of the flow and no check of the sign-off configuration takes a changed file.
+Run N12 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=N12`` in a fresh clone of 22e6e36 beside the locked limits,
+with an empty build folder and without ``--record``. The detailed route converged in the same eight passes (26044,
+5105, 4107, 203, 10, 1, 1, 0 violations), the routed repair made the same 43 RVT swaps, and the final DEF is byte for
+byte N11's. It took 1 h 30 min on 8 threads, with less running beside it than N11. Sign-off ended::
+
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Of the 89 figures in its report, all but the RTL simulation time equal N11's, and ``record`` passed its 18 items. The
+own checks passed. The views, written from the same database by the new scripts, read back at every port in both modes
+at SS, TT and FF, and equal run V2's file for file. ``make check-views-bad`` failed the read-back on each of its bad
+inputs, as it must.
+
+Release run of N12's build
+==========================
+
+``signoff run signoff/vcache.toml --release --out build/signoff/release -j 8`` on N12's build, started once ``make
+signoff`` had ended, took 19 min and ended::
+
+   PASS  faults       23 of 23 items passed, 255 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels
+
+Every check gave N12's items and figures again, and each of the 23 faults made its own check fail with the text that
+its entry names, while the clean copy passed. Commit 22e6e36 is release 1.1.

@@ -8,29 +8,37 @@ is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS c
 and 14 macros. The specification's planned size is 60,000 cells: the first plan gave about 52,000, and trial synthesis
 at the smallest window depth gave the figure that the limits now hold (run record Window depth from trial synthesis).
 
-**Release 1.0 is commit 513a082** (tag `v1.0`). Run N11, `make signoff` from a clean checkout of that commit beside the
-locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record` compared, and
-built the hand-off views. `signoff run signoff/vcache.toml --release` on its build then ended `SIGNOFF PASS vcache: 31
-passed` with all 23 faults caught. The commits after 513a082 change only records and documents, not the input of any
-stage or check, so every figure below still describes the head commit. Run N10 at d569e2f, whose stages had the same
-inputs, gave the same figures to the digit; its release run failed only because two faults' clean copies lacked the SPEF
-files that they named, which 513a082 mends.
+**Release 1.1 is commit 22e6e36** (tag `v1.1`). Run N12, `make signoff` from a clean checkout of that commit beside the
+locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record` compared,
+built the hand-off views and read them back, and `signoff run signoff/vcache.toml --release` on its build then ended
+`SIGNOFF PASS vcache: 31 passed` with all 23 faults caught. The commits after 22e6e36 change only records and documents.
+
+Release 1.1 changes the hand-off views alone. Each mode at each corner now has a late and an early Liberty model, so a
+top times hold at the block's outputs with the shortest clock-to-output delay. The models' arcs are measured under the
+block's own derates, so that a top's 5% brings them back to the block's flat figures; the SRAMs' 10% is among them but
+changes no arc, since no port path passes through a macro. Each mode at
+each corner also has its own standalone SDC, counted from that corner's mean clock arrival. The read-back now holds
+output hold, compares the models with flat timing under the block's derates, and fails on any port that misses against
+its corner's SDC. The routed database is equal to release 1.0's: the final DEF of N12 is byte for byte N11's, and all 89
+sign-off figures but the RTL simulation time are the same.
+
+Release 1.0 was commit 513a082 (tag `v1.0`, run N11 and its release run).
 
 ![vcache layout](runs/layout.png)
 
-The picture is the routed block of run N11 (`scripts/layout_png.tcl` on its final database at 1200 pixels, reduced to
+The picture is the routed block of run N11, whose database N12 repeats exactly (`scripts/layout_png.tcl` on its final database at 1200 pixels, reduced to
 256 colours with ImageMagick's `convert`): the control logic at the west end, the three position copies, then the four
 lanes, each with its two banks facing one channel. The wires are densest in the west logic and in lane 0's channel,
 which also holds the window.
 
 ## Targets and results
 
-Every figure comes from run N11 at commit 513a082: `make signoff` from a clean checkout (`NUM_THREADS=8`), its sign-off
+Every figure comes from run N12 at commit 22e6e36: `make signoff` from a clean checkout (`NUM_THREADS=8`), its sign-off
 run, its own checks and its views, and the release run on its build. The run table (Runs) and the record of each run
-that decided something are in `runs/`; N11's is in the sign-off record (Run N11), and N10's, with the same figures, just
-before it.
+that decided something are in `runs/`; N12's is in the sign-off record (Run N12), and N11's and N10's, with the same
+figures, before it.
 
-| Target | Specification | Result (run N11, commit 513a082) |
+| Target | Specification | Result (run N12, commit 22e6e36) |
 |---|---|---|
 | Lookups per 1000 cycles, hit list | at least 2000 | 2000 |
 | List triangles per 1000 cycles | at least 666 | 666.6 |
@@ -53,7 +61,7 @@ before it.
 | Detailed routing | no violation | 0 after eight passes (35 min on 8 threads), 0 routing rule violations at sign-off |
 | Static IR drop | at most 2.5% | 2.04% (14.3 mV) on VDD and 1.99% (14.0 mV) on VSS at 46.85 mW (estimate: SRAM power from the specification's analysis power) |
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too, no short, open or missing shape |
-| Hand-off views | read back | every view reads back; each Liberty model within 5 ps of flat timing at its ports (3.3 ps worst) |
+| Hand-off views | read back | every view reads back; each pair of Liberty models at most 5 ps better than flat timing at any port (3.42 ps worst, output setup at FF); every port meets setup and hold against its corner's SDC |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
 | Release run | SIGNOFF PASS with `--release` | `SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels`, 23 of 23 faults caught |
 
@@ -72,11 +80,11 @@ needs a reason from a report, a review row or a failing test, and the commit tha
 Closed: the specification and interface with the second review's cases settled, the protocol models, the RTL (frozen),
 the bench and its figures, coverage and mutants, the seven-layer technology set-up and its check, the constraints of
 both modes, the flow from RTL to GDS and the hand-off views, the integration notes (`doc/integration.rst`) and the pin
-order of each edge for its neighbour (`handoff/`). Run N11 signed the block off from a clean checkout of the release
+order of each edge for its neighbour (`handoff/`). Run N12 signed the block off from a clean checkout of the release
 commit, and the release run passed on its build. `signoff/pending` is empty.
 
 The flow weak points that earlier runs showed are fixed at their cause and recorded (sign-off record, trials E12 and
-E13, runs N10 and N11):
+E13, runs N10 to N12):
 
 - Every hold delay cell is sized where it stands, at its own load, after each mode's repair, after the tree and again
   at global route, and none may leave under 20 ps of setup slack through it. Global routing repairs hold to 15 ps.
@@ -88,7 +96,7 @@ E13, runs N10 and N11):
 Open: nothing is on the pending list, and no check of the sign-off or of the release run failed. What the checks
 leave out, and the weaknesses that are known, follow.
 
-What sign-off's own notes in run N11 say it left out or estimated:
+What sign-off's own notes in run N12 say it left out or estimated:
 
 - The SRAM macros have typical-only timing views, so paths through them are estimates, and their power (29.19 mW of
   46.85 mW) is the specification's analysis power, so power and IR drop are estimates.
@@ -100,7 +108,7 @@ What sign-off's own notes in run N11 say it left out or estimated:
   `scan_shift` script on the final netlist instead.
 - Power activity comes from a simulation without cell delays, so glitch power is left out.
 
-Known weaknesses, not fixed in release 1.0:
+Known weaknesses, not fixed in release 1.1:
 
 - The window stops the index input once its held and reserved entries pass `WINDOW_DEPTH - 4`, so a blocked assembly sees
   93 to 96 indices ahead of it, not always 96.
@@ -119,20 +127,20 @@ Known weaknesses, not fixed in release 1.0:
   when timed in place missed it once rerouted and extracted, so it took three rounds (about 20 min each on 6 threads).
 - N4's GDS lacked 11 database shapes on M2, for a reason not found; N5's GDS lacks none.
 - The port register stages at global routing are sized from global-route parasitics; routed, a lane 2 register came
-  out 36.2 ps before the mean at SS in N11 (limit 55.6 ps), but the routed difference is checked by sign-off only, not
+  out 36.2 ps before the mean at SS in N12 (limit 55.6 ps), but the routed difference is checked by sign-off only, not
   by the flow.
-- The routed repair's 43 swaps in N11 left the least hold slack at 6.5 ps, half a picosecond over the margin; a top
+- The routed repair's 43 swaps in N12 left the least hold slack at 6.5 ps, half a picosecond over the margin; a top
   whose flat timing reads hold more than 6.5 ps worse than the block alone would see misses inside the block.
-- The Liberty models give each output one clock-to-output delay, the longest, so hold at a neighbour's register that
-  takes a block output is optimistic by up to 243 ps at SS and 146 ps at FF (`attr_rsp_valid`, run N11's views). The models
-  hold nominal delays without the SRAMs' 10% derate. Such paths must be timed with the netlist and SPEF views.
-- The standalone SDC files count the port budgets from the mean clock arrival at SS; at FF the clock arrives earlier,
-  and against them outputs that meet hold at SS miss it at FF: `attr_rsp_valid` has +50.6 ps of hold at SS and
-  -109.0 ps at FF in flat timing (run N11's view check).
 - The project's SDC names a reference register for the port budgets, and OpenSTA counts from that register's late
-  arrival (376.2 ps at SS in N7) rather than the mean (349.9 ps); at ten ports the standalone SDC gave inputs 26.2 ps
-  more slack and outputs 26.2 ps less than the project's SDC (run V1). Sign-off's port skew check judges the registers
-  against the mean and passed.
+  arrival rather than the mean, 25.7 ps after it at SS, 19.7 ps at TT and 15.2 ps at FF in functional mode (run N12's
+  views). The project's SDC therefore gives inputs that much more slack and outputs that much less than the standalone
+  files, which count from the mean. Sign-off's port skew check judges the registers against the mean and passed.
+- The timing models' check arcs hold the block's derated margins, so a top that derates checks as well
+  (`set_timing_derate -cell_check`) counts the block's variation twice. Their input arcs are single numbers, so a
+  slower input slew than the models' ideal edge is not reflected, and the clock pin's tree arcs hold nominal delays.
+- No port path passes through a macro's delay, so the SRAMs' larger derate changes no arc of the models. A model
+  written without it equals the good one byte for byte, so that bad input can't fail the read-back, and
+  `make check-views-bad` checks the equality instead.
 - The kit's extraction rules have one RC corner, so the SPEF of every corner holds the same wires.
 - The clock insertion faults of the release run need the routed block and the hand-off views' SPEF files of an earlier
   `make signoff`.
@@ -153,12 +161,12 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N11` names the run in the track and IR report; about 2 h 15 min on 8 threads in runs N10 and N11) |
+| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks, the hand-off views and their read-back on bad inputs (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N12` names the run in the track and IR report; 2 h 11 min to 2 h 18 min on 8 threads in runs N10 and N11, 1 h 30 min in N12 with less beside it) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
 | `make clock-insertion` | the clock arrival at the port registers at SS, TT and FF on the routed block, with the sign-off run's parasitics unless `CLOCK_SPEF_SS`, `CLOCK_SPEF_TT` and `CLOCK_SPEF_FF` name others (run by `make signoff`) |
-| `make views` | the hand-off views under `build/views` from the final database, each read back by `make check-views` (5 min on four single-thread sessions in run N10) |
-| `make check-views-bad` | the read-back failing on a damaged Liberty model and abstract (needs routed views, so outside CI) |
+| `make views` | the hand-off views under `build/views` from the final database, with a late and an early model and a standalone SDC for each mode at each corner, each read back by `make check-views` (about 6 min on four single-thread sessions) |
+| `make check-views-bad` | the read-back failing on zeroed input arcs, an early model with the longest delays, models without the block's derates, an abstract without a pin and FF timing against the SS constraints (needs routed views, so outside CI; about 3 min) |
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make picture` | the layout picture of the latest placed checkpoint (`PICTURE_ODB` names another) |
