@@ -431,7 +431,8 @@ faults: $(FLOW_DIR)/2_pdn.odb $(NETLIST)
 	for script in tests/faults/*.sh; do echo "fault demonstration $$script"; bash $$script; done
 	$(MAKE) check-floorplan-bad check-straps-bad check-flow-bad check-pin-orders-bad
 
-# Continuous integration: function, the flow through global placement, early sign-off and the own checks
+# Continuous integration: function, the flow through global placement, early sign-off, the own checks, and the
+# function checks of the ECO on its patched copy
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_ARGS ?=
 CI_OUT := build/signoff
@@ -442,10 +443,25 @@ ci:
 	$(MAKE) check-pin-orders
 	signoff run signoff/vcache.toml --early $(FLOW_DIR)/3_gplace.odb --out $(CI_OUT)/early -j $(SIGNOFF_JOBS)
 	$(MAKE) checks faults
+	$(MAKE) eco-source
+	signoff run signoff/vcache_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function \
+	  -j $(SIGNOFF_JOBS)
 
-# Full sign-off from a clean checkout: the whole flow to GDS, the signoff command, the own checks, the hand-off views
-# and their read-back on bad inputs
+# Full sign-off from a clean checkout: the frozen design through the whole flow, its sign-off and own checks, then
+# the ECO vcache_eco1 on the frozen database with its own sign-off and checks, and the hand-off views from the ECO's
+# database with their read-back on bad inputs
 signoff: gds
+	status=0; \
+	signoff run signoff/vcache.toml --out $(CI_OUT)/vcache -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-views || status=1; \
+	$(MAKE) $(ECO1_AS_BUILT) check-views-bad FLOW_DIR=$(ECO1_FLOW) || status=1; \
+	exit $$status
+
+# The frozen design alone: its sign-off, own checks, hand-off views and their read-back on bad inputs
+signoff-frozen: gds
 	status=0; \
 	signoff run signoff/vcache.toml --out $(CI_OUT)/vcache -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \

@@ -1,6 +1,7 @@
 name,figure,value
 vcache,bench_list_tris_per_kcycle,666.6
 vcache,bench_lookups_per_kcycle,2000
+vcache,bench_min_lookahead,93
 vcache,bench_return_to_setup_cycles,5
 vcache,bench_strip_tris_per_kcycle,1000
 vcache,cell_area_um2,10018.1
@@ -15,3 +16,19 @@ vcache,setup_slack_ns,0.047058
 vcache,synth_cells,59821
 vcache,timed_endpoints,47240
 vcache,wire_length_um,589745
+vcache_eco1,bench_list_tris_per_kcycle,666.6
+vcache_eco1,bench_lookups_per_kcycle,2000
+vcache_eco1,bench_min_lookahead,95
+vcache_eco1,bench_return_to_setup_cycles,5
+vcache_eco1,bench_strip_tris_per_kcycle,1000
+vcache_eco1,cell_area_um2,10018.9
+vcache_eco1,core_area_um2,41441.3
+vcache_eco1,die_area_um2,42633.4
+vcache_eco1,excepted_endpoints,0
+vcache_eco1,exceptions,2
+vcache_eco1,hold_slack_ns,0.006352
+vcache_eco1,period_ns,1.111
+vcache_eco1,power_mw,47.0577
+vcache_eco1,setup_slack_ns,0.04734
+vcache_eco1,synth_cells,59524
+vcache_eco1,wire_length_um,589972

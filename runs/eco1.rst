@@ -1,0 +1,107 @@
+Functional ECO vcache_eco1
+==========================
+
+The ECO changes the window's stop (specification, Window) on the released routed block without rebuilding it. The
+frozen RTL and every stage that builds the frozen database stay as they are. ``make eco-source`` applies
+``eco/vcache_eco1.patch`` to a copy of the sources, ``make eco-synth`` synthesizes the copy with the frozen flow's
+script, ``scripts/eco_patch.py`` plans the patch on the frozen ``6_final.v``, and ``flow/eco1.tcl`` applies it to the
+frozen ``6_final.odb`` and saves the ECO's own database, DEF and netlist under ``build/eco1/flow``. Trials E14 to E17
+ran on run N11's routed block, which is byte for byte the database of release 1.1. E14 and E15 took the patched copy as
+it first stood, and E16 and E17 the copy with the window's count assertion, whose synthesis ABC maps a little
+differently (59,792 cells against 59,538), so that its plan has 12 cells instead of 13.
+
+Patch
+-----
+
+The patched copy synthesizes to 59,538 cells against the frozen 59,835, with the same 10,403 flops, 238 clock gates and
+14 macros by name. ABC maps the whole netlist afresh, so a structural comparison found 5,754 endpoints changed. The
+planner therefore compares functions: it simulates the routed netlist and the new one from the same random register
+and port values, 2,048 patterns leaning to 0 and 1 in part, and finds the endpoints that differ::
+
+   eco patch: 69537 cells in build/flow/6_final.v, 59538 in build/eco1/synth/vcache.v
+   eco patch: 10655 registers, clock gates and macros of the new netlist in the routed one
+   eco patch: 1 of 24513 endpoints changed: ['u_index_in.window_space$_SDFF_PP0_/D']
+
+It then rebuilds that endpoint's cone from the new netlist, and reuses a net of the routed block wherever one has the
+same simulated value and z3 proves it equal. In trial E14 the reuse rested on the simulated values alone. One deep,
+rarely true term of the reservation matched an unrelated net of the slot counts (``_100402_``, 140 um away), which put
+the window's flag on a path from ``release_slots`` that missed setup by 25.8 ps once routed, and the ECO stage stopped on
+its own timing check. With the proofs, two such candidates are refuted::
+
+   eco patch: 13 new cells for 1 endpoints; z3 proved 9 nets reused, 4 inverted and 0 constant, and refuted 2 candidates
+   eco patch: z3 proves the patched u_index_in.window_space$_SDFF_PP0_/D equal to the new netlist
+
+In E16 the 12 cells are three inverters of existing count bits, the compares of the count with 94, 93 and 92 built
+from existing terms, and the final AND of the late reservation. The three cells of the frozen compare (``_102255_`` to
+``_102257_``) are left without a load and removed in every trial.
+
+Placement and routing
+---------------------
+
+Each new cell goes first to the centroid of the pins that it connects to, and then beside the driver of its latest
+input, in the order of the logic. The cell that drives the endpoint is made one size stronger. Fill and decap are
+cleared only in a window of 8 x 2.4 um around each cell, every other cell is locked, and the detailed placer moves
+only the new cells. The wires of the 26 nets whose pins changed are removed before an incremental global route, and
+the detailed route then finishes them.
+
+Trial E15 was judged at the incremental global route first. Timing with the global route's parasitics was unreliable
+there: in E14 it gave +170.8 ps through the new cells where the routed block gave -25.8 ps, since the incremental
+route's new wires were not in the estimate. The placement estimate was therefore the figure judged, and it held once
+routed:
+
+===========================================  =================  =================
+Setup through the new cells, SS, func (ps)   E14                E15
+===========================================  =================  =================
+global-route parasitics                      +170.8             +367.9
+placement parasitics                         not timed          +144.6
+routed and extracted                         -25.8              +148.8
+hold through the new cells, FF, routed       +116.8             +62.6
+===========================================  =================  =================
+
+E15's detailed route converged in six passes (118, 56, 56, 2, 2, 0 violations), and the stage took 25 min on three
+threads, most of it in the router's first pass over the whole block.
+
+E16 ran the same stage from the make targets on six threads in 14 min 34 s: 110, 55, 55, 2, 2 and 0 violations, setup
++221.1 ps and hold +63.0 ps through the change, routed and extracted. The stage's own timing check stopped E14 on its
+-25.8 ps, as it must; E15 and E16 passed it.
+
+Before and after
+----------------
+
+=========================================  ==========================  ==========================
+Figure                                     Frozen (release 1.1)        ECO, trial E16
+=========================================  ==========================  ==========================
+``window_space`` setup at SS, func         +442.2 ps                   +221.1 ps
+``window_space`` hold at FF, func          +58.9 ps                    +63.0 ps
+cells added, removed, moved                n/a                         12, 3, 0
+nets whose pins changed                    n/a                         24
+fill and decap cleared and refilled        n/a                         328
+=========================================  ==========================  ==========================
+
+Sign-off of the trials
+----------------------
+
+``signoff run signoff/vcache_eco1.toml`` on E15's database, with N11's as the frozen start, passed 28 checks, among them
+``frozen`` (ports, pins, pin order, outline, clock tree and placement with no change, the three removed cells listed) and
+``equiv`` against the patched copy's netlist. It failed two::
+
+   nets_rerouted   98 (at most 30)
+   record          runs/signoff.csv has no row for vcache_eco1
+
+The maximum of 30 came from the plan, which counted the nets whose pins change. The detailed router also rips up and
+reroutes neighbours of the new wires, clock trunks among them: 54 existing nets had a different wire in E15, by the
+count of their wire entries, and sign-off counts 98 changed. The goal stays at 30, since it was set before the first
+run, and the ECO is not signed off until the router holds the other nets. The record's first rows for the ECO come
+from E16's sign-off run.
+
+Holding the other nets (E17)
+----------------------------
+
+E17 tried to hold every routed net while the touched nets are routed: each net's wire was decoded, written as special
+shapes of the same net (1,560,864 shapes for 70,897 nets, in 12 s), detached from the net, and attached again after the
+route. The router then worked on the touched nets alone and took 4 min on four threads, but it left one violation that
+needs a held neighbour to move (corner spacing on M2 at 156.88, 18.25 um, between ``net10899`` and ``_047528_``), and it
+crashed with signal 11 while writing the pins' access points at the end (``odb::dbITerm::setAccessPoint``). With the
+access points computed beforehand and ``detailed_route -no_pin_access``, 55 violations stayed through the passes and the
+run was stopped. The next step is to hold the nets in a session read from the DEF, route the touched nets there and
+copy their wires back, and to free the few held neighbours that a remaining violation names.

@@ -115,9 +115,9 @@ Known weaknesses, not fixed in release 1.1:
 - The window stops the index input once its held and reserved entries pass `WINDOW_DEPTH - 4`, so a blocked assembly sees
   93 to 96 indices ahead of it, not always 96. The functional ECO `vcache_eco1` (`eco/vcache_eco1.patch`, specification
   section Window) gives 95 or 96 once the window's stop halts the input, and 96 when the count is even as it stops. It
-  asserts that held and reserved entries never exceed `WINDOW_DEPTH`, and passes sign-off's function checks on the
-  patched copy (`signoff/vcache_eco1.toml`). Its physical side is not written yet, so the released database keeps the
-  frozen window.
+  asserts that held and reserved entries never exceed `WINDOW_DEPTH`. The ECO is written and runs on the released
+  database, but it is not signed off (Functional ECO vcache_eco1, below), so the released database keeps the frozen
+  window.
 - A read can wait longer than one clock for its bank only while return beats collide on its half; the credit hold bounds
   it at `RET_CREDITS + 2` clocks. The bench checks a bound, not the exact clock.
 - Some bench phases are tuned to the present timing. `batch_sizes` expects full batches in its steady regions, which
@@ -160,14 +160,16 @@ Murphi models need `rumur` (Debian package).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the signoff function checks (lock, design, bench,
 coverage, mutants), the flow through global placement, a comparison of the committed pin orders in `handoff/` with the
-floorplan stage's, the early sign-off run on the placed database, the own checks and their bad-input demonstrations.
+floorplan stage's, the early sign-off run on the placed database, the own checks and their bad-input demonstrations,
+and the signoff function checks of the ECO `vcache_eco1` on its patched copy.
 
 | Command | What it does |
 |---|---|
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the whole flow from a clean checkout, the signoff command, the own checks, the hand-off views and their read-back on bad inputs (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N12` names the run in the track and IR report; 2 h 11 min to 2 h 18 min on 8 threads in runs N10 and N11, 1 h 30 min in N12 with less beside it) |
+| `make signoff` | the frozen design's whole flow from a clean checkout, its sign-off and own checks, then the ECO `vcache_eco1` on its database with the ECO's sign-off and own checks, and the hand-off views from the ECO's database with their read-back on bad inputs (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N12` names the run in the track and IR reports) |
+| `make signoff-frozen` | the frozen design alone, as `make signoff` ran it for release 1.1: its sign-off, own checks, hand-off views and their read-back on bad inputs (1 h 30 min on 8 threads in run N12) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
 | `make clock-insertion` | the clock arrival at the port registers at SS, TT and FF on the routed block, with the sign-off run's parasitics unless `CLOCK_SPEF_SS`, `CLOCK_SPEF_TT` and `CLOCK_SPEF_FF` name others (run by `make signoff`) |
@@ -176,6 +178,8 @@ floorplan stage's, the early sign-off run on the placed database, the own checks
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make eco-source`, `make eco-bench` | a copy of the frozen sources under `build/eco1/src` with `eco/vcache_eco1.patch` applied, and the bench's twelve runs and the window depth runs on that copy |
+| `make eco-synth`, `make eco1-groute`, `make eco1` | the patched copy's synthesis; the ECO stage on the frozen `6_final.odb` up to its incremental global route, with the timing through the change; the whole stage to the ECO's database, DEF and GDS under `build/eco1/flow` (15 min on 6 threads in trial E16) |
+| `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | the ECO's sign-off (`signoff/vcache_eco1.toml`), its own checks, and the hand-off views from its database |
 | `make picture` | the layout picture of the latest placed checkpoint (`PICTURE_ODB` names another) |
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
