@@ -88,6 +88,13 @@ Sign-off of the trials
    nets_rerouted   98 (at most 30)
    record          runs/signoff.csv has no row for vcache_eco1
 
+E16's sign-off (``--record``, which wrote the ECO's first rows of ``runs/signoff.csv``) passed the same 28 checks and
+failed only ``nets_rerouted``, at 96: setup +47.2 ps at SS and hold +6.4 ps at FF for the whole block, drop 2.05% on VDD
+and 2.00% on VSS at 47.06 mW. The own checks passed on E16's database (``make eco1-checks``): the Vt mix (0.2% SLVT),
+four-state reset, a shift through all 16 chains, the floorplan and scan targets, strap tracks and the track and IR
+report, and the clock arrives at the port registers 0.1 ps later than in the frozen block at each corner. The views
+built from it (``make eco1-views``) read back, with the least port slack 82.0 ps of setup at SS and 17.4 ps of hold at FF.
+
 The maximum of 30 came from the plan, which counted the nets whose pins change. The detailed router also rips up and
 reroutes neighbours of the new wires, clock trunks among them: 54 existing nets had a different wire in E15, by the
 count of their wire entries, and sign-off counts 98 changed. The goal stays at 30, since it was set before the first

@@ -21,14 +21,15 @@ vcache_eco1,bench_lookups_per_kcycle,2000
 vcache_eco1,bench_min_lookahead,95
 vcache_eco1,bench_return_to_setup_cycles,5
 vcache_eco1,bench_strip_tris_per_kcycle,1000
-vcache_eco1,cell_area_um2,10018.9
+vcache_eco1,cell_area_um2,10018.7
 vcache_eco1,core_area_um2,41441.3
 vcache_eco1,die_area_um2,42633.4
 vcache_eco1,excepted_endpoints,0
 vcache_eco1,exceptions,2
 vcache_eco1,hold_slack_ns,0.006352
 vcache_eco1,period_ns,1.111
-vcache_eco1,power_mw,47.0577
-vcache_eco1,setup_slack_ns,0.04734
-vcache_eco1,synth_cells,59524
-vcache_eco1,wire_length_um,589972
+vcache_eco1,power_mw,47.058
+vcache_eco1,setup_slack_ns,0.047197
+vcache_eco1,synth_cells,59778
+vcache_eco1,timed_endpoints,47240
+vcache_eco1,wire_length_um,589984

@@ -77,6 +77,29 @@ die (42,633.4 um2, 5:1) with a 459.540 x 90.180 um core. The die and core are fi
 derived once in the specification (Floorplan) from the frozen netlist, so an ECO cannot move them. A later RTL change
 needs a reason from a report, a review row or a failing test, and the commit that makes it names that reason.
 
+## Functional ECO vcache_eco1 (open)
+
+The ECO `vcache_eco1` lets the window fill to its depth (specification, Window) on the released routed block. Its RTL
+and bench changes are `eco/vcache_eco1.patch`, which make applies to a copy; `flow/eco1.tcl` applies the patch that
+`scripts/eco_patch.py` plans and proves with z3 to the frozen `6_final.odb`, and `signoff/vcache_eco1.toml` signs it off
+with the same limits, a `[frozen]` table and its own goals. `make signoff` builds the frozen design and then the ECO,
+and `make signoff-frozen` the frozen design alone. It is not signed off: the detailed router reroutes neighbours of the
+new wires, clock trunks among them, so `nets_rerouted` misses its goal. Release 1.2 therefore does not exist yet. The
+figures are trial E16's, the ECO on run N11's routed block (byte for byte release 1.1's) at commit db5082d, beside
+run N12's frozen design (run record Functional ECO vcache_eco1).
+
+| Figure | Goal | Frozen (run N12, 22e6e36) | ECO (trial E16, db5082d) |
+|---|---|---|---|
+| `bench_min_lookahead` | at least 95 | 93 | 95 |
+| `cells_added`, `cells_removed`, `cells_moved` | at most 20, 3, 0 | n/a | 12, 3, 0 |
+| `nets_rerouted` | at most 30 | n/a | 96, missed |
+| `[frozen]` ports, pins, pin order, outline, clock tree, placement | no change | n/a | no change (3 removed cells listed) |
+| equivalence with the patched copy's netlist | pass | pass (frozen RTL) | pass |
+| setup at SS, hold at FF | not negative, hold at least 6 ps | +47.1 ps, +6.5 ps | +47.2 ps, +6.4 ps |
+| setup and hold through the change (`window_space`) | | +442.2 ps, +58.9 ps | +221.1 ps, +63.0 ps |
+| drop on VDD and VSS | at most 2.5% | 2.04%, 1.99% at 46.85 mW | 2.05%, 2.00% at 47.06 mW |
+| sign-off | SIGNOFF PASS | PASS, 30 checks | `SIGNOFF FAIL vcache_eco1: 28 passed; failed: goals` |
+
 ## What is closed and what is open
 
 Closed: the specification and interface with the second review's cases settled, the protocol models, the RTL (frozen),
@@ -95,8 +118,11 @@ E13, runs N10 to N12):
 - The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
   `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
 
-Open: nothing is on the pending list, and no check of the sign-off or of the release run failed. What the checks
-leave out, and the weaknesses that are known, follow.
+Open: nothing is on the pending list, and no check of release 1.1's sign-off or release run failed. The ECO
+`vcache_eco1` is open, as above: its sign-off fails the goal `nets_rerouted` (96 against 30), and no release run has
+taken it. Its own checks (scan shift, unknown outputs after reset, floorplan and scan targets, Vt mix, track and IR)
+passed on trial E16's database, and the hand-off views built from it read back. What the checks leave out, and the weaknesses
+that are known, follow.
 
 What sign-off's own notes in run N12 say it left out or estimated:
 
