@@ -358,3 +358,33 @@ area without fill, taps or macros.
      - n/a
      - 10,018
      - SIGNOFF PASS, 31 checks, 23 of 23 faults caught, 19 min (Release run of N12's build)
+   * - E14
+     - ECO stage
+     - 22f8492 (trial scripts), on N11's routed block
+     - -25.8 through the change (routed)
+     - n/a
+     - +116.8 through the change
+     - n/a
+     - 0
+     - n/a
+     - stopped by the stage's own timing check: a net reused on simulated values alone was unrelated (Functional ECO vcache_eco1)
+   * - E15
+     - ECO stage
+     - 22f8492 (trial scripts), on N11's routed block
+     - +148.8 through the change (routed; +144.6 at placement)
+     - n/a
+     - +62.6 through the change
+     - n/a
+     - 0 after pass 6
+     - n/a
+     - z3-proved patch, cells placed by their latest inputs; sign-off 28 passed, failed nets_rerouted (98 against 30) and record (Functional ECO vcache_eco1)
+   * - E16
+     - ECO stage
+     - db5082d, on N11's routed block
+     - +221.1 through the change (routed); block +47.2
+     - n/a
+     - +63.0 through the change; block +6.4
+     - n/a
+     - 0 after pass 6
+     - 10,019
+     - 12 cells added, 3 removed, 0 moved; sign-off 28 passed, failed nets_rerouted (96 against 30); own checks and views pass (Functional ECO vcache_eco1)

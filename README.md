@@ -235,4 +235,4 @@ time. Signoff copies only `report.json` out of a sign-off run's folder, so no fa
 | `signoff/` | the sign-off configurations of the block and of the ECO `vcache_eco1`, the locked limits and the open items |
 | `doc/` | the specification, the interface, integration notes and the design review |
 | `eco/` | the RTL and bench changes of each functional ECO, as a patch that make applies to a copy |
-| `runs/` | the run table, run records, the layout picture and the track and IR report of release 1.0 (`runs/track_ir.txt`) |
+| `runs/` | the run table, run records, the layout picture and the track and IR report of release 1.1 (`runs/track_ir.txt`) |
