@@ -101,14 +101,23 @@ count of their wire entries, and sign-off counts 98 changed. The goal stays at 3
 run, and the ECO is not signed off until the router holds the other nets. The record's first rows for the ECO come
 from E16's sign-off run.
 
-Holding the other nets (E17)
-----------------------------
+Holding the other nets (E17 and E18)
+------------------------------------
 
-E17 tried to hold every routed net while the touched nets are routed: each net's wire was decoded, written as special
-shapes of the same net (1,560,864 shapes for 70,897 nets, in 12 s), detached from the net, and attached again after the
-route. The router then worked on the touched nets alone and took 4 min on four threads, but it left one violation that
-needs a held neighbour to move (corner spacing on M2 at 156.88, 18.25 um, between ``net10899`` and ``_047528_``), and it
-crashed with signal 11 while writing the pins' access points at the end (``odb::dbITerm::setAccessPoint``). With the
-access points computed beforehand and ``detailed_route -no_pin_access``, 55 violations stayed through the passes and the
-run was stopped. The next step is to hold the nets in a session read from the DEF, route the touched nets there and
-copy their wires back, and to free the few held neighbours that a remaining violation names.
+Trials E17 and E18 held every routed net while the touched nets were routed, on E16's placed database. Each net's wire
+was decoded and written as special shapes (1,560,864 shapes for 70,897 nets, in 12 to 27 s), and the wire was detached
+from its net and attached again after the route.
+
+In E17 the shapes stayed on their own nets, made special. The router worked on the touched nets alone, for 4 min on four
+threads, but left one violation that needs a held neighbour to move (corner spacing on M2 at 156.88, 18.25 um, between
+``net10899`` and ``_047528_``). It then crashed with signal 11 while writing the pins' access points at its end
+(``odb::dbITerm::setAccessPoint``). With the access points computed beforehand and ``detailed_route -no_pin_access``,
+55 violations stayed through the passes, and the run was stopped.
+
+In E18 the shapes went on one extra special net, the held nets stayed regular without their wires and guides, and
+the router ended without a crash. Only the touched nets changed, by the count of their wire entries: 11 existing nets
+and the 12 new ones. One violation stayed, the same spacing on M2 (156.94, 18.19 um) between ``net10899`` and a held
+shape. Freeing the held nets near it, 78 by their wires' bounding boxes, and routing again gave 12,378 violations in the
+first pass, since the freed nets had lost their guides, and the run was stopped. The next step is to keep the held nets'
+guides, free only the nets whose own shapes touch the violation, and then take the hold into the ECO stage. The ECO stage
+as committed routes with nothing held.
