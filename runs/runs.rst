@@ -388,3 +388,13 @@ area without fill, taps or macros.
      - 0 after pass 6
      - 10,019
      - 12 cells added, 3 removed, 0 moved; sign-off 28 passed, failed nets_rerouted (96 against 30); own checks and views pass (Functional ECO vcache_eco1)
+   * - N13
+     - sign-off
+     - 304524b, make signoff from a clean checkout beside the lock, frozen design and ECO
+     - 0.0 (frozen, as N12); ECO +221.1 through the change
+     - 0.0
+     - +6.5 frozen; +6.4 ECO
+     - 0
+     - 0 (frozen after pass 8, ECO after pass 6)
+     - 10,018 frozen; 10,019 ECO
+     - frozen SIGNOFF PASS, 30 checks, N12's DEF; ECO SIGNOFF FAIL on nets_rerouted (96 against 30), 29 passed (Run N13)

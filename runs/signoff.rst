@@ -564,3 +564,25 @@ signoff`` had ended, took 19 min and ended::
 
 Every check gave N12's items and figures again, and each of the 23 faults made its own check fail with the text that
 its entry names, while the clean copy passed. Commit 22e6e36 is release 1.1.
+
+Run N13: make signoff from a clean checkout of 304524b, the frozen design and the ECO
+======================================================================================
+
+Run N13 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=N13`` in a fresh clone of commit 304524b beside the locked
+limits, without ``--record``. It is the first clean run of the make target that builds the frozen design and then the ECO
+``vcache_eco1`` on its database. The frozen design repeated N12: its final DEF is byte for byte N12's, and of its 92
+figures all but the RTL simulation time and the new bench figure ``bench_min_lookahead`` (93, recorded) equal N12's.
+Its sign-off ended::
+
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ECO stage then gave trial E16's results on eight threads as on six: 12 cells added and 3 removed, 24 nets whose
+pins changed, setup +221.1 ps and hold +63.0 ps through the change. The ECO's sign-off ended::
+
+   nets_rerouted   96 (at most 30)
+   SIGNOFF FAIL vcache_eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed against the rows that E16 wrote, and ``frozen`` and ``equiv`` passed. The own checks passed on both
+databases, the hand-off views were built from the ECO's database and read back, and ``make check-views-bad`` failed on
+each of its bad inputs, as it must. The run took 2 h 8 min and ``make signoff`` ended with an error, from the ECO's
+sign-off alone. The ECO is not signed off, so no release run was made, and release 1.1 stays the released revision.

@@ -85,10 +85,11 @@ and bench changes are `eco/vcache_eco1.patch`, which make applies to a copy; `fl
 with the same limits, a `[frozen]` table and its own goals. `make signoff` builds the frozen design and then the ECO,
 and `make signoff-frozen` the frozen design alone. It is not signed off: the detailed router reroutes neighbours of the
 new wires, clock trunks among them, so `nets_rerouted` misses its goal. Release 1.2 therefore does not exist yet. The
-figures are trial E16's, the ECO on run N11's routed block (byte for byte release 1.1's) at commit db5082d, beside
-run N12's frozen design (run record Functional ECO vcache_eco1).
+figures come from run N13, `make signoff` from a clean checkout of commit 304524b, which built the frozen design
+(byte for byte release 1.1's database) and then the ECO on it; trial E16 had given the ECO the same figures (sign-off
+record, Run N13; run record Functional ECO vcache_eco1).
 
-| Figure | Goal | Frozen (run N12, 22e6e36) | ECO (trial E16, db5082d) |
+| Figure | Goal | Frozen (run N13, 304524b) | ECO (run N13, 304524b) |
 |---|---|---|---|
 | `bench_min_lookahead` | at least 95 | 93 | 95 |
 | `cells_added`, `cells_removed`, `cells_moved` | at most 20, 3, 0 | n/a | 12, 3, 0 |
@@ -98,7 +99,7 @@ run N12's frozen design (run record Functional ECO vcache_eco1).
 | setup at SS, hold at FF | not negative, hold at least 6 ps | +47.1 ps, +6.5 ps | +47.2 ps, +6.4 ps |
 | setup and hold through the change (`window_space`) | | +442.2 ps, +58.9 ps | +221.1 ps, +63.0 ps |
 | drop on VDD and VSS | at most 2.5% | 2.04%, 1.99% at 46.85 mW | 2.05%, 2.00% at 47.06 mW |
-| sign-off | SIGNOFF PASS | PASS, 30 checks | `SIGNOFF FAIL vcache_eco1: 28 passed; failed: goals` |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed` | `SIGNOFF FAIL vcache_eco1: 29 passed; failed: goals` |
 
 ## What is closed and what is open
 
@@ -121,7 +122,8 @@ E13, runs N10 to N12):
 Open: nothing is on the pending list, and no check of release 1.1's sign-off or release run failed. The ECO
 `vcache_eco1` is open, as above: its sign-off fails the goal `nets_rerouted` (96 against 30), and no release run has
 taken it. Its own checks (scan shift, unknown outputs after reset, floorplan and scan targets, Vt mix, track and IR)
-passed on trial E16's database, and the hand-off views built from it read back. What the checks leave out, and the weaknesses
+passed on its database in run N13, and the hand-off views built from it read back. Routing the touched nets with every
+other wire held (trial E18) changed no other net but left one spacing violation that needs a neighbour to move. What the checks leave out, and the weaknesses
 that are known, follow.
 
 What sign-off's own notes in run N12 say it left out or estimated:
