@@ -118,6 +118,9 @@ In E18 the shapes went on one extra special net, the held nets stayed regular wi
 the router ended without a crash. Only the touched nets changed, by the count of their wire entries: 11 existing nets
 and the 12 new ones. One violation stayed, the same spacing on M2 (156.94, 18.19 um) between ``net10899`` and a held
 shape. Freeing the held nets near it, 78 by their wires' bounding boxes, and routing again gave 12,378 violations in the
-first pass, since the freed nets had lost their guides, and the run was stopped. The next step is to keep the held nets'
-guides, free only the nets whose own shapes touch the violation, and then take the hold into the ECO stage. The ECO stage
-as committed routes with nothing held.
+first pass, since the freed nets had lost their guides, and the run was stopped. With their guides kept and only the 14
+nets freed whose own shapes lie within 0.5 um of the violation, the second route started at 1,408 violations and stood
+at 50 after six passes, and that run was stopped too. A second detailed route on the same session does not start from
+the first one's clean state, so the next step is to free those few nets before the first route, from a trial route of
+the touched nets, or to route them in a session read from the DEF. The ECO stage as committed routes with nothing
+held.
