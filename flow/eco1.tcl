@@ -346,8 +346,19 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Route the touched nets with every other routed net held in place, so that the router moves no neighbour
+source flow/eco1_hold.tcl
+set held [hold_routed_nets $block]
+file delete -force $report_dir/6_eco1_drc.rpt
 detailed_route -output_drc $report_dir/6_eco1_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+release_routed_nets $held
 write_db $eco_dir/5_eco1_route.odb
+set violations [drc_violations $report_dir/6_eco1_drc.rpt]
+puts "eco1: the detailed route left $violations violations"
+if {$violations > 0} {
+  error "eco1: the detailed route left $violations violations"
+}
 
 # Time the paths through the change with the routed wires, extracted in a session of their own
 # extract_parasitics drops the router's patches from the wires that it reads, so this session only reads the SPEF.
