@@ -347,18 +347,13 @@ global_connect
 check_placement -verbose
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Route the touched nets with every other routed net held in place, so that the router moves no neighbour
+# Route the touched nets with every other routed net held in place, so that the router moves no neighbour, and guard
+# a held shape wherever the router's check finds a new wire too close to it
 source flow/eco1_hold.tcl
-set held [hold_routed_nets $block]
-file delete -force $report_dir/6_eco1_drc.rpt
-detailed_route -output_drc $report_dir/6_eco1_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-release_routed_nets $held
+set guards [route_touched_nets $block $touched $report_dir $route_end_iteration $eco_route_rounds \
+  [expr {round($eco_guard_margin_um * $dbu)}]]
+puts "eco1: the touched nets routed clean with $guards guards"
 write_db $eco_dir/5_eco1_route.odb
-set violations [drc_violations $report_dir/6_eco1_drc.rpt]
-puts "eco1: the detailed route left $violations violations"
-if {$violations > 0} {
-  error "eco1: the detailed route left $violations violations"
-}
 
 # Time the paths through the change with the routed wires, extracted in a session of their own
 # extract_parasitics drops the router's patches from the wires that it reads, so this session only reads the SPEF.

@@ -26,14 +26,26 @@ proc wire_patches {wire} {
 # the touched nets and leaves every other wire where it is. The router repairs its violations by moving neighbours,
 # which in trial E15 changed 54 nets besides the 24 touched ones. The shapes go on a net of their own because the
 # router, given the nets themselves as special, crashed while writing their pins' access points (trial E17). The
-# held nets' guides are dropped, since the router would route a net that has guides and no wire, and no later stage
-# reads them.
-proc hold_routed_nets {block} {
+# held nets' guides are set aside while the router runs, since it would route a net that has guides and no wire, and
+# they are given back after the router's check.
+proc hold_routed_nets {block {guards {}}} {
   set held {}
   set dummy [odb::dbNet_create $block eco_hold]
   $dummy setSpecial
   $dummy setSigType SIGNAL
   set boxes 0
+  if {[llength $guards]} {
+    set guard_net [odb::dbNet_create $block eco_guard]
+    $guard_net setSpecial
+    $guard_net setSigType SIGNAL
+    set swire [odb::dbSWire_create $guard_net ROUTED]
+    set tech [$block getTech]
+    foreach guard $guards {
+      lassign $guard layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+    puts "hold: [llength $guards] guard shapes"
+  }
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -129,9 +141,15 @@ proc hold_routed_nets {block} {
     if {$patch != [llength $patches]} {
       error "hold: net [$net getName] has [llength $patches] patches in its records and $patch in its path"
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
     $wire detach
     $net clearGuides
-    lappend held [list $net $wire $swire]
+    lappend held [list $net $wire $swire $guides]
   }
   puts "hold: [llength $held] routed nets held as $boxes special shapes"
   return $held
@@ -140,12 +158,27 @@ proc hold_routed_nets {block} {
 # Give the held nets their wires back
 proc release_routed_nets {held} {
   foreach entry $held {
-    lassign $entry net wire swire
+    lassign $entry net wire swire guides
     odb::dbSWire_destroy $swire
     $wire attach $net
   }
   odb::dbNet_destroy [[ord::get_db_block] findNet eco_hold]
+  set guard_net [[ord::get_db_block] findNet eco_guard]
+  if {$guard_net ne "NULL"} {
+    odb::dbNet_destroy $guard_net
+  }
   puts "hold: [llength $held] nets released"
+}
+
+# Give the held nets their guides back, after the router's check, which reads them all and is slow with them
+proc restore_held_guides {held} {
+  foreach entry $held {
+    lassign $entry net wire swire guides
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+  }
 }
 
 # Count the violations in a router report, which the router writes on every run
@@ -157,4 +190,109 @@ proc drc_violations {report} {
   set text [read $handle]
   close $handle
   return [regexp -all -line {^\s*violation type} $text]
+}
+
+# The router's own check on a routed database, in one box around the rerouted nets' cells: the violations that touch
+# one of those nets, each as a list of its type, layer, nets and box in um. The router misses some rules against the
+# held shapes (corner spacing on M3 in trial E20), so its check runs once the wires are back on their nets. Each check
+# reads the whole block first, which takes about a minute, so the box is one.
+proc rerouted_violations {block rerouted margin report} {
+  set xlo 1e12
+  set ylo 1e12
+  set xhi -1e12
+  set yhi -1e12
+  foreach name $rerouted {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set xlo [expr {min($xlo, [$box xMin])}]
+      set ylo [expr {min($ylo, [$box yMin])}]
+      set xhi [expr {max($xhi, [$box xMax])}]
+      set yhi [expr {max($yhi, [$box yMax])}]
+    }
+  }
+  file delete -force $report
+  drt::check_drc -box [list [expr {int($xlo - $margin)}] [expr {int($ylo - $margin)}] [expr {int($xhi + $margin)}] \
+    [expr {int($yhi + $margin)}]] -output_file $report
+  if {![file exists $report]} {
+    error "hold: the router's check wrote no report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set entries [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*) on Layer (\S+)} $text]
+  if {[llength $entries] / 5 != [regexp -all -line {^\s*violation type} $text]} {
+    error "hold: a violation in $report was not parsed"
+  }
+  set violations {}
+  foreach {match type srcs bbox layer} $entries {
+    set nets {}
+    foreach src $srcs {
+      if {[string match net:* $src]} {
+        lappend nets [string range $src 4 end]
+      }
+    }
+    foreach net $nets {
+      if {$net in $rerouted} {
+        if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$} $bbox -> x1 y1 x2 y2]} {
+          error "hold: a violation's box in $report was not parsed: $bbox"
+        }
+        lappend violations [list $type $layer $nets [list $x1 $y1 $x2 $y2]]
+        break
+      }
+    }
+  }
+  return $violations
+}
+
+# Route the touched nets with every other routed net held, and check the result with the wires back on their nets.
+# Where a rerouted net breaks a rule against a held one, the next round holds a guard over the violation's box,
+# grown by the given margin, and routes the touched nets again, so that the held net stays where it is. The guards are
+# shapes of a second extra net, since the router kept to none that stood on the held shapes' net (trial E22), and go
+# with it. Returns the number of guards used.
+proc route_touched_nets {block touched report_dir iterations rounds guard_margin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set guards {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    foreach name $touched {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set held [hold_routed_nets $block $guards]
+    set report $report_dir/6_eco1_drc_round$round.rpt
+    file delete -force $report
+    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+    release_routed_nets $held
+    set left [drc_violations $report]
+    set violations [rerouted_violations $block $touched [expr {2 * $dbu}] $report_dir/6_eco1_check_round$round.rpt]
+    restore_held_guides $held
+    puts "eco1: round $round routed [llength $touched] nets, the router left $left violations and its check finds\
+      [llength $violations] on them"
+    set added 0
+    foreach violation $violations {
+      lassign $violation type layer nets box
+      puts "eco1:   $type on $layer at $box um: $nets"
+      set others 0
+      foreach name $nets {
+        if {$name ni $touched} {
+          incr others
+        }
+      }
+      if {$others} {
+        lassign $box x1 y1 x2 y2
+        lappend guards [list $layer [expr {round($x1 * $dbu) - $guard_margin}] [expr {round($y1 * $dbu) - $guard_margin}] \
+          [expr {round($x2 * $dbu) + $guard_margin}] [expr {round($y2 * $dbu) + $guard_margin}]]
+        incr added
+      }
+    }
+    if {$left == 0 && [llength $violations] == 0} {
+      return [llength $guards]
+    }
+    if {$added == 0} {
+      error "eco1: round $round left violations among the touched nets alone"
+    }
+    puts "eco1: round $round adds $added guards"
+  }
+  error "eco1: the detailed route left violations after $rounds rounds"
 }
