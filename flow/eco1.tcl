@@ -350,7 +350,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # Route the touched nets with every other routed net held in place, so that the router moves no neighbour, and guard
 # a held shape wherever the router's check finds a new wire too close to it
 source flow/eco1_hold.tcl
-set guards [route_touched_nets $block $touched $report_dir $route_end_iteration $eco_route_rounds \
+set guards [route_touched_nets $block $touched $eco_dir $report_dir $route_end_iteration $eco_route_rounds \
   [expr {round($eco_guard_margin_um * $dbu)}]]
 puts "eco1: the touched nets routed clean with $guards guards"
 write_db $eco_dir/5_eco1_route.odb

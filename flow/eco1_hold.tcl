@@ -27,7 +27,7 @@ proc wire_patches {wire} {
 # which in trial E15 changed 54 nets besides the 24 touched ones. The shapes go on a net of their own because the
 # router, given the nets themselves as special, crashed while writing their pins' access points (trial E17). The
 # held nets' guides are set aside while the router runs, since it would route a net that has guides and no wire, and
-# they are given back after the router's check.
+# they are given back with the wires.
 proc hold_routed_nets {block {guards {}}} {
   set held {}
   set dummy [odb::dbNet_create $block eco_hold]
@@ -170,7 +170,7 @@ proc release_routed_nets {held} {
   puts "hold: [llength $held] nets released"
 }
 
-# Give the held nets their guides back, after the router's check, which reads them all and is slow with them
+# Give the held nets their guides back
 proc restore_held_guides {held} {
   foreach entry $held {
     lassign $entry net wire swire guides
@@ -194,9 +194,9 @@ proc drc_violations {report} {
 
 # The router's own check on a routed database, in one box around the rerouted nets' cells: the violations that touch
 # one of those nets, each as a list of its type, layer, nets and box in um. The router misses some rules against the
-# held shapes (corner spacing on M3 in trial E20), so its check runs once the wires are back on their nets. Each check
-# reads the whole block first, which takes about a minute, so the box is one.
-proc rerouted_violations {block rerouted margin report} {
+# held shapes (corner spacing on M3 in trial E20), so its check runs on the database with the wires back on their
+# nets, in a session of its own (flow/eco1_check.tcl).
+proc rerouted_violations {block rerouted margin db report log} {
   set xlo 1e12
   set ylo 1e12
   set xhi -1e12
@@ -211,8 +211,11 @@ proc rerouted_violations {block rerouted margin report} {
     }
   }
   file delete -force $report
-  drt::check_drc -box [list [expr {int($xlo - $margin)}] [expr {int($ylo - $margin)}] [expr {int($xhi + $margin)}] \
-    [expr {int($yhi + $margin)}]] -output_file $report
+  set ::env(ECO_CHECK_DB) $db
+  set ::env(ECO_CHECK_REPORT) $report
+  set ::env(ECO_CHECK_BOX) [list [expr {int($xlo - $margin)}] [expr {int($ylo - $margin)}] [expr {int($xhi + $margin)}] \
+    [expr {int($yhi + $margin)}]]
+  exec openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit flow/eco1_check.tcl > $log 2>@1
   if {![file exists $report]} {
     error "hold: the router's check wrote no report $report"
   }
@@ -222,6 +225,16 @@ proc rerouted_violations {block rerouted margin report} {
   set entries [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*) on Layer (\S+)} $text]
   if {[llength $entries] / 5 != [regexp -all -line {^\s*violation type} $text]} {
     error "hold: a violation in $report was not parsed"
+  }
+  # The check writes at most 10,000 violations of a type, so a full type may hide one on a rerouted net.
+  set counts {}
+  foreach {match type srcs bbox layer} $entries {
+    dict incr counts $type
+  }
+  dict for {type count} $counts {
+    if {$count >= 10000} {
+      error "hold: the router's check stopped listing $type at $count violations in $report"
+    }
   }
   set violations {}
   foreach {match type srcs bbox layer} $entries {
@@ -241,6 +254,8 @@ proc rerouted_violations {block rerouted margin report} {
       }
     }
   }
+  puts "hold: the router's check lists [expr {[llength $entries] / 5}] violations in its box, [llength $violations] on\
+    the rerouted nets"
   return $violations
 }
 
@@ -249,7 +264,7 @@ proc rerouted_violations {block rerouted margin report} {
 # grown by the given margin, and routes the touched nets again, so that the held net stays where it is. The guards are
 # shapes of a second extra net, since the router kept to none that stood on the held shapes' net (trial E22), and go
 # with it. Returns the number of guards used.
-proc route_touched_nets {block touched report_dir iterations rounds guard_margin} {
+proc route_touched_nets {block touched eco_dir report_dir iterations rounds guard_margin} {
   set dbu [$block getDbUnitsPerMicron]
   set guards {}
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -264,9 +279,11 @@ proc route_touched_nets {block touched report_dir iterations rounds guard_margin
     file delete -force $report
     detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
     release_routed_nets $held
-    set left [drc_violations $report]
-    set violations [rerouted_violations $block $touched [expr {2 * $dbu}] $report_dir/6_eco1_check_round$round.rpt]
     restore_held_guides $held
+    set left [drc_violations $report]
+    write_db $eco_dir/5_eco1_round$round.odb
+    set violations [rerouted_violations $block $touched [expr {2 * $dbu}] $eco_dir/5_eco1_round$round.odb \
+      $report_dir/6_eco1_check_round$round.rpt $eco_dir/logs/check_round$round.log]
     puts "eco1: round $round routed [llength $touched] nets, the router left $left violations and its check finds\
       [llength $violations] on them"
     set added 0
