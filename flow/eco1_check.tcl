@@ -1,6 +1,6 @@
 # The router's own check on a routed database, in a session of its own
 
-# In the routing session the check also reports every held wire against its held copy (trial E24), so it reads the
+# In the routing session the check also reports every held wire against its held copy (trial E23), so it reads the
 # database that the round wrote.
 source flow/load.tcl
 read_libraries

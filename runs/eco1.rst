@@ -121,6 +121,40 @@ shape. Freeing the held nets near it, 78 by their wires' bounding boxes, and rou
 first pass, since the freed nets had lost their guides, and the run was stopped. With their guides kept and only the 14
 nets freed whose own shapes lie within 0.5 um of the violation, the second route started at 1,408 violations and stood
 at 50 after six passes, and that run was stopped too. A second detailed route on the same session does not start from
-the first one's clean state, so the next step is to free those few nets before the first route, from a trial route of
-the touched nets, or to route them in a session read from the DEF. The ECO stage as committed routes with nothing
-held.
+the first one's clean state.
+
+Exact patches, a check and guards (E19 to E23)
+----------------------------------------------
+
+The violation of E18 came from the held shapes, not from the layout. The wire decoder gives a patch's offsets (a DEF
+``RECT``) only through references that Tcl can't pass, so E17 and E18 covered each patch with a square of three wire
+widths about its point. The patch of the held net ``_017021_`` at 156.969, 18.135 um on M2 is 23 x 18 nm
+(``RECT ( 0 -9 23 9 )`` in the frozen DEF), and the square reached 27 nm to its left, to x = 156.942 um, which is where
+the violation stood. ``flow/eco1_hold.tcl`` now reads each patch's four offsets from the wire's own records (opcode 14
+and three operands) and stops if their count differs from the decoder's.
+
+- E19, on E16's placed database with the exact patches: 11, 1 and 0 violations in three passes, 5 min on eight
+  threads, and only the touched nets changed.
+- E20, ``make eco1`` and ``make eco1-signoff`` in N13's build at commit 8570aa5: the stage took 11 min 19 s on eight
+  threads, 24 nets were rerouted, and setup and hold through the change were +220.0 ps and +63.0 ps. Sign-off failed
+  one check, ``routing``: corner spacing on M3 at 91.503, 35.166 um between ``net10899`` and the held
+  ``clknet_leaf_76_clk_regs`` (13 nm by 10 nm, against 20 nm). The router had reported no violation. Its own check
+  (``drt::check_drc``), run on the routed database with the wires back on their nets, finds the same one.
+- E21 freed that clock net in a second round, its wire removed and its guides kept. The router then left a short on
+  M2 at 98.53, 36.80 um between the clock net and the held ``_000243_`` after eight passes, so freeing neighbours
+  spreads; the run was stopped.
+- E22 put a guard, the violation's box grown by the 20 nm corner spacing, on the held shapes' net for the second
+  round. The router routed ``net10899`` exactly as before, through the guard, and the check found the same violation;
+  the run was stopped. The router keeps to the held shapes for the rules that it checks, but not to every rule: it
+  missed both the corner spacing and the guard on that net.
+- E23 put the same guard on a second extra net of its own: the router routed ``net10899`` clear of it (11, 1 and 0
+  violations), and the check found no violation on the touched nets.
+
+The stage now routes in rounds (``route_touched_nets``): hold every routed net, route the touched nets, give the wires
+back, run the router's check over the touched nets' cells with 2 um around them, and, while a touched net breaks a
+rule against a held one, add a guard over that violation on the guard net and route the touched nets again, up to
+three rounds. A violation among touched nets alone, or one left after the last round, stops the stage. The check reads
+the whole block each time, which takes about 5 minutes over the touched nets' box (3 to 160 um by 9 to 43 um, since
+``net10899`` has 40 pins), so a round takes about 11 minutes on seven threads. The check also lists three end-of-line
+keep-out markers on the held ``net9200``, which no touched net shares; they are in the frozen block and sign-off's
+routing check does not flag them.
