@@ -371,8 +371,8 @@ $(ECO1_PATCH): $(ECO1_NETLIST) $(FLOW_DIR)/6_final.odb scripts/eco_patch.py
 	  --liberty $(LIB_SS) --out $@ | tee $(ECO1)/patch.log
 
 # The ECO stage on the frozen routed database, judged first at incremental global route
-ECO1_INPUTS := $(FLOW_DIR)/6_final.odb $(ECO1_PATCH) flow/eco1.tcl flow/eco1_hold.tcl flow/eco1_check.tcl flow/eco1_settings.tcl flow/load.tcl flow/corners.tcl \
-  flow/extract.tcl $(SETTINGS)
+ECO1_INPUTS := $(FLOW_DIR)/6_final.odb $(ECO1_PATCH) flow/eco1.tcl flow/eco1_hold.tcl flow/eco1_round.tcl \
+  flow/eco1_check.tcl flow/eco1_settings.tcl flow/load.tcl flow/corners.tcl flow/extract.tcl $(SETTINGS)
 
 eco1-groute: $(ECO1_INPUTS)
 	@mkdir -p $(ECO1_FLOW)/logs

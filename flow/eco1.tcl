@@ -348,12 +348,11 @@ check_placement -verbose
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # Route the touched nets with every other routed net held in place, so that the router moves no neighbour, and guard
-# a held shape wherever the router's check finds a new wire too close to it
+# a held shape wherever the router's check finds a new wire too close to it, in trial rounds of their own
 source flow/eco1_hold.tcl
 set guards [route_touched_nets $block $touched $eco_dir $report_dir $route_end_iteration $eco_route_rounds \
   [expr {round($eco_guard_margin_um * $dbu)}]]
 puts "eco1: the touched nets routed clean with $guards guards"
-write_db $eco_dir/5_eco1_route.odb
 
 # Time the paths through the change with the routed wires, extracted in a session of their own
 # extract_parasitics drops the router's patches from the wires that it reads, so this session only reads the SPEF.

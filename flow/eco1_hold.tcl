@@ -260,32 +260,28 @@ proc rerouted_violations {block rerouted margin db report log} {
 }
 
 # Route the touched nets with every other routed net held, and check the result with the wires back on their nets.
-# Where a rerouted net breaks a rule against a held one, the next round holds a guard over the violation's box,
-# grown by the given margin, and routes the touched nets again, so that the held net stays where it is. The guards are
-# shapes of a second extra net, since the router kept to none that stood on the held shapes' net (trial E22), and go
-# with it. Returns the number of guards used.
+# Each trial round routes the placed database in a session of its own (flow/eco1_round.tcl). Where a rerouted net
+# breaks a rule against a held one, the next round holds a guard over the violation's box, grown by the given margin,
+# so that the held net stays where it is. The guards are shapes of a second extra net and go with it. Once a round is
+# clean, this session routes with its guards, once, and the result is checked again. Returns the number of guards.
 proc route_touched_nets {block touched eco_dir report_dir iterations rounds guard_margin} {
   set dbu [$block getDbUnitsPerMicron]
+  set placed $eco_dir/5_eco1_placed.odb
+  write_db $placed
   set guards {}
-  for {set round 1} {$round <= $rounds} {incr round} {
-    foreach name $touched {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set held [hold_routed_nets $block $guards]
-    set report $report_dir/6_eco1_drc_round$round.rpt
-    file delete -force $report
-    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
-    release_routed_nets $held
-    restore_held_guides $held
-    set left [drc_violations $report]
-    write_db $eco_dir/5_eco1_round$round.odb
-    set violations [rerouted_violations $block $touched [expr {2 * $dbu}] $eco_dir/5_eco1_round$round.odb \
+  set clean 0
+  for {set round 1} {$round <= $rounds && !$clean} {incr round} {
+    set ::env(ECO_ROUND_DB_IN) $placed
+    set ::env(ECO_ROUND_DB_OUT) $eco_dir/5_eco1_round$round.odb
+    set ::env(ECO_ROUND_GUARDS) $guards
+    set ::env(ECO_ROUND_REPORT) $report_dir/6_eco1_drc_round$round.rpt
+    exec openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit flow/eco1_round.tcl \
+      > $eco_dir/logs/route_round$round.log 2>@1
+    set left [drc_violations $::env(ECO_ROUND_REPORT)]
+    set violations [rerouted_violations $block $touched [expr {2 * $dbu}] $::env(ECO_ROUND_DB_OUT) \
       $report_dir/6_eco1_check_round$round.rpt $eco_dir/logs/check_round$round.log]
-    puts "eco1: round $round routed [llength $touched] nets, the router left $left violations and its check finds\
-      [llength $violations] on them"
+    puts "eco1: round $round routed [llength $touched] nets with [llength $guards] guards, the router left $left\
+      violations and its check finds [llength $violations] on them"
     set added 0
     foreach violation $violations {
       lassign $violation type layer nets box
@@ -304,12 +300,32 @@ proc route_touched_nets {block touched eco_dir report_dir iterations rounds guar
       }
     }
     if {$left == 0 && [llength $violations] == 0} {
-      return [llength $guards]
-    }
-    if {$added == 0} {
+      set clean 1
+    } elseif {$added == 0} {
       error "eco1: round $round left violations among the touched nets alone"
+    } else {
+      puts "eco1: round $round adds $added guards"
     }
-    puts "eco1: round $round adds $added guards"
   }
-  error "eco1: the detailed route left violations after $rounds rounds"
+  if {!$clean} {
+    error "eco1: the detailed route left violations after $rounds rounds"
+  }
+
+  # Route in this session with the clean round's guards, and check the result as the rounds were checked
+  set held [hold_routed_nets $block $guards]
+  set report $report_dir/6_eco1_drc.rpt
+  file delete -force $report
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+  release_routed_nets $held
+  restore_held_guides $held
+  set left [drc_violations $report]
+  write_db $eco_dir/5_eco1_route.odb
+  set violations [rerouted_violations $block $touched [expr {2 * $dbu}] $eco_dir/5_eco1_route.odb \
+    $report_dir/6_eco1_check.rpt $eco_dir/logs/check.log]
+  puts "eco1: the stage's route with [llength $guards] guards left $left violations, and its check finds\
+    [llength $violations] on the touched nets"
+  if {$left > 0 || [llength $violations] > 0} {
+    error "eco1: the stage's own route is not clean"
+  }
+  return [llength $guards]
 }
