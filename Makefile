@@ -417,9 +417,12 @@ eco1-checks: eco1
 	$(MAKE) $(ECO1_AS_BUILT) clock-insertion FLOW_DIR=$(ECO1_FLOW) CLOCK_SPEF_SS=$(CI_OUT)/vcache_eco1/parasitics/SS.spef \
 	  CLOCK_SPEF_TT=$(CI_OUT)/vcache_eco1/parasitics/TT.spef CLOCK_SPEF_FF=$(CI_OUT)/vcache_eco1/parasitics/FF.spef
 
+# The ECO's views go to a folder of their own, since the frozen design's release faults read the frozen views' SPEF.
+ECO1_VIEWS := VIEWS=$(ECO1)/views VIEWS_BAD=$(ECO1)/views_bad
+
 eco1-views: eco1
-	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) view-files FLOW_DIR=$(ECO1_FLOW)
-	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) check-views FLOW_DIR=$(ECO1_FLOW)
+	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) view-files FLOW_DIR=$(ECO1_FLOW) $(ECO1_VIEWS)
+	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) check-views FLOW_DIR=$(ECO1_FLOW) $(ECO1_VIEWS)
 
 # Own checks on the RTL and the synthesized netlist
 checks: $(NETLIST)
@@ -447,17 +450,18 @@ ci:
 	signoff run signoff/vcache_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function \
 	  -j $(SIGNOFF_JOBS)
 
-# Full sign-off from a clean checkout: the frozen design through the whole flow, its sign-off and own checks, then
-# the ECO vcache_eco1 on the frozen database with its own sign-off and checks, and the hand-off views from the ECO's
-# database with their read-back on bad inputs
+# Full sign-off from a clean checkout: the frozen design through the whole flow, its sign-off, own checks and views
+# (which its release faults read), then the ECO vcache_eco1 on the frozen database with its own sign-off and checks,
+# and the hand-off views from the ECO's database, under build/eco1/views, with their read-back on bad inputs
 signoff: gds
 	status=0; \
 	signoff run signoff/vcache.toml --out $(CI_OUT)/vcache -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco1-views || status=1; \
-	$(MAKE) $(ECO1_AS_BUILT) check-views-bad FLOW_DIR=$(ECO1_FLOW) || status=1; \
+	$(MAKE) $(ECO1_AS_BUILT) check-views-bad FLOW_DIR=$(ECO1_FLOW) $(ECO1_VIEWS) || status=1; \
 	exit $$status
 
 # The frozen design alone: its sign-off, own checks, hand-off views and their read-back on bad inputs

@@ -119,5 +119,21 @@ name = "eco_patch_register_added"
 build = '''sed -i '/^endmodule/i\  DFFHQNx1_ASAP7_75t_L planted_register (.CLK(clk), .D(idx_valid), .QN());' build/eco1/synth/vcache.v'''
 command = "python3 scripts/eco_patch.py --routed build/flow/6_final.v --new build/eco1/synth/vcache.v --inserted 'scan_out*' --liberty 'build/platform/lib/*SS*.lib' 'build/platform/lib/fake*.lib' --out build/eco1/patch_fault.tcl"
 says = "registers of the new netlist are not in the routed one"
-needs = ["build/flow/6_final.v", "build/eco1/synth/vcache.v"]
+# A project copy past 3 GB holds only the built files that a fault names, so the planner's Liberty is named here.
+needs = ["build/flow/6_final.v", "build/eco1/synth/vcache.v",
+  "build/platform/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+  "build/platform/lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib",
+  "build/platform/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+  "build/platform/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "build/platform/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+  "build/platform/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+  "build/platform/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib",
+  "build/platform/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib"]
 release = true
