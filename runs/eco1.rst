@@ -123,7 +123,7 @@ nets freed whose own shapes lie within 0.5 um of the violation, the second route
 at 50 after six passes, and that run was stopped too. A second detailed route on the same session does not start from
 the first one's clean state.
 
-Exact patches, a check and guards (E19 to E23)
+Exact patches, a check and guards (E19 to E25)
 ----------------------------------------------
 
 The violation of E18 came from the held shapes, not from the layout. The wire decoder gives a patch's offsets (a DEF
@@ -141,20 +141,54 @@ and three operands) and stops if their count differs from the decoder's.
   ``clknet_leaf_76_clk_regs`` (13 nm by 10 nm, against 20 nm). The router had reported no violation. Its own check
   (``drt::check_drc``), run on the routed database with the wires back on their nets, finds the same one.
 - E21 freed that clock net in a second round, its wire removed and its guides kept. The router then left a short on
-  M2 at 98.53, 36.80 um between the clock net and the held ``_000243_`` after eight passes, so freeing neighbours
-  spreads; the run was stopped.
-- E22 put a guard, the violation's box grown by the 20 nm corner spacing, on the held shapes' net for the second
-  round. The router routed ``net10899`` exactly as before, through the guard, and the check found the same violation;
-  the run was stopped. The router keeps to the held shapes for the rules that it checks, but not to every rule: it
-  missed both the corner spacing and the guard on that net.
+  M2 at 98.53, 36.80 um between the clock net and the held shape of ``_000243_`` after eight passes, and the run was
+  stopped.
+- E22 put a guard, the violation's box grown by the 20 nm corner spacing, on the held shapes' net and routed the touched
+  nets again in the same session. The router routed ``net10899`` exactly as before, through the guard, and the check
+  found the same violation; the run was stopped.
 - E23 put the same guard on a second extra net of its own: the router routed ``net10899`` clear of it (11, 1 and 0
-  violations), and the check found no violation on the touched nets.
+  violations), and the check found no violation on the touched nets. That check ran in the routing session, though,
+  and listed 30,496 violations in its box, three types of them cut at 10,000: in that session it also reports every
+  held wire against its held copy, as shorts that name one net. Run in a session of its own on E23's saved database,
+  the check lists 78 violations in the same box in 45 s on six threads, none on a touched net: end-of-line, corner
+  and metal spacing markers between held nets, whose wires are those of the frozen block, which sign-off's routing
+  check passes.
+- E24, ``make eco1`` in N13's build at commit 81d5f73, was stopped in its first route once E23's check report had
+  been read.
+- E25, ``make eco1`` in N13's build at commit 02db6f6 (rounds in the stage's session, the check in a session of its
+  own), put the guard on a net of its own for its second round, and the router again routed ``net10899`` exactly as in
+  the first round. E23's guard had stood from the session's first route. The router keeps its first view of the
+  block for a later route in the same session: E18's second route, E21's and E22's did not start from the database
+  either. The run was stopped.
 
-The stage now routes in rounds (``route_touched_nets``): hold every routed net, route the touched nets, give the wires
-back, run the router's check over the touched nets' cells with 2 um around them, and, while a touched net breaks a
-rule against a held one, add a guard over that violation on the guard net and route the touched nets again, up to
-three rounds. A violation among touched nets alone, or one left after the last round, stops the stage. The check reads
-the whole block each time, which takes about 5 minutes over the touched nets' box (3 to 160 um by 9 to 43 um, since
-``net10899`` has 40 pins), so a round takes about 11 minutes on seven threads. The check also lists three end-of-line
-keep-out markers on the held ``net9200``, which no touched net shares; they are in the frozen block and sign-off's
-routing check does not flag them.
+The stage now routes in trial rounds (``route_touched_nets`` in ``flow/eco1_hold.tcl``), each in a session of its own
+(``flow/eco1_round.tcl``) started from the placed database that the stage saves: hold every routed net, route the
+touched nets, give the wires and guides back and save the round's database. The router's check then runs on it in
+another session (``flow/eco1_check.tcl``) over the touched nets' cells with 2 um around them (3 to 160 um by 9 to
+43 um, since ``net10899`` has 40 pins). While a touched net breaks a rule against a held one, the next round adds a
+guard over that violation, up to three rounds. Once a round is clean, the stage's own session routes once with that
+round's guards, and its result is checked the same way. A violation among touched nets alone, one left after the
+last round or in the stage's own route, a report that can't be parsed or a type cut at 10,000 stops the stage.
+
+E26, ``make eco1`` in N13's build at commit fb8d2d0 on seven threads, took 23 min 28 s. Its first trial round found
+E20's corner spacing, its second round routed clean with one guard (11, 1 and 0 violations, as every route of the
+touched nets in these trials), and the stage's own route with that guard was clean too::
+
+   eco1: round 1 routed 24 nets with 0 guards, the router left 0 violations and its check finds 1 on them
+   eco1:   Corner Spacing on M3 at 91.4940 35.1650 91.5120 35.1670 um: net10899 clknet_leaf_76_clk_regs
+   eco1: round 1 adds 1 guards
+   eco1: round 2 routed 24 nets with 1 guards, the router left 0 violations and its check finds 0 on them
+   eco1: the stage's route with 1 guards left 0 violations, and its check finds 0 on the touched nets
+   eco1: func mode routed, setup through the new cells 220.0 ps at SS, hold 63.0 ps at FF
+   eco1: wrote build/eco1/flow/6_final.odb, 12 cells added, 3 removed, 24 nets rerouted
+
+``signoff run signoff/vcache_eco1.toml --release`` on E26's build (20 min 33 s at ``-j 6``) passed 30 checks, among them
+``routing`` (7 of 7), ``frozen``, ``goals`` (14 of 14) and ``record`` (19 of 19), and failed ``faults``: the clean copy
+of the project lacked the SS Liberty files that the patch planner reads (``no Liberty for NAND2x1_ASAP7_75t_L``), since
+a copy of a project past 3 GB holds only the built files that a fault names. The fault now names them. Run by hand in
+a copy that holds only the tracked files and the fault's files, the planner passed on the clean netlists in 24 s and
+stopped on the planted register with the fault's text. No release run of the frozen design was made on a build of
+that ``make signoff``, but its clock insertion faults read the hand-off views' SPEF files from ``build/views``, where
+``make signoff`` wrote the ECO's views, and the clock insertion script stops at any warning of the SPEF read, such as
+the ``eco1_net*`` nets that the frozen block lacks. ``make signoff`` now writes the
+frozen views there and the ECO's under ``build/eco1/views``.

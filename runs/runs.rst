@@ -398,3 +398,83 @@ area without fill, taps or macros.
      - 0 (frozen after pass 8, ECO after pass 6)
      - 10,018 frozen; 10,019 ECO
      - frozen SIGNOFF PASS, 30 checks, N12's DEF; ECO SIGNOFF FAIL on nets_rerouted (96 against 30), 29 passed (Run N13)
+   * - E19
+     - ECO stage
+     - 8570aa5 (trial script), on E16's placed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 after pass 3
+     - n/a
+     - touched nets routed with every other net held, patches at their exact offsets; only the touched nets changed (Functional ECO vcache_eco1)
+   * - E20
+     - ECO stage
+     - 8570aa5, make eco1 and eco1-signoff in N13's build
+     - +220.0 through the change (routed)
+     - n/a
+     - +63.0 through the change
+     - n/a
+     - 0 after pass 3
+     - 10,019
+     - 24 nets rerouted; sign-off failed routing alone: corner spacing on M3 against a held clock net that the router did not report (Functional ECO vcache_eco1)
+   * - E21
+     - ECO stage
+     - trial script, on E16's placed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 after pass 8
+     - n/a
+     - the clock net freed in a second round; a short against another held net stayed, stopped (Functional ECO vcache_eco1)
+   * - E22
+     - ECO stage
+     - trial script, on E16's placed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 after pass 3
+     - n/a
+     - guard on the held shapes' net: the route was unchanged and the check found the same violation, stopped (Functional ECO vcache_eco1)
+   * - E23
+     - ECO stage
+     - trial script, on E16's placed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 after pass 3
+     - n/a
+     - guard on a net of its own: the router's check, in a session of its own, finds no violation on the touched nets (Functional ECO vcache_eco1)
+   * - N14
+     - sign-off
+     - 8570aa5, make signoff from a clean checkout beside the lock
+     - 0.0 (frozen, as N13)
+     - 0.0
+     - +6.5 frozen
+     - 0
+     - 0 (frozen after pass 8)
+     - 10,018 frozen
+     - frozen SIGNOFF PASS, 30 checks, DEF byte for byte N13's; stopped in the ECO's sign-off once E20 had shown its routing miss (Run N14)
+   * - E25
+     - ECO stage
+     - 02db6f6, make eco1 in N13's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 after pass 3, each round
+     - n/a
+     - a guard added for a second route in the same session changed nothing; stopped (Functional ECO vcache_eco1)
+   * - E26
+     - ECO stage
+     - fb8d2d0, make eco1 in N13's build
+     - +220.0 through the change (routed)
+     - n/a
+     - +63.0 through the change
+     - n/a
+     - 0 after pass 3, each round
+     - 10,019
+     - trial rounds in sessions of their own: clean with one guard in round 2, and the stage's route with it clean; 24 nets rerouted (Functional ECO vcache_eco1)

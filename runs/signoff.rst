@@ -586,3 +586,17 @@ pins changed, setup +221.1 ps and hold +63.0 ps through the change. The ECO's si
 databases, the hand-off views were built from the ECO's database and read back, and ``make check-views-bad`` failed on
 each of its bad inputs, as it must. The run took 2 h 8 min and ``make signoff`` ended with an error, from the ECO's
 sign-off alone. The ECO is not signed off, so no release run was made, and release 1.1 stays the released revision.
+
+Run N14: make signoff from a clean checkout of 8570aa5, stopped in the ECO's sign-off
+=======================================================================================
+
+Run N14 is ``make signoff`` in a fresh clone of commit 8570aa5 beside the locked limits, without ``--record``; commit
+8570aa5 holds every other routed net while the ECO's touched nets are routed (Functional ECO vcache_eco1 in the ECO
+record). The frozen design repeated N13 once more: the detailed route converged in the same eight passes, its final
+DEF is byte for byte N13's, and of its 92 figures all but the RTL simulation time (2.104 s against 2.072 s) equal N13's.
+Its sign-off ended, 1 h 25 min after the start::
+
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The run was stopped after 1 h 44 min, in the ECO's sign-off, since trial E20 had by then shown the same ECO stage in
+N13's build failing sign-off's routing check, and the stage had changed.
