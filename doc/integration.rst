@@ -12,6 +12,13 @@ The figures in these notes come from run N12, the ``make signoff`` from a clean 
 of run N11 (release 1.0), so the block's figures are N11's as well. Figures that the specification fixes, such as the
 port budgets, name no run.
 
+Release 1.2 (commit 547df15, run N18) is the functional ECO ``vcache_eco1`` on that routed block: 12 cells added and 3
+removed in the window's count, no cell moved, and every register, port, pin and the clock tree unchanged. Its
+hand-off views are built from the ECO's database and read back in run N18 with the least port slack at 82.1 ps of
+setup at SS and 12.1 ps of hold at FF in functional mode, against 82.2 ps and 12.2 ps for release 1.1's database in the
+same run; the other figures below were not measured again on the ECO's database, apart from block timing (+46.4 ps
+setup at SS, +6.5 ps hold at FF) and drop (2.05% on VDD, 2.00% on VSS).
+
 Outline
 -------
 

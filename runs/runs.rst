@@ -478,3 +478,23 @@ area without fill, taps or macros.
      - 0 after pass 3, each round
      - 10,019
      - trial rounds in sessions of their own: clean with one guard in round 2, and the stage's route with it clean; 24 nets rerouted (Functional ECO vcache_eco1)
+   * - N18
+     - sign-off
+     - 547df15, make signoff from a clean checkout beside the lock, frozen design and ECO (release 1.2)
+     - 0.0 (frozen, as N13); ECO +220.0 through the change
+     - 0.0
+     - +6.5 frozen; +6.5 ECO
+     - 0
+     - 0 (frozen after pass 8; ECO clean in round 2 and the stage's route)
+     - 10,018 frozen; 10,019 ECO
+     - frozen SIGNOFF PASS, 30 checks, N13's DEF; ECO SIGNOFF PASS, 30 checks, nets_rerouted 27; 2 h 19 min on 8 threads (Run N18)
+   * - N18 release
+     - release runs
+     - 547df15, on N18's build
+     - as N18
+     - 0.0
+     - as N18
+     - n/a
+     - n/a
+     - as N18
+     - SIGNOFF PASS vcache, 31 checks, 23 of 23 faults (27 min); SIGNOFF PASS vcache_eco1, 31 checks, 1 of 1 fault (17 min) (Release runs of N18's build)

@@ -600,3 +600,40 @@ Its sign-off ended, 1 h 25 min after the start::
 
 The run was stopped after 1 h 44 min, in the ECO's sign-off, since trial E20 had by then shown the same ECO stage in
 N13's build failing sign-off's routing check, and the stage had changed.
+
+Run N18: make signoff from a clean checkout of 547df15 (release 1.2)
+====================================================================
+
+Run N18 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=N18`` in a fresh clone of commit 547df15 beside the locked
+limits, without ``--record``. Runs N15 to N17, at commits 81d5f73, 0fb21ed and fb8d2d0, were stopped before their ECO
+stage when trials showed a change was needed, and decided nothing. N18 took 2 h 19 min. The frozen design repeated
+N13 and N14: its final DEF is byte for byte N13's, and of its 92 figures all but the RTL simulation time equal N13's.
+Its sign-off ended::
+
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its own checks passed and its views, now under ``build/views``, read back. The ECO stage then gave trial E26's route on
+eight threads: round 1 found the corner spacing against ``clknet_leaf_76_clk_regs``, round 2 was clean with one
+guard, and the stage's own route with it was clean; 12 cells added, 3 removed, 24 nets rerouted, setup +220.0 ps and
+hold +63.0 ps through the change. The ECO's sign-off ended::
+
+   SIGNOFF PASS vcache_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``nets_rerouted`` 27 (at most 30), ``frozen`` 7 of 7, ``equiv`` and ``record`` (against E16's rows) passed; setup
++46.4 ps at SS and hold +6.5 ps at FF for the whole block, drop 2.05% on VDD and 2.00% on VSS at 47.06 mW. The ECO's
+own checks passed, its views under ``build/eco1/views`` read back (least port slack 82.1 ps of setup at SS and
+12.1 ps of hold at FF in functional mode), and ``make check-views-bad`` failed on each of its bad inputs, as it must.
+
+Release runs of N18's build
+===========================
+
+``signoff run signoff/vcache.toml --release --out build/signoff/release -j 4``, started once the frozen views existed and
+run beside the ECO stage, took 27 min and ended ``SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna,
+levels`` with 23 of 23 faults caught and ``record`` 19 of 19. ``signoff run signoff/vcache_eco1.toml --release --out
+build/signoff/eco1_release -j 6``, started after the ECO's sign-off, took 17 min and ended::
+
+   PASS  faults       1 of 1 items passed, 27 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vcache_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Commit 547df15 is release 1.2.

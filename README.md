@@ -8,22 +8,25 @@ is one flat level on ASAP7 with M1 to M7 only, at 900 MHz (1.111 ns) at the SS c
 and 14 macros. The specification's planned size is 60,000 cells: the first plan gave about 52,000, and trial synthesis
 at the smallest window depth gave the figure that the limits now hold (run record Window depth from trial synthesis).
 
-**Release 1.1 is commit 22e6e36** (tag `v1.1`). Run N12, `make signoff` from a clean checkout of that commit beside the
-locked limits, ended `SIGNOFF PASS vcache: 30 passed` with `signoff/pending` empty and `lock` and `record` compared,
-built the hand-off views and read them back, and `signoff run signoff/vcache.toml --release` on its build then ended
-`SIGNOFF PASS vcache: 31 passed` with all 23 faults caught. The commits after 22e6e36 add the bench phase
-`window_fill` and the functional ECO `vcache_eco1`, and leave the frozen RTL and every stage that builds the frozen
-database as they were.
+**Release 1.2 is commit 547df15**, the ECO revision of release 1.1. Run N18, `make signoff` from a clean checkout of
+that commit beside the locked limits (`NUM_THREADS=8`, 2 h 19 min), built the frozen design, whose final DEF is byte
+for byte release 1.1's, and ended `SIGNOFF PASS vcache: 30 passed`; it then applied the functional ECO `vcache_eco1`
+to that database and ended `SIGNOFF PASS vcache_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
+with `lock` and `record` compared for both and `signoff/pending` empty. Both databases' own checks passed, and both
+sets of hand-off views read back. `signoff run signoff/vcache.toml --release` on N18's build ended `SIGNOFF PASS vcache:
+31 passed`, with all 23 faults caught, and `signoff run signoff/vcache_eco1.toml --release` on the same build ended
+`SIGNOFF PASS vcache_eco1: 31 passed; not applicable: antenna, rebuilt, levels`, with its fault caught. Tags are
+local: `git tag -a v1.2 547df15` marks the release where they are lost.
 
-Release 1.1 changes the hand-off views alone. Each mode at each corner now has a late and an early Liberty model, so a
-top times hold at the block's outputs with the shortest clock-to-output delay. The models' arcs are measured under the
-block's own derates, so that a top's 5% brings them back to the block's flat figures; the SRAMs' 10% is among them but
-changes no arc, since no port path passes through a macro. Each mode at
-each corner also has its own standalone SDC, counted from that corner's mean clock arrival. The read-back now holds
-output hold, compares the models with flat timing under the block's derates, and fails on any port that misses against
-its corner's SDC. The routed database is equal to release 1.0's: the final DEF of N12 is byte for byte N11's, and all 89
-sign-off figures but the RTL simulation time are the same.
+Release 1.2 changes the window (specification, Window) and nothing else. A blocked assembly now sees 95 or 96 indices
+ahead of it once the index input stops, and 96 when the count is even as it stops, where release 1.1 saw 93 to 96.
+The change is the ECO on release 1.1's routed block: 12 cells added and 3 removed in the window's count, no cell
+moved, and 24 nets rerouted (27 by sign-off's count of changed nets) with every other wire held where it was. Ports,
+pins, outline, clock tree and every register are release 1.1's, so the pin order and the integration notes stand; the
+hand-off views of release 1.2 are built from the ECO's database, under `build/eco1/views`.
 
+Release 1.1 was commit 22e6e36 (tag `v1.1`, run N12 and its release run); it changed the hand-off views alone, to a late
+and an early Liberty model and a standalone SDC for each mode at each corner.
 Release 1.0 was commit 513a082 (tag `v1.0`, run N11 and its release run).
 
 ![vcache layout](runs/layout.png)
@@ -67,7 +70,8 @@ figures, before it.
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults` |
 | Release run | SIGNOFF PASS with `--release` | `SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels`, 23 of 23 faults caught |
 
-The track and IR report of the run is `runs/track_ir.txt`, written by `scripts/track_ir_report.py`.
+The track and IR report of release 1.2 (the ECO's database in run N18) is `runs/track_ir.txt`, written by
+`scripts/track_ir_report.py`.
 
 ## RTL freeze
 
@@ -77,29 +81,34 @@ die (42,633.4 um2, 5:1) with a 459.540 x 90.180 um core. The die and core are fi
 derived once in the specification (Floorplan) from the frozen netlist, so an ECO cannot move them. A later RTL change
 needs a reason from a report, a review row or a failing test, and the commit that makes it names that reason.
 
-## Functional ECO vcache_eco1 (open)
+## Functional ECO vcache_eco1 (release 1.2)
 
-The ECO `vcache_eco1` lets the window fill to its depth (specification, Window) on the released routed block. Its RTL
-and bench changes are `eco/vcache_eco1.patch`, which make applies to a copy; `flow/eco1.tcl` applies the patch that
-`scripts/eco_patch.py` plans and proves with z3 to the frozen `6_final.odb`, and `signoff/vcache_eco1.toml` signs it off
-with the same limits, a `[frozen]` table and its own goals. `make signoff` builds the frozen design and then the ECO,
-and `make signoff-frozen` the frozen design alone. It is not signed off: the detailed router reroutes neighbours of the
-new wires, clock trunks among them, so `nets_rerouted` misses its goal. Release 1.2 therefore does not exist yet. The
-figures come from run N13, `make signoff` from a clean checkout of commit 304524b, which built the frozen design
-(byte for byte release 1.1's database) and then the ECO on it; trial E16 had given the ECO the same figures (sign-off
-record, Run N13; run record Functional ECO vcache_eco1).
+The ECO `vcache_eco1` lets the window fill to its depth (specification, Window) on release 1.1's routed block. Its RTL
+and bench changes are `eco/vcache_eco1.patch`, which make applies to a copy. `scripts/eco_patch.py` plans the patch on
+the frozen netlist and proves it with z3; `flow/eco1.tcl` applies it to the frozen `6_final.odb`, places the new cells
+with every other cell locked, and routes the touched nets with every other routed net held in place, in trial rounds
+of their own that the router's own check judges, with a guard wherever a new wire came too close to a held one
+(`flow/eco1_hold.tcl`, `flow/eco1_round.tcl`, `flow/eco1_check.tcl`). `signoff/vcache_eco1.toml` signs it off with the
+same limits, a `[frozen]` table and its own goals. The run record Functional ECO vcache_eco1 holds trials E14 to E26.
 
-| Figure | Goal | Frozen (run N13, 304524b) | ECO (run N13, 304524b) |
+To build either design: `make signoff` builds and signs off the frozen design and then the ECO from a clean checkout;
+`make signoff-frozen` builds and signs off the frozen design alone (release 1.1's database); `make eco1` and `make
+eco1-signoff` build and sign off the ECO once the frozen database exists.
+
+| Figure | Goal | Frozen (run N18, 547df15) | ECO (run N18, 547df15) |
 |---|---|---|---|
 | `bench_min_lookahead` | at least 95 | 93 | 95 |
 | `cells_added`, `cells_removed`, `cells_moved` | at most 20, 3, 0 | n/a | 12, 3, 0 |
-| `nets_rerouted` | at most 30 | n/a | 96, missed |
+| `nets_rerouted` | at most 30 | n/a | 27 (the stage rerouted 24 nets whose pins changed) |
 | `[frozen]` ports, pins, pin order, outline, clock tree, placement | no change | n/a | no change (3 removed cells listed) |
 | equivalence with the patched copy's netlist | pass | pass (frozen RTL) | pass |
-| setup at SS, hold at FF | not negative, hold at least 6 ps | +47.1 ps, +6.5 ps | +47.2 ps, +6.4 ps |
-| setup and hold through the change (`window_space`) | | +442.2 ps, +58.9 ps | +221.1 ps, +63.0 ps |
+| setup at SS, hold at FF | not negative, hold at least 6 ps | +47.1 ps, +6.5 ps | +46.4 ps, +6.5 ps |
+| setup and hold through the change (`window_space`) | | +442.2 ps, +58.9 ps | +220.0 ps, +63.0 ps |
+| routing, DRC | no violation | 0, 0 | 0, 0 |
 | drop on VDD and VSS | at most 2.5% | 2.04%, 1.99% at 46.85 mW | 2.05%, 2.00% at 47.06 mW |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed` | `SIGNOFF FAIL vcache_eco1: 29 passed; failed: goals` |
+| hand-off views | read back | least port slack 82.2 ps setup at SS, 12.2 ps hold at FF (func) | 82.1 ps, 12.1 ps |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 30 passed` | `SIGNOFF PASS vcache_eco1: 30 passed` |
+| release run | SIGNOFF PASS with `--release` | `SIGNOFF PASS vcache: 31 passed`, 23 of 23 faults | `SIGNOFF PASS vcache_eco1: 31 passed`, 1 of 1 fault |
 
 ## What is closed and what is open
 
@@ -119,11 +128,8 @@ E13, runs N10 to N12):
 - The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
   `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
 
-Open: nothing is on the pending list, and no check of release 1.1's sign-off or release run failed. The ECO
-`vcache_eco1` is open, as above: its sign-off fails the goal `nets_rerouted` (96 against 30), and no release run has
-taken it. Its own checks (scan shift, unknown outputs after reset, floorplan and scan targets, Vt mix, track and IR)
-passed on its database in run N13, and the hand-off views built from it read back. Routing the touched nets with every
-other wire held (trial E18) changed no other net but left one spacing violation that needs a neighbour to move. What the checks leave out, and the weaknesses
+Open: nothing is on the pending list, and no check of either sign-off of run N18 or of either release run on its
+build failed. What the checks leave out, and the weaknesses
 that are known, follow.
 
 What sign-off's own notes in run N12 say it left out or estimated:
@@ -138,14 +144,19 @@ What sign-off's own notes in run N12 say it left out or estimated:
   `scan_shift` script on the final netlist instead.
 - Power activity comes from a simulation without cell delays, so glitch power is left out.
 
-Known weaknesses, not fixed in release 1.1:
+Known weaknesses, not fixed in release 1.2:
 
-- The window stops the index input once its held and reserved entries pass `WINDOW_DEPTH - 4`, so a blocked assembly sees
-  93 to 96 indices ahead of it, not always 96. The functional ECO `vcache_eco1` (`eco/vcache_eco1.patch`, specification
-  section Window) gives 95 or 96 once the window's stop halts the input, and 96 when the count is even as it stops. It
-  asserts that held and reserved entries never exceed `WINDOW_DEPTH`. The ECO is written and runs on the released
-  database, but it is not signed off (Functional ECO vcache_eco1, below), so the released database keeps the frozen
-  window.
+- The window admits a pair whenever it has two free places. Where an odd entry (a marker, or a pair with one index
+  kept) leaves one place that a pair can't use, that place stays empty as the input stops, so a blocked assembly sees
+  95 rather than 96 indices ahead of it (specification, Window). Release 1.1's frozen database, which `make
+  signoff-frozen` still builds, sees 93 to 96.
+- The detailed router does not keep to every rule against the held wires of the ECO's route: in trial E20 it left a
+  corner spacing on M3 against a held clock net and reported none. The ECO stage therefore judges each route with the
+  router's own check in a session of its own, and catches only what that check sees before sign-off does. The check
+  lists 78 markers between held nets in the touched nets' box, on the frozen block's own wires, which sign-off's
+  routing check passes; the stage counts only markers that name a touched net.
+- The router keeps its first view of the block within a session, so each trial round of the ECO's route runs in a
+  session of its own, and the stage's own route repeats the clean round (about 6 more minutes).
 - A read can wait longer than one clock for its bank only while return beats collide on its half; the credit hold bounds
   it at `RET_CREDITS + 2` clocks. The bench checks a bound, not the exact clock.
 - Some bench phases are tuned to the present timing. `batch_sizes` expects full batches in its steady regions, which
@@ -196,7 +207,7 @@ and the signoff function checks of the ECO `vcache_eco1` on its patched copy.
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the frozen design's whole flow from a clean checkout, its sign-off and own checks, then the ECO `vcache_eco1` on its database with the ECO's sign-off and own checks, and the hand-off views from the ECO's database with their read-back on bad inputs (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N12` names the run in the track and IR reports) |
+| `make signoff` | the frozen design's whole flow from a clean checkout, its sign-off, own checks and hand-off views (under `build/views`, which its release faults read), then the ECO `vcache_eco1` on its database with the ECO's sign-off and own checks, and the hand-off views from the ECO's database under `build/eco1/views` with their read-back on bad inputs (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N18` names the run in the track and IR reports; 2 h 40 min on 8 threads in run N18) |
 | `make signoff-frozen` | the frozen design alone, as `make signoff` ran it for release 1.1: its sign-off, own checks, hand-off views and their read-back on bad inputs (1 h 30 min on 8 threads in run N12) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
@@ -206,8 +217,8 @@ and the signoff function checks of the ECO `vcache_eco1` on its patched copy.
 | `make bench` | the bench's twelve runs and the window depth runs without the signoff command |
 | `make model` | the Murphi models of the slot protocol (outside CI, about ten minutes) |
 | `make eco-source`, `make eco-bench` | a copy of the frozen sources under `build/eco1/src` with `eco/vcache_eco1.patch` applied, and the bench's twelve runs and the window depth runs on that copy |
-| `make eco-synth`, `make eco1-groute`, `make eco1` | the patched copy's synthesis; the ECO stage on the frozen `6_final.odb` up to its incremental global route, with the timing through the change; the whole stage to the ECO's database, DEF and GDS under `build/eco1/flow` (15 min on 6 threads in trial E16) |
-| `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | the ECO's sign-off (`signoff/vcache_eco1.toml`), its own checks, and the hand-off views from its database |
+| `make eco-synth`, `make eco1-groute`, `make eco1` | the patched copy's synthesis; the ECO stage on the frozen `6_final.odb` up to its incremental global route, with the timing through the change; the whole stage to the ECO's database, DEF and GDS under `build/eco1/flow`, its detailed route in trial rounds (23 min on 7 threads in trial E26) |
+| `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | the ECO's sign-off (`signoff/vcache_eco1.toml`), its own checks, and the hand-off views from its database under `build/eco1/views` |
 | `make picture` | the layout picture of the latest placed checkpoint (`PICTURE_ODB` names another) |
 
 `build/` holds every result and is never committed. `NUM_THREADS` (default 8) sets the thread count of every tool run.
@@ -237,4 +248,4 @@ time. Signoff copies only `report.json` out of a sign-off run's folder, so no fa
 | `signoff/` | the sign-off configurations of the block and of the ECO `vcache_eco1`, the locked limits and the open items |
 | `doc/` | the specification, the interface, integration notes and the design review |
 | `eco/` | the RTL and bench changes of each functional ECO, as a patch that make applies to a copy |
-| `runs/` | the run table, run records, the layout picture and the track and IR report of release 1.1 (`runs/track_ir.txt`) |
+| `runs/` | the run table, run records, the layout picture and the track and IR report of release 1.2, the ECO's database in run N18 (`runs/track_ir.txt`) |
