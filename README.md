@@ -207,7 +207,7 @@ and the signoff function checks of the ECO `vcache_eco1` on its patched copy.
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | the frozen design's whole flow from a clean checkout, its sign-off, own checks and hand-off views (under `build/views`, which its release faults read), then the ECO `vcache_eco1` on its database with the ECO's sign-off and own checks, and the hand-off views from the ECO's database under `build/eco1/views` with their read-back on bad inputs (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N18` names the run in the track and IR reports; 2 h 40 min on 8 threads in run N18) |
+| `make signoff` | the frozen design's whole flow from a clean checkout, its sign-off, own checks and hand-off views (under `build/views`, which its release faults read), then the ECO `vcache_eco1` on its database with the ECO's sign-off and own checks, and the hand-off views from the ECO's database under `build/eco1/views` with their read-back on bad inputs (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N18` names the run in the track and IR reports; 2 h 19 min on 8 threads in run N18) |
 | `make signoff-frozen` | the frozen design alone, as `make signoff` ran it for release 1.1: its sign-off, own checks, hand-off views and their read-back on bad inputs (1 h 30 min on 8 threads in run N12) |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
