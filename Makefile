@@ -96,7 +96,7 @@ $(eval $(call stage,3_place,flow/place.tcl,$(FLOW_DIR)/3_gplace.odb flow/place.t
 $(eval $(call stage,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/path_classes.tcl flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC),$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks))
 $(eval $(call stage,5_groute,flow/groute.tcl,$(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/path_classes.tcl flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC),$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing))
 $(eval $(call stage,5_route,flow/route.tcl,$(FLOW_DIR)/5_groute.odb flow/route.tcl,$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing+detailed-route))
-$(eval $(call stage,5_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC),$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing+detailed-route+eco))
+$(eval $(call stage,5_eco,flow/eco.tcl,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/clock_leaves.tcl flow/extract.tcl flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC),$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing+detailed-route+eco))
 $(eval $(call stage,6_final,flow/finish.tcl,$(FLOW_DIR)/5_eco.odb flow/finish.tcl $(SDC_FILE),$(FLOORPLAN_SECTIONS)+scan+power+placement+clocks+routing))
 
 # GDS from the final DEF, with the kit's cell layouts
@@ -454,15 +454,22 @@ $(GRADE_STAGES): grade-%: grade-source
 # Sign-off of the grade, its own checks on its database and its hand-off views under $(GRADE)/views
 # The track and IR report gives the drop with the macros' analysis power scaled from 900 MHz to 1.0 GHz
 # (specification, Timing budget at 1.0 GHz), beside sign-off's figure at the specification's power.
+# The macros' analysis power scaled from the specification's 900 MHz to 1.0 GHz
+GRADE_SCALED_MW := --scaled-macro-mw fakeram_256x128=3.11 --scaled-macro-mw fakeregfile_128x64=1.22
 GRADE_SIGNOFF_VARS := SIGNOFF_NAME=vcache_1ghz CHECKS_DIR=$(GRADE)/checks \
-  TRACK_IR_ARGS="--scaled-macro-mw fakeram_256x128=3.11 --scaled-macro-mw fakeregfile_128x64=1.22 --target signoff-1ghz"
+  TRACK_IR_ARGS="$(GRADE_SCALED_MW) --scaled-signoff $(CI_OUT)/vcache_1ghz_scaled/report.json --target signoff-1ghz"
 
 .PHONY: grade-signoff grade-checks grade-views signoff-1ghz
 
 grade-signoff: grade-gds
 	signoff run signoff/vcache_1ghz.toml --out $(CI_OUT)/vcache_1ghz -j $(GRADE_THREADS) $(SIGNOFF_ARGS)
 
+# The drop at the scaled macro power is signoff's own IR check, run on the grade's database from a configuration
+# that is the grade's with the macros' power scaled (scripts/scaled_power_config.py); the track and IR report reads it
 grade-checks: grade-gds
+	python3 scripts/scaled_power_config.py --config signoff/vcache_1ghz.toml --name vcache_1ghz_scaled \
+	  $(GRADE_SCALED_MW) --out $(GRADE)/vcache_1ghz_scaled.toml
+	signoff run $(GRADE)/vcache_1ghz_scaled.toml --only ir --out $(CI_OUT)/vcache_1ghz_scaled -j $(GRADE_THREADS)
 	$(GRADE_MAKE) $(GRADE_SIGNOFF_VARS) signoff-checks
 
 grade-views: grade-gds

@@ -1,6 +1,7 @@
 # Timing repair on the routed block
 source flow/load.tcl
 source flow/corners.tcl
+source flow/clock_leaves.tcl
 read_stage_corners 5_route
 set ::clock_tree_built 1
 read_mode_constraints
@@ -310,11 +311,27 @@ set hold_rounds 0
 set misses [hold_misses]
 puts "eco: [llength [dict get $misses func]] and [llength [dict get $misses shift]] endpoints (functional, shift)\
   below $eco_hold_target_ps ps of hold slack after the swaps"
-while {$eco_insert_delay_cells && [llength [concat {*}[dict values $misses]]] > 0 && $hold_rounds < $eco_hold_rounds} {
+
+# Clock leaves to split in the first round (flow/clock_leaves.tcl), found in functional mode with the routed wires
+set leaves [dict create]
+if {$eco_clock_leaf_slew_ps > 0} {
+  set leaves [slow_clock_leaves $eco_clock_leaf_slew_ps]
+  puts "eco: [dict size $leaves] clock leaves with a register clock pin over $eco_clock_leaf_slew_ps ps of slew"
+}
+set leaves_split 0
+while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] > 0 || [dict size $leaves] > 0) &&
+       $hold_rounds < $eco_hold_rounds} {
   incr hold_rounds
   remove_fillers
   set pins_before [net_pins $block]
   global_route -start_incremental
+  dict for {name slew} $leaves {
+    puts "eco: round $hold_rounds, clock leaf $name at [format %.1f $slew] ps"
+    if {[split_clock_leaf $block $name eco_clock_leaf_$leaves_split]} {
+      incr leaves_split
+    }
+  }
+  set leaves [dict create]
 
   # Read the functional setup budget of every miss, then repair each mode's misses in that mode
   set budgets [dict create]
@@ -423,6 +440,7 @@ dict set values hold_worst_before_repair_ps [dict get $start hold_worst_ps]
 dict set values slew_violations_before_repair [dict get $start slew_violations]
 dict set values cells_swapped_to_rvt [llength $hold_swaps]
 dict set values delay_cells_inserted [llength $inserted]
+dict set values clock_leaves_split $leaves_split
 dict set values hold_rounds $hold_rounds
 dict set values hold_endpoints_short [llength $short]
 dict set values cells_swapped_to_slvt $swapped

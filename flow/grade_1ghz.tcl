@@ -17,3 +17,8 @@ set post_hold_setup_repair 1
 # routing
 # position_data[63], a ret_data register 29 ps before the mean clock arrival, bounded ret_valid's setup in trial G1
 set port_skew_target_ps 15
+
+# eco
+# A lookup way's clock leaf, routed as one chain on M3, reached 72.8 ps of clock-pin slew at the typical corner in
+# trial G2 (sign-off's limit is 60); its pins read 76.1 ps at SS
+set eco_clock_leaf_slew_ps 55

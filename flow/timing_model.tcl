@@ -73,26 +73,48 @@ proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
-# Measure the ports with the block's own derates, then the outputs without them
+# Measure the ports with the block's own derates, then the outputs without them, at no load and at their own
 set derated [port_slacks [concat $inputs $outputs]]
 unset_timing_derate
 set nominal [port_slacks $outputs]
 
+# The raw tables' slope in load is the driver's alone. Behind a long port wire the wire's resistance adds more for
+# each fF at the pin: launch_last's buffer stood 84 um from its pin in trial G2, and its model read 5.4 ps early at
+# the standalone constraints' 4 fF at FF. So the outputs are timed again at those loads, with the wires read again (a
+# load set after the first timing is timed wrongly until then), and the difference that the load makes corrects
+# each table's slope at the port's own load.
+set loads [dict create]
+foreach line [lsearch -all -inline -regexp $lines {^\s*set_load\M}] {
+  if {![regexp {^\s*set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]\s*$} $line -> load port]} {
+    error "timing model: unparsed load in $views_dir/$name.sdc: $line"
+  }
+  set_load -pin_load $load [get_ports $port]
+  dict set loads $port $load
+}
+read_spef $views_dir/vcache_$corner.spef
+set loaded [port_slacks $outputs]
+
 # Find each arc's value for the top
 # Check arcs take the derated margins as they are, since a top's derate leaves checks alone. Delay arcs are the
 # derated delays divided by the top's derate, which carries the SRAMs' extra 5% each way into them. The raw
-# output tables are shifted by the difference at the port's own load, so their slope stays OpenSTA's.
+# output tables are shifted by the difference at no load, and by what the port's own load adds in timing beyond
+# what it adds in the table, so that their slope stays OpenSTA's and their value at that load is the timing's.
 set arcs {}
 dict for {port slacks} $derated {
   foreach rf {rise fall} {
     set max [dict get $slacks slack_max_$rf]
     set min [dict get $slacks slack_min_$rf]
     if {[dict exists $nominal $port]} {
+      if {![dict exists $loads $port]} {
+        error "timing model: no load for output $port in $views_dir/$name.sdc"
+      }
       set nominal_max [dict get $nominal $port slack_max_$rf]
-      if {[finite $max] && [finite $min] && [finite $nominal_max]} {
+      set loaded_max [dict get $loaded $port slack_max_$rf]
+      if {[finite $max] && [finite $min] && [finite $nominal_max] && [finite $loaded_max]} {
         set longest [expr {$period - $nominal_max}]
         dict set arcs $port rising_edge $rf late [expr {($period - $max) / $top_late - $longest}]
         dict set arcs $port rising_edge $rf early [expr {$min / $top_early - $longest}]
+        dict set arcs $port rising_edge $rf load_delay [expr {$nominal_max - $loaded_max}]
       }
     } else {
       if {[finite $max]} {
@@ -110,10 +132,27 @@ dict for {port slacks} $derated {
 set handle [open $raw]
 set text [read $handle]
 close $handle
-proc rewrite {text arcs side} {
+# A table's value at a load, linear between its points and beyond its ends
+proc table_at {index values load} {
+  set index [lmap value [split $index ,] {string trim $value}]
+  set values [lmap value [split $values ,] {string trim $value}]
+  if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+    error "timing model: a clock-to-output table of [llength $values] values on [llength $index] loads"
+  }
+  set segment 0
+  while {$segment < [llength $index] - 2 && $load > [lindex $index [expr {$segment + 1}]]} {
+    incr segment
+  }
+  lassign [lrange $index $segment [expr {$segment + 1}]] x0 x1
+  lassign [lrange $values $segment [expr {$segment + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc rewrite {text arcs side loads} {
   set pin ""
   set type ""
   set table ""
+  set index ""
   set used {}
   set written {}
   foreach line [split $text \n] {
@@ -121,8 +160,10 @@ proc rewrite {text arcs side} {
       set type ""
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
+      set index ""
     } elseif {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
       set table ""
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
     } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
       set rf [expr {$table in {cell_rise rise_constraint} ? "rise" : "fall"}]
       if {$type in {setup_rising hold_rising}} {
@@ -135,7 +176,12 @@ proc rewrite {text arcs side} {
         if {![dict exists $arcs $pin $type $rf]} {
           error "timing model: no measured clock-to-output delay $rf at $pin"
         }
-        set shift [dict get $arcs $pin $type $rf $side]
+        if {$index eq "" || ![dict exists $loads $pin]} {
+          error "timing model: no load index or no load for the clock-to-output table $rf at $pin"
+        }
+        set table_load_delay [expr {[table_at $index $values [dict get $loads $pin]] - [table_at $index $values 0]}]
+        set shift [expr {[dict get $arcs $pin $type $rf $side] + [dict get $arcs $pin $type $rf load_delay] \
+                           - $table_load_delay}]
         set shifted {}
         foreach value [split $values ,] {
           lappend shifted [format %.5f [expr {$value + $shift}]]
@@ -158,8 +204,8 @@ proc rewrite {text arcs side} {
   }
   return [join $written \n]
 }
-set late_text [rewrite $text $arcs late]
-set early_text [rewrite $text $arcs early]
+set late_text [rewrite $text $arcs late $loads]
+set early_text [rewrite $text $arcs early $loads]
 regsub {^library \(([^)]*)\)} $early_text {library (\1_early)} early_text
 
 # Write the late and the early model

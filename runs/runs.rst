@@ -498,6 +498,16 @@ area without fill, taps or macros.
      - n/a
      - as N18
      - SIGNOFF PASS vcache, 31 checks, 23 of 23 faults (27 min); SIGNOFF PASS vcache_eco1, 31 checks, 1 of 1 fault (17 min) (Release runs of N18's build)
+   * - N19
+     - routed
+     - release 1.2's frozen design rebuilt on this machine by the flow of the commits before 10b4e31
+     - 0.0 (as N12)
+     - 0.0
+     - +6.5 (as N12)
+     - 0
+     - 0
+     - 10,018
+     - frozen SIGNOFF PASS, 30 checks, 46.85 mW, drop 2.04%, as N12; final DEF sha256 cda0b22bb41faaa6d3c5f09af0a885d5be3507dcefcbebb7cf166358c259a9fe, the figure that release 1.3's frozen build is compared with
    * - G1
      - global route
      - 48e3054

@@ -20,8 +20,9 @@ if {[info exists ::env(VIEWS_EARLY_LIBRARY)]} {
 
 # Largest amount in ps by which the model's slack at a port may exceed the flat slack
 # Input checks are single numbers and match to rounding. Output tables treat the wire to the pin as a lumped
-# load, which leaves the model up to 3.3 ps early on the longest port wires. The faults that a model can carry
-# are larger: derates on one side only made 37 ps, and a port load counted twice 12.6 ps. 5 ps lies between
+# load, which left the model up to 5.4 ps early on the longest port wire (trial G2, at FF) until flow/timing_model.tcl
+# corrected each table at the port's own load; the same database then read within 0.9 ps. The faults that a model
+# can carry are larger: derates on one side only made 37 ps, and a port load counted twice 12.6 ps. 5 ps lies between
 # the two and stays under the hold uncertainty of 8 ps. A model more pessimistic than flat timing passes.
 set tolerance_ps 5.0
 

@@ -63,20 +63,19 @@ def read_layers(path):
     return rows
 
 
-def read_signoff(path):
+def read_report(path):
     try:
-        report = json.load(open(path))
+        return json.load(open(path))
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
-    figures = report.get("figures", {})
-    missing = [name for name, _ in POWER_FIGURES + [("ir_drop_pct", "")] if name not in figures]
-    if missing:
-        fail(f"{path} has no figure {', '.join(missing)}; the power and IR checks did not run")
-    checks = report.get("checks", {})
-    verdicts = {name: checks.get(name, {}).get("status", "not run") for name in ("power", "ir")}
 
-    # Take each net's drop from its own item of the IR check
-    items = {item.get("name"): item for item in checks.get("ir", {}).get("items", [])}
+
+def read_drops(report, path):
+    """Each supply net's drop from its own item of a report's IR check"""
+    figures = report.get("figures", {})
+    if "ir_drop_pct" not in figures:
+        fail(f"{path} has no figure ir_drop_pct; the IR check did not run")
+    items = {item.get("name"): item for item in report.get("checks", {}).get("ir", {}).get("items", [])}
     drops = {}
     for net in SUPPLY_NETS:
         item = items.get(f"drop/{net}")
@@ -91,11 +90,40 @@ def read_signoff(path):
     worst = max(drop["pct"] for drop in drops.values())
     if abs(worst - float(figures["ir_drop_pct"])) > 0.001:
         fail(f"{path}: figure ir_drop_pct {figures['ir_drop_pct']} is not the worse net's drop {worst}")
+    return drops
+
+
+def read_signoff(path):
+    report = read_report(path)
+    figures = report.get("figures", {})
+    missing = [name for name, _ in POWER_FIGURES + [("ir_drop_pct", "")] if name not in figures]
+    if missing:
+        fail(f"{path} has no figure {', '.join(missing)}; the power and IR checks did not run")
+    checks = report.get("checks", {})
+    verdicts = {name: checks.get(name, {}).get("status", "not run") for name in ("power", "ir")}
+    drops = read_drops(report, path)
 
     # The drop of each net comes from the whole block's power
     for net in SUPPLY_NETS:
         drops[net]["power_mw"] = float(figures["power_mw"])
-    return figures, verdicts, drops
+    return figures, verdicts, drops, report
+
+
+def read_scaled_signoff(path, main_report, main_path):
+    """The drops of signoff's IR check on the same database with the macros' power scaled"""
+    report = read_report(path)
+    name, main_name = report.get("name"), main_report.get("name")
+    if name == main_name:
+        fail(f"{path} is a run of {name} itself, not of a configuration with the macros' power scaled")
+    status = report.get("checks", {}).get("ir", {}).get("status")
+    if status not in ("pass", "fail"):
+        fail(f"the IR check in {path} did not run (status {status})")
+    databases = {key: value for key, value in report.get("inputs", {}).items() if key.endswith(".odb")}
+    main_databases = {key: value for key, value in main_report.get("inputs", {}).items() if key.endswith(".odb")}
+    if not databases or databases != main_databases:
+        fail(f"{path} and {main_path} did not read the same database ({databases or 'none'} against "
+             f"{main_databases or 'none'})")
+    return name, read_drops(report, path)
 
 
 def read_scaled_power(settings, limits, path):
@@ -133,7 +161,12 @@ def main():
     parser.add_argument("--scaled-macro-mw", action="append", metavar="NAME=MW",
                         help="a macro's power scaled to the run's clock, for a drop bound beside signoff's own; "
                              "repeat for each macro")
+    parser.add_argument("--scaled-signoff", metavar="REPORT",
+                        help="report.json of signoff's IR check on the same database with the macros' power given "
+                             "by --scaled-macro-mw, whose drops replace the bound")
     args = parser.parse_args()
+    if args.scaled_signoff and not args.scaled_macro_mw:
+        fail("--scaled-signoff needs the --scaled-macro-mw figures that its configuration used")
 
     print(f"track_ir_report: reading {args.straps}, {args.layers} and {args.signoff}")
     straps = read_straps(args.straps)
@@ -144,7 +177,10 @@ def main():
     except (OSError, KeyError, ValueError) as error:
         fail(f"no ir_drop_pct limit in {args.limits}: {error}")
     scaled = read_scaled_power(args.scaled_macro_mw, limits, args.limits) if args.scaled_macro_mw else None
-    figures, verdicts, drops = read_signoff(args.signoff)
+    figures, verdicts, drops, report = read_signoff(args.signoff)
+    exact = None
+    if args.scaled_signoff:
+        exact_name, exact = read_scaled_signoff(args.scaled_signoff, report, args.signoff)
 
     # Scale the macro power
     if scaled:
@@ -187,7 +223,13 @@ def main():
         drop = drops[net]
         result = "pass" if drop["pct"] <= ir_limit else "FAIL"
         bound_column = ""
-        if scaled:
+        if exact:
+            scaled_drop = exact[net]["pct"]
+            bound_column = f" {scaled_drop:>16.2f}"
+            if scaled_drop > ir_limit:
+                result = "FAIL"
+                over.append(f"{net} drop {scaled_drop:.2f}% at the scaled macro power is over the {ir_limit}% limit")
+        elif scaled:
             bound = drop["pct"] * factor
             bound_column = f" {bound:>16.2f}"
             if bound > ir_limit:
@@ -197,8 +239,20 @@ def main():
         lines.append(f"{net:4} {drop['pct']:>7.2f} {drop['mv']:>8.1f}{bound_column} {ir_limit:>8.1f} "
                      f"{drop['power_mw']:>9.1f}  {result:6}  {drop['place']}")
 
-    # Explain the bound and the central estimate
-    if scaled:
+    # Explain the scaled figure: signoff's own drop at the scaled power, or else a bound and a central estimate
+    if exact:
+        powers = ", ".join(f"{name} {scaled_mw:.2f} mW in place of {analysis_mw:.2f}"
+                           for name, (analysis_mw, scaled_mw) in sorted(scaled.items()))
+        places = ", ".join(f"{net} at {exact[net]['place']}" for net in SUPPLY_NETS)
+        lines += [""]
+        lines += textwrap.wrap(
+            "Drop % is signoff's own figure, with each macro at the specification's analysis power. Scaled macros % "
+            f"is signoff's IR check run on the same database by configuration {exact_name}, which is this one with "
+            f"each macro at the scaled power given to this report ({powers}); its worst points: {places}. The "
+            "cells' power is the same in both, since signoff times and powers the cells at the run's own period. "
+            "Result judges both figures against the limit.",
+            115)
+    elif scaled:
         powers = ", ".join(f"{name} {scaled_mw:.2f} mW in place of {analysis_mw:.2f}"
                            for name, (analysis_mw, scaled_mw) in sorted(scaled.items()))
         estimates = ", ".join(f"{net} {drops[net]['pct'] * central:.2f}%" for net in SUPPLY_NETS)

@@ -116,3 +116,12 @@ build = '''sed -i 's/1.2 % (at most 2.5), 8.4 mV/2.3 % (at most 2.5), 16.1 mV/; 
 command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --scaled-macro-mw fakeram_256x128=3.11 --scaled-macro-mw fakeregfile_128x64=1.22 --out build/track_ir_case.txt"
 says = "VSS drop bound 2.55% at the scaled macro power is over the 2.5% limit"
 release = true
+
+# The grade's figure: signoff's own IR check on the same database with the macros at the scaled power (make
+# grade-checks runs it from a configuration that scripts/scaled_power_config.py writes), here a VSS drop over the limit
+[[fault]]
+name = "track_ir_scaled_run_over_limit"
+build = '''sed -i 's/1.3 % (at most 2.5), 9.1 mV/2.6 % (at most 2.5), 18.2 mV/; s/"ir_drop_pct": 1.3, "ir_drop_mv": 9.1/"ir_drop_pct": 2.6, "ir_drop_mv": 18.2/' tests/cases/track_ir_scaled/report.json'''
+command = "python3 scripts/track_ir_report.py --straps tests/cases/track_ir_straps.txt --layers tests/cases/track_ir_layers.txt --signoff tests/cases/track_ir_signoff/report.json --limits signoff/vcache.limits.toml --run T1 --commit 0000000 --scaled-macro-mw fakeram_256x128=3.11 --scaled-macro-mw fakeregfile_128x64=1.22 --scaled-signoff tests/cases/track_ir_scaled/report.json --out build/track_ir_case.txt"
+says = "VSS drop 2.60% at the scaled macro power is over the 2.5% limit"
+release = true

@@ -83,8 +83,33 @@ sed 's/1.2 % (at most 2.5), 8.4 mV/2.3 % (at most 2.5), 16.1 mV/; s/"ir_drop_pct
 expect_failure "a VSS drop within the limit that the scaled macros take over it" "$work/straps.txt" "$work/layers.txt" \
   "$work/near_vss" "at the scaled macro power is over the 2.5% limit" "${scaled[@]}"
 
+# Take the drop at the scaled macro power from signoff's own run of a configuration with that power
+cp -r tests/cases/track_ir_scaled "$work/scaled"
+exact=("${scaled[@]}" --scaled-signoff "$work/scaled/report.json")
+echo "track_ir_bad: running scripts/track_ir_report.py on good inputs with signoff's drop at the scaled power"
+if ! run_report "$work/straps.txt" "$work/layers.txt" "$work/good" "${exact[@]}"; then
+  sed 's/^/    /' "$work/check.log"
+  echo "track_ir_bad: FAIL: the report failed on good inputs with signoff's drop at the scaled power"
+  exit 1
+fi
+for case in scaled_high scaled_other; do
+  cp -r "$work/scaled" "$work/$case"
+done
+sed 's/1.3 % (at most 2.5), 9.1 mV/2.6 % (at most 2.5), 18.2 mV/; s/"ir_drop_pct": 1.3, "ir_drop_mv": 9.1/"ir_drop_pct": 2.6, "ir_drop_mv": 18.2/' \
+  "$work/scaled/report.json" > "$work/scaled_high/report.json"
+expect_failure "a VSS drop over the limit in signoff's run at the scaled power" "$work/straps.txt" "$work/layers.txt" \
+  "$work/good" "VSS drop 2.60% at the scaled macro power is over the 2.5% limit" "${scaled[@]}" \
+  --scaled-signoff "$work/scaled_high/report.json"
+sed 's/"0*1"/"'"$(printf '%064d' 2)"'"/' "$work/scaled/report.json" > "$work/scaled_other/report.json"
+expect_failure "a run at the scaled power on another database" "$work/straps.txt" "$work/layers.txt" "$work/good" \
+  "did not read the same database" "${scaled[@]}" --scaled-signoff "$work/scaled_other/report.json"
+expect_failure "the grade's own run given as the one at the scaled power" "$work/straps.txt" "$work/layers.txt" \
+  "$work/good" "is a run of vcache_1ghz itself" "${scaled[@]}" --scaled-signoff "$work/good/report.json"
+expect_failure "a run at the scaled power without the scaled figures" "$work/straps.txt" "$work/layers.txt" \
+  "$work/good" "needs the --scaled-macro-mw figures" --scaled-signoff "$work/scaled/report.json"
+
 if [ "$failed" != 0 ]; then
   echo "track_ir_bad: FAIL: the report did not fail as it must on every bad input"
   exit 1
 fi
-echo "track_ir_bad: PASS: the report passed the good inputs and failed on all nine bad inputs"
+echo "track_ir_bad: PASS: the report passed the good inputs and failed on all thirteen bad inputs"
