@@ -456,7 +456,7 @@ $(GRADE_STAGES): grade-%: grade-source
 # (specification, Timing budget at 1.0 GHz), beside sign-off's figure at the specification's power.
 # The macros' analysis power scaled from the specification's 900 MHz to 1.0 GHz
 GRADE_SCALED_MW := --scaled-macro-mw fakeram_256x128=3.11 --scaled-macro-mw fakeregfile_128x64=1.22
-GRADE_SIGNOFF_VARS := SIGNOFF_NAME=vcache_1ghz CHECKS_DIR=$(GRADE)/checks \
+GRADE_SIGNOFF_VARS = SIGNOFF_NAME=vcache_1ghz CHECKS_DIR=$(GRADE)/checks \
   TRACK_IR_ARGS="$(GRADE_SCALED_MW) --scaled-signoff $(CI_OUT)/vcache_1ghz_scaled/report.json --target signoff-1ghz"
 
 .PHONY: grade-signoff grade-checks grade-views signoff-1ghz

@@ -8,7 +8,8 @@ Findings R12 and later came from reading the plan while writing the specificatio
 first layout runs. Findings R16 to R20 came from a second reading of the plan against the requirements. Findings R21 to
 R25 came from a reading of the functional ECO ``vcache_eco1`` against the requirements and the changed specification,
 which found no overflow and no deadlock. Findings R26 and later came from a reading of the plan for the 1.0 GHz speed
-grade ``vcache_1ghz`` against the requirements. In R21 to R23, C is the window's count, R its reservation register and T
+grade ``vcache_1ghz`` against the requirements, and R31 to R33 from the grade's trial G2, its sign-off and its own
+checks. In R21 to R23, C is the window's count, R its reservation register and T
 its retirement register (specification, Window).
 
 .. list-table::
@@ -262,6 +263,31 @@ its retirement register (specification, Window).
      - The table says what the 0.19 mW is and scales only the analysis power, which gives 32.39 mW and leaves the
        central estimate at 2.28% on VDD and 2.22% on VSS.
      - the track and IR report's power table
+   * - R31
+     - A lookup way's clock leaf, a BUFx12f and 16 registers over 15 x 26 um, is routed as one chain on M3 and M2 of
+       about 3 kohm, since the global router keeps the clock layers (M4 and up) only for clock nets above the leaves.
+       Its far registers see 72.8 ps of clock slew at TT against sign-off's 60, with 16.7 ps at the buffer; the slew is
+       the wire's and nearly the same at every corner (76.1 ps at SS).
+     - serious
+     - The grade's routed ECO stage splits each clock leaf with a register clock pin over 55 ps at SS or FF: a second
+       buffer of the driver's type, on the driver's own input net and at the centre of the far half of the registers,
+       takes that half, so that both halves keep the driver's insertion delay (flow/clock_leaves.tcl).
+     - sign-off's clocks check on the grade
+   * - R32
+     - launch_last's output buffer stands 84 um from its pin. The timing model's clock-to-output tables take their slope
+       in load from the driver alone, while the wire's resistance adds more for each fF at the pin, so the FF model
+       reads output setup 5.41 ps better than flat timing at the standalone constraints' 4 fF (the read-back allows 5).
+     - minor
+     - The model writer times the outputs again at their own loads and corrects each table's value at that load by what
+       the load adds in timing beyond what it adds in the table.
+     - make check-views: 0.91 ps at most on trial G2's database
+   * - R33
+     - The drop at the scaled macro power is known only as a bound (2.53% on VDD in trial G2, over the 2.5% limit) and a
+       central estimate (2.43%), since sign-off applies the locked 900 MHz macro power.
+     - minor
+     - Sign-off's own IR check runs on the grade's database from a configuration that is the grade's with only the
+       macros' power scaled, and the track and IR report holds that drop to 2.5% beside sign-off's.
+     - the grade's track and IR report: 2.32% on VDD and 2.06% on VSS on trial G2's database
 
 The reading of the ECO also worked these cases through, and each held:
 

@@ -516,17 +516,19 @@ repair. The routed block keeps the 6 ps of hold slack at every corner and in bot
 Dynamic power grows with the clock, by 1.111 at 1.000 ns. The analysis power of each macro is given for 900 MHz (2.8 and
 1.1 mW). For the grade it is counted scaled with the clock, at 3.11 mW for each 256x128 macro and 1.22 mW for each
 128x64 macro. Sign-off itself applies the 900 MHz figures, which the locked limits fix, while it powers the cells at the
-grade's period. The track and IR report therefore also gives the drop at the scaled macro power, as an estimate in two
-figures. Its upper bound is sign-off's drop times the largest scale factor (3.11/2.8), which holds because the grid is
-linear and no current grows by more, and this bound is held to 2.5% on VDD and on VSS. The bound is loose, since it
-scales the cells' current as well, which sign-off already counts at the grade's period. Its central estimate scales
-sign-off's drop by the total power with scaled macros over sign-off's total. The grade column below is estimated from
+grade's period. The grade's figure is therefore the drop at the scaled macro power, taken from sign-off's own IR check
+run on the grade's database by a configuration that is the grade's with only the macros' power scaled (written by
+scripts/scaled_power_config.py, run by make grade-checks). The track and IR report gives it beside sign-off's figure
+at the 900 MHz power, both as estimates, and holds each to 2.5% on VDD and on VSS. The estimates below came first, from
 run N18's figures, with the cells' dynamic power scaled by 1.111 and sign-off's drop taken as growing with its total
-power. Where cells feed the worst node, sign-off's drop grows by up to 1.111 instead, to 2.28% and 2.22%, and the bound
-to 2.53% and 2.47%, over the limit, so the grade's own sign-off run decides. Sign-off's 29.19 mW of macro power holds
-the 29.00 mW of analysis power (eight 256x128 and six 128x64 macros) and 0.19 mW that the report does not break down.
-The scaled row scales all of it. Every figure that includes the macros is an estimate, and the grade column does not
-count the grade's own repair and SLVT cells.
+power. Their upper bound is sign-off's drop times the largest scale factor (3.11/2.8), which holds because the grid is
+linear and no current grows by more; it is loose, since it scales the cells' current as well, which sign-off already
+counts at the grade's period. Their central estimate scales sign-off's drop by the total power with scaled macros over
+sign-off's total. Sign-off's 29.19 mW of macro power holds the 29.00 mW of analysis power (eight 256x128 and six 128x64
+macros) and 0.19 mW that the report does not break down; the scaled row scales all of it, and the grade column does not
+count the grade's own repair and SLVT cells. On trial G2's database, sign-off's drop was 2.28% and 2.02%, the bound
+2.53% and 2.25%, the central estimate 2.43% and 2.16%, and sign-off's own check at the scaled power 2.32% and 2.06%
+(run records, Speed grade vcache_1ghz).
 
 ========================================  =============  =============
 Figure                                    N18, 900 MHz   grade

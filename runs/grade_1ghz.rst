@@ -144,9 +144,13 @@ The grade therefore meets 1.000 ns in setup and hold at every corner, and three 
 
 - The clock slew at 6 register clock pins under one lookup way's gate. The leaf net
   (``clknet_1_1__leaf_u_lookup.g_set[28].g_way[1].gated_clock``) is a BUFx12f driving 16 registers within 15 by
-  26 um, routed on M3, so the load alone does not explain the edge. The gate's tree above it is a BUFx12f root feeding two
-  BUFx12f leaves over nets of about 15 um, so the DEF shows no long wire or weak driver either. Sign-off's timing of
-  that net, and the gate's own edge, were not read in this session, and the cause is not yet found.
+  26 um. Its pin slews in sign-off's TT timing run from 17.9 ps beside the buffer to 72.8 ps at the far registers,
+  with 16.7 ps at the buffer's output and 20 fF on the net, so the edge is lost in the wire. Sign-off's TT SPEF gives
+  the net 3.0 kohm in 66 resistors, and the global route's guides and the DEF show why: the net runs as one chain,
+  down to y = 64 um, east along M4, up 26 um of M3 at x = 104 um and back west on M4, where vertical runs on M3 carry
+  most of its length. The global router keeps the clock layers (M4 and up, ``set_routing_layers -clock``) only for
+  clock nets above the leaves, and routes a leaf, whose loads are register clock pins, on the signal layers. The slew
+  is the wire's and nearly the same at every corner (76.1 ps at SS, 72.4 ps at FF).
 - The drop bound at the scaled macro power. Its worst VDD point is beside ``clkbuf_macro_11``, where the drop is
   0.24 points higher than in the 900 MHz part. The bound scales the cells' current as well as the macros', so it is
   loose; the central estimate (2.43%) is within the limit, but no figure that splits the drop by source stands yet.
@@ -156,3 +160,33 @@ The grade therefore meets 1.000 ns in setup and hold at every corner, and three 
 The clock insertion report of the grade was not run, since ``make grade-checks`` stops at the track and IR report's
 failure ahead of it. The bad-input demonstrations of the grade's views (``check-views-bad``) passed. The layout
 picture of G2's routed block is ``runs/layout_1ghz.png`` and its track and IR report ``runs/track_ir_1ghz.txt``.
+
+Trial G3: clock leaves split in the routed ECO stage, drop at the scaled power, models at the port's load
+------------------------------------------------------------------------------------------------------------
+
+G3 (commit 763e4f5) ran the routed ECO stage again on G2's routed database, with three changes:
+
+- The stage splits each clock leaf with a register clock pin over 55 ps of slew at SS or FF
+  (``eco_clock_leaf_slew_ps``, 0 in the frozen flow; ``flow/clock_leaves.tcl``). A second buffer of the driver's
+  type, on the driver's own input net and at the centre of the half of the registers on the far side of the leaf's
+  longer extent, takes that half, so both halves keep the driver's insertion delay. It found the one leaf above, moved
+  8 of its 16 registers to ``eco_clock_leaf_0`` and rerouted the changed nets in the stage's first round, which also
+  took a delay cell for a hold miss; a second round took one more. The stage ended at +10.5 ps of setup and +6.7 ps of
+  hold, as in G2, with 2 delay cells, 7 rerouted nets and no router violation.
+- The grade's drop at the scaled macro power comes from sign-off's own IR check, run on the grade's database from a
+  configuration that is the grade's with only the macros' power scaled (``scripts/scaled_power_config.py``, ``make
+  grade-checks``), in place of the bound. On G2's database it read 2.32% on VDD and 2.06% on VSS, against the bound's
+  2.53% and 2.25%.
+- The timing model writer times the outputs again at the standalone constraints' loads and corrects each clock-to-output
+  table at that load. On G2's database the FF models then read at most 0.91 ps better than flat timing, against 5.41 ps.
+
+``make signoff-1ghz RUN=G3`` on that database (sign-off 36 min at ``-j 7``, beside a release build) ended::
+
+   PASS  clocks       10 of 10 items passed, 1442 s
+   figures: ... setup_slack_ns=0.010515 hold_slack_ns=0.006726 clock_slew_ps=41.234 port_skew_ns=0.026367 ...
+   SIGNOFF PASS vcache_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The worst clock-pin slew at TT fell from 72.8 to 41.2 ps. Setup (+10.5, +112.9 and +158.9 ps at SS, TT and FF), hold
+(+6.7, +11.1 and +19.7 ps at FF, TT and SS), port skew (26.4 ps), power (49.09 mW) and sign-off's drop (2.28% and
+2.02%) are G2's within 0.3 ps, 0.1 ps and 0.01 mW.
+
