@@ -514,6 +514,7 @@ checks: $(NETLIST)
 # Each own check failing on a bad input
 faults: $(FLOW_DIR)/2_pdn.odb $(NETLIST)
 	for script in tests/faults/*.sh; do echo "fault demonstration $$script"; bash $$script; done
+	scripts/scan_shift.sh tests/cases/scan_clock_skew.v --chains 1
 	$(MAKE) check-floorplan-bad check-straps-bad check-flow-bad check-pin-orders-bad
 
 # Continuous integration: function, the flow through global placement, early sign-off, the own checks, the

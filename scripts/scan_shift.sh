@@ -48,6 +48,23 @@ for flavour in R L SL; do
     | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" >> "$cells"
 done
 
+# Give each edge-triggered flop 10 ps from clock to output
+# The models have no delays, so a clock edge reaches each flop after as many simulation steps as its clock path has
+# cells. A flop five or more cell models deeper in the clock tree than its predecessor on the chain, such as one on
+# a leaf behind a clock gate and a split leaf buffer, then took its predecessor's new value in the same edge and the
+# chain read one flop short. Hold on the shift paths is judged by sign-off's timing in shift mode, not here.
+awk '/^module / { flop = ($2 ~ /^(DFF|SDF)/) }
+     flop && /^[ \t]*buf \((Q|QN), int_fwire_IQN?\);/ { sub(/buf \(/, "buf #(0.01) ("); delayed++ }
+     { print }
+     END { print delayed > "/dev/stderr" }' "$cells" > "$cells.delayed" 2> "$build/delayed_flops.txt" \
+  || fail "could not give the flop models a delay"
+mv "$cells.delayed" "$cells"
+delayed=$(cat "$build/delayed_flops.txt")
+flop_models=$(grep -cE '^module (DFF|SDF)' "$cells")
+[[ "$flop_models" -gt 0 && "$delayed" == "$flop_models" ]] \
+  || fail "${delayed:-no} outputs of $flop_models flop models were given a delay in $cells"
+echo "scan_shift: $delayed flop model outputs given 10 ps from clock to output"
+
 # Give the physical-only cells that the kit has no model for an empty module
 for cell in $(grep -ohE '\b(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*_ASAP7_75t_(L|R|SL)\b' "$netlist" | sort -u); do
   grep -q "^module $cell\b" "$cells" || echo "module $cell; endmodule" >> "$cells"
