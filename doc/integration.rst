@@ -229,8 +229,9 @@ Hold ``scan_en`` low in functional mode. With ``scan_en`` high, the 16 chains sh
 ``scan_out[k]`` at each rising edge of ``clk``. Every cell of a chain inverts, so a chain with an odd number of cells
 shifts out the complement of what it takes in. The layout flow stitches the chains by place after global placement,
 and the chain report in that stage's log gives each chain's length and its first and last cell. ``make
-signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``). The chains of
-run N12 were these.
+signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``), in a
+simulation of the kit's cell models with 10 ps from clock to output at each flop and no other delay; hold on the shift
+paths is judged by sign-off's timing in shift mode. The chains of run N12 were these.
 
 ==========  ==========  ================  ==========================================
 Chains      Cells       Output            First and last cells

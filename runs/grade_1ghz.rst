@@ -190,3 +190,67 @@ The worst clock-pin slew at TT fell from 72.8 to 41.2 ps. Setup (+10.5, +112.9 a
 (+6.7, +11.1 and +19.7 ps at FF, TT and SS), port skew (26.4 ps), power (49.09 mW) and sign-off's drop (2.28% and
 2.02%) are G2's within 0.3 ps, 0.1 ps and 0.01 mW.
 
+
+Run N20: the grade in a clean-checkout make signoff
+---------------------------------------------------
+
+N20 was ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=N20`` from a clean checkout of 763e4f5 beside the locked
+limits, with the grade on 7 threads beside the 900 MHz part. The checkout moved to 80d3fd0 before the grade's own
+checks; that commit changed the Makefile's name for the scaled-power run's report and records, and no input of any
+stage. The grade was built from synthesis, not from G2's database.
+
+- The grade's placement did not repeat G2's. From a global placement that was G2's, the placement stage's mirroring
+  step mirrored 22,920 cells where G2's mirrored 22,921, and the runs parted from there: setup after the tree -17.2 ps
+  (G2 -17.0), at global route +0.2 ps and hold +7.0 ps (G2 +0.5 and +14.0). The frozen design, on 8 threads, repeats
+  exactly from run to run; the grade, on 7 threads beside it, did not. The cause was not found.
+- The routed ECO stage started at +3.1 ps of setup and -3.5 ps of hold, swapped 30 cells to RVT for hold and none
+  to SLVT, added 3 delay cells, split one clock leaf (``clknet_1_0__leaf_u_lookup.g_set[17].g_way[3]``,
+  56.2 ps) and rerouted 9 nets in 3 hold rounds, with no router violation.
+- ``SIGNOFF PASS vcache_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults``: setup +3.1, +116.2 and
+  +159.4 ps at SS, TT and FF, hold +6.5, +12.1 and +18.2 ps at FF, TT and SS (shift mode +6.5 ps at FF), clock slew
+  44.3 ps, port skew 26.7 ps, 49.09 mW (clock 8.08, macros 29.21, leakage 0.10), drop 2.27% on VDD and 2.01% on VSS,
+  70,013 cells, 10,062.4 um2, 589,323 um of wire, 55.9% utilization, 0 routing and DRC violations.
+- Own checks: Vt mix passed (0.3% SLVT), unknown outputs after reset passed, the drop at the scaled macro power from
+  sign-off's own check read 2.31% on VDD and 2.05% on VSS, and the views and their bad inputs passed. Scan shift
+  failed: chain 11 gave 32 of 66 cycles wrong from cycle 650, expected 650 flops, and its output fitted 649. The trace
+  found the chain whole and 650 flops long, so one flop took its predecessor's new value in the same edge. The
+  simulation has no cell delays, and a flop whose clock passes several more cell models than its predecessor's sees
+  its edge after the predecessor's output has changed; ``tests/cases/scan_clock_skew.v`` shows the same signature
+  (output fits one flop short) on a correct three-flop chain with a six-buffer difference. The flop models of the
+  check now have 10 ps from clock to output (commit a315d86). N20's database was lost with the machine before the
+  chain's flops and their clock depths could be read, so that this was the cause on chain 11 is not proven; the next
+  clean-checkout build runs the check again.
+
+Run N21: release 1.3's make signoff
+-----------------------------------
+
+N21 was ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 RUN=N21`` from a clean checkout of a315d86 beside the locked
+limits, on a machine with nothing else running, and took 2 h 31 min for all three designs. The frozen design's final
+DEF was N19's byte for byte (sha256 ``cda0b22b...``) and the ECO's was N20's (``f5264e1d...``). The grade repeated
+N20: the placement stage mirrored 22,920 cells, setup after the tree was -17.2 ps, the routed ECO stage's report was
+N20's line for line (start +3.1 ps and -3.5 ps, 30 swaps to RVT, 3 delay cells, 1 clock leaf split, 9 nets rerouted,
+0 router violations), and sign-off gave N20's figures: ``SIGNOFF PASS vcache_1ghz: 30 passed``, setup +3.1 ps at SS,
+hold +6.5 ps at FF, clock slew 44.3 ps, port skew 26.7 ps, 49.09 mW, drop 2.27% and 2.01%, and 2.31% and 2.05% at
+the scaled macro power.
+
+Its worst path of each class, at global route and routed at SS (``5_groute_classes.txt``, ``5_eco_paths.txt``):
+
+====================  ==========  ========================================================================
+Class                 Slack (ps)  Path at global route
+====================  ==========  ========================================================================
+input port            +30.6       ``ret_valid`` to ``position_data[3]``
+input port to macro   +57.1       ``tri_ready`` to a position copy's read enable
+output port           +122.4      the reset register to ``ret_credit``
+out of a macro        +499.9      lane 0's bank to ``attr_rsp_data[120]``
+into a macro          +85.6       ``buffer_valid`` to lane 2's bank write data
+register to register  +0.2        ``pair_set_select[44]`` to the lookup's L2 hit
+====================  ==========  ========================================================================
+
+Routed, the least setup slack is +3.1 ps, register to register, from ``u_refcount.reference_slot_register[7]`` to
+``u_refcount.g_slot[21].pinned_register``. The path class report has no class for paths that end at a clock gate's
+enable; sign-off's timing judges them with the rest, and the worst signal slew at SS is at such an enable (0.296 ns of
+0.32).
+
+With the scan shift check's flop models at 10 ps from clock to output, all 16 chains of the grade's final netlist
+shifted (``scan: PASS``), as did the frozen design's and the ECO's. The grade's database is N20's, so chain 11 now
+passes on the netlist whose check failed in N20, which supports the reading that the miss was the simulation's.

@@ -538,3 +538,43 @@ area without fill, taps or macros.
      - 0
      - 10,060
      - SIGNOFF FAIL vcache_1ghz, 28 passed, clocks failed (72.8 ps clock slew at TT on 6 pins); drop bound 2.53% at the scaled macro power (Speed grade vcache_1ghz)
+   * - G3
+     - sign-off
+     - 763e4f5, the routed ECO stage again on G2's routed database
+     - +10.5
+     - 0.0
+     - +6.7
+     - 0
+     - 0
+     - 10,060
+     - one clock leaf split (41.2 ps clock slew at TT); SIGNOFF PASS vcache_1ghz, 30 checks; drop at the scaled macro power 2.32% from sign-off's own check; every own check of the grade passed (Speed grade vcache_1ghz, trial G3)
+   * - N20
+     - sign-off
+     - 763e4f5, make signoff from a clean checkout beside the lock, all three designs; the checkout moved to 80d3fd0 before the grade's own checks
+     - frozen +47.1; ECO +46.4; grade +3.1 (sign-off, SS)
+     - 0.0
+     - +6.5 frozen; +6.5 ECO; +6.5 grade
+     - 0
+     - 0
+     - 10,018 frozen; 10,019 ECO; 10,062 grade
+     - SIGNOFF PASS vcache, vcache_eco1 and vcache_1ghz, 30 checks each; frozen DEF N19's, ECO DEF equal to release 1.2's ECO stage run on N20's frozen database; grade own check scan_shift failed (chain 11 read one flop short), the other own checks passed; 4 h 54 min on 8 and 7 threads beside development runs (Speed grade vcache_1ghz, run N20)
+   * - N20 release
+     - release runs
+     - 80d3fd0, on N20's build
+     - as N20
+     - 0.0
+     - as N20
+     - n/a
+     - n/a
+     - as N20
+     - SIGNOFF PASS vcache, 31 checks; the runs of vcache_eco1 and vcache_1ghz had not ended when the machine stopped, and the build was lost with it
+   * - N21
+     - sign-off
+     - a315d86, make signoff from a clean checkout beside the lock, all three designs (release 1.3)
+     - frozen +47.1; ECO +46.4; grade +3.1 (sign-off, SS)
+     - 0.0
+     - +6.5 frozen; +6.5 ECO; +6.5 grade
+     - 0
+     - 0
+     - 10,018 frozen; 10,019 ECO; 10,062 grade
+     - SIGNOFF PASS vcache, vcache_eco1 and vcache_1ghz, 30 checks each; frozen DEF N19's and ECO DEF N20's, byte for byte; the grade repeated N20's figures; every own check and every views read-back passed; 2 h 31 min on 8 and 7 threads (Speed grade vcache_1ghz, run N21)
