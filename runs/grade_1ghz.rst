@@ -218,8 +218,9 @@ stage. The grade was built from synthesis, not from G2's database.
   its edge after the predecessor's output has changed; ``tests/cases/scan_clock_skew.v`` shows the same signature
   (output fits one flop short) on a correct three-flop chain with a six-buffer difference. The flop models of the
   check now have 10 ps from clock to output (commit a315d86). N20's database was lost with the machine before the
-  chain's flops and their clock depths could be read, so that this was the cause on chain 11 is not proven; the next
-  clean-checkout build runs the check again.
+  chain's flops and their clock depths could be read; run N21 rebuilt the grade with the same figures, and the old
+  check failed on its netlist in the same words, on two flops six cell models deeper in the clock tree than their
+  predecessors (Run N21).
 
 Run N21: release 1.3's make signoff
 -----------------------------------
@@ -252,5 +253,10 @@ enable; sign-off's timing judges them with the rest, and the worst signal slew a
 0.32).
 
 With the scan shift check's flop models at 10 ps from clock to output, all 16 chains of the grade's final netlist
-shifted (``scan: PASS``), as did the frozen design's and the ECO's. The grade's database is N20's, so chain 11 now
-passes on the netlist whose check failed in N20, which supports the reading that the miss was the simulation's.
+shifted (``scan: PASS``), as did the frozen design's and the ECO's. The check as it stood at 80d3fd0, without the
+flop delay, was run once more by hand on N21's grade netlist and failed as in N20, word for word: chain 11, 32 of 66
+cycles wrong from cycle 650, expected 650 flops, the output fitting 649. Chain 11 holds two window entry registers
+(``u_window.entry[176]`` at place 594 and ``u_window.entry[792]`` at place 30) whose clock passes 14 and 15 cell models
+from ``clk``, through their entry's clock gate and its branch, right after lane buffer registers whose clock passes 8
+and 9: a difference of six, as in ``tests/cases/scan_clock_skew.v``. The chain is whole by the trace, sign-off's
+shift-mode timing holds it (+6.5 ps at FF), and the miss was the simulation's.

@@ -578,3 +578,13 @@ area without fill, taps or macros.
      - 0
      - 10,018 frozen; 10,019 ECO; 10,062 grade
      - SIGNOFF PASS vcache, vcache_eco1 and vcache_1ghz, 30 checks each; frozen DEF N19's and ECO DEF N20's, byte for byte; the grade repeated N20's figures; every own check and every views read-back passed; 2 h 31 min on 8 and 7 threads (Speed grade vcache_1ghz, run N21)
+   * - N21 release
+     - release runs
+     - a315d86, on N21's build
+     - as N21
+     - 0.0
+     - as N21
+     - n/a
+     - n/a
+     - as N21
+     - SIGNOFF PASS vcache, 31 checks, 23 of 23 faults (36 min); SIGNOFF PASS vcache_eco1, 31 checks, 1 of 1 fault (32 min); SIGNOFF PASS vcache_1ghz, 31 checks, 3 of 3 faults (43 min); side by side at -j 4, 4 and 3 (release 1.3)
