@@ -90,7 +90,7 @@ Functional ECO vcache_eco1. The run table (Runs) and the record of each run that
 | Static IR drop (estimate) | at most 2.5% | 2.05% (14.3 mV) on VDD, 2.00% (14.0 mV) on VSS | 2.27% on VDD, 2.01% on VSS; 2.31% and 2.05% with the macros' power scaled to 1.0 GHz (sign-off's own check) |
 | DRC, LVS | clean | pass: no marker outside the 15 rules that stock blocks break too (94 of 470 windows), no short, open or missing shape | the same |
 | Hand-off views | read back | every view reads back; each model at most 1.81 ps better than flat timing; least port slack 82.1 ps setup at SS, 12.1 ps hold at FF | every view reads back; at most 1.45 ps better; 48.4 ps setup at SS, 9.7 ps hold at FF |
-| Own checks | pass | scan shift of 16 chains, unknown outputs after reset, Vt mix, track and IR report | the same, and the floorplan, strap, pin order and clock insertion checks on the grade's database |
+| Own checks | pass | scan shift of 16 chains, unknown outputs after reset, Vt mix, floorplan and strap checks, clock insertion, track and IR report | the same, on the grade's database |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` | `SIGNOFF PASS vcache_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults` |
 | Release run | SIGNOFF PASS with `--release` | `SIGNOFF PASS vcache_eco1: 31 passed; not applicable: antenna, rebuilt, levels`, 1 of 1 fault caught | `SIGNOFF PASS vcache_1ghz: 31 passed; not applicable: frozen, antenna, levels`, 3 of 3 faults caught |
 
@@ -171,10 +171,11 @@ register (`u_refcount.reference_slot_register[7]` to a slot's pinned register), 
 in both modes, half a picosecond over the specification's flat-top margin. The routed ECO stage swapped 30 cells to
 RVT for hold and none to SLVT, added 3 delay cells, split one clock leaf and rerouted 9 nets. SLVT is 0.3% of its
 cells, so the SLVT share that the specification allows is unspent: the grade met its period by flow settings alone,
-and no RTL change was made for it. Runs N20 and N21 built the grade from synthesis with the same placement (22,920 cells
-mirrored), the same setup after the tree (-17.2 ps), the same routed ECO stage report and the same sign-off figures. Trial G2's development build, from the same global placement, had parted from them
-at the placement stage's mirroring (22,921 cells mirrored against 22,920), for a reason not found; its routed setup was
-+10.5 ps. The run record Speed grade vcache_1ghz holds each trial's worst paths.
+and no RTL change was made for it. Runs N20 and N21 built the grade from synthesis with the same placement (22,920
+cells mirrored), the same setup after the tree (-17.2 ps), the same routed ECO stage report and the same sign-off
+figures. Trial G2's development build, from the same global placement, had parted from them at the placement stage's
+mirroring (22,921 cells mirrored against 22,920), for a reason not found; its routed setup was +10.5 ps. The run
+record Speed grade vcache_1ghz holds each trial's worst paths.
 
 ## What is closed and what is open
 
@@ -203,8 +204,9 @@ E13, runs N10 to N12; the speed grade's record, trials G1 to G3 and run N20):
 Open: nothing in `signoff/pending`, and no check of the three sign-offs of run N21 or of the release runs on its build
 failed. What the checks leave out, and the weaknesses that are known, follow.
 
-What sign-off's own notes in run N21 say it left out or estimated (the frozen design's run; the ECO's and the grade's
-say the same):
+What sign-off's own notes in run N21 say it left out or estimated, in the frozen design's run (the ECO's and the
+grade's notes say the same, with 37,355 and 37,083 stock markers, and the ECO's adds that its `[frozen]` table allows
+3 placement changes):
 
 - The SRAM macros have typical-only timing views, so paths through them are estimates, and their power (29.19 mW of
   46.85 mW) is the specification's analysis power, so power and IR drop are estimates.
