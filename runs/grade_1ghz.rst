@@ -202,7 +202,9 @@ stage. The grade was built from synthesis, not from G2's database.
 - The grade's placement did not repeat G2's. From a global placement that was G2's, the placement stage's mirroring
   step mirrored 22,920 cells where G2's mirrored 22,921, and the runs parted from there: setup after the tree -17.2 ps
   (G2 -17.0), at global route +0.2 ps and hold +7.0 ps (G2 +0.5 and +14.0). The frozen design, on 8 threads, repeats
-  exactly from run to run; the grade, on 7 threads beside it, did not. The cause was not found.
+  exactly from run to run; the grade did not repeat G2, a development build made stage by stage across commits,
+  though run N21 later repeated N20's grade in every figure that both report. The cause of the parting from G2 was
+  not found, and G2's databases were lost with the machine.
 - The routed ECO stage started at +3.1 ps of setup and -3.5 ps of hold, swapped 30 cells to RVT for hold and none
   to SLVT, added 3 delay cells, split one clock leaf (``clknet_1_0__leaf_u_lookup.g_set[17].g_way[3]``,
   56.2 ps) and rerouted 9 nets in 3 hold rounds, with no router violation.
