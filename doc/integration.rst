@@ -3,7 +3,8 @@ Integration notes
 
 ``vcache`` is the post-transform vertex cache of one geometry front end. It is a flat hard block on ASAP7 with metal
 layers M1 to M7, a long strip whose west edge faces index fetch, whose north edge faces the shader-array crossbar and
-whose south edge faces primitive setup. Scan test reaches it on the east edge. It runs at 900 MHz at the SS corner. The
+whose south edge faces primitive setup. Scan test reaches it on the east edge. It runs at 900 MHz at the SS corner, and its speed grade
+``vcache_1ghz`` at 1.0 GHz (section Speed grade vcache_1ghz). The
 ports and their protocol are given in the interface specification (Vertex cache interface), and the design behind them
 in the specification (Vertex cache specification).
 
@@ -272,3 +273,44 @@ drop on VSS            1.99% (14.0 mV)                     at most 2.5%
 The specification's 2.5% is shared between the levels, because their drops add. The block takes 2.04% on VDD and
 1.99% on VSS, so your grid may drop at most 0.46% on VDD and 0.51% on VSS (3.2 and 3.6 mV at 0.7 V) up to the feed
 points. A feed at fewer points, or at one long edge only, raises the block's own drop above these figures.
+
+Speed grade vcache_1ghz
+-----------------------
+
+Release 1.3 (commit a315d86, run N21) adds ``vcache_1ghz``, release 1.2's function built from synthesis to GDS for
+1.0 GHz (1.000 ns) at SS. It drops into the same place: the die, the core, every pin and its order on each edge
+(``handoff/`` holds for it too, and sign-off compared the grade's floorplan with it), the supply straps and feed points,
+the 16 scan chains and the 14 macros are those above. The port budgets outside the block keep their absolute values
+(390, 555 and 445 ps), so the neighbours' paths do not change. Drive ``clk`` at 1.0 GHz in functional mode and at
+100 MHz in scan shift. The grade's hand-off views have the same files as the 900 MHz part's and lie under
+``build/1ghz/views``.
+
+The grade has its own clock tree, so use its standalone SDC files, whose first lines give its mean clock arrival at
+the registers. Its tree arrives about 11 ps earlier than the 900 MHz part's at SS, and about 7 ps earlier at FF.
+
+==========  ==============================  ==============================  ================================
+Corner      ``func`` mean arrival (ps)      ``shift`` mean arrival (ps)     Port registers, mean (ps)
+==========  ==============================  ==============================  ================================
+SS          340.3                           335.4                           332.9 (313.6 to 360.7)
+TT          255.6                           252.7                           250.9 (234.4 to 270.6)
+FF          208.0                           206.0                           204.6 (189.8 to 223.2)
+==========  ==============================  ==============================  ================================
+
+The 1,805 port registers (1,286 fed from inputs, 983 driving outputs, some both) lie within 27.8 ps of their mean at
+SS, against 50 ps allowed at 1.0 GHz. In run N21 the read-back gave the least port slack against each corner's own
+file as 48.4 ps of setup at SS (``ret_valid``) and 9.7 ps of hold at FF (``attr_rsp_data[258]``) in functional mode,
+and each timing model was at most 1.45 ps better than flat timing. Inside the block the least slack is +3.1 ps of setup
+at SS and +6.5 ps of hold at FF, so a top that times the grade flat keeps the specification's 6 ps hold margin with
+half a picosecond to spare.
+
+=====================================  ==================================  =================
+Figure                                 Run N21 (estimate)                  Specification
+=====================================  ==================================  =================
+power, macros at the specification's   49.09 mW, of which macros 29.21 mW
+drop on VDD and VSS                    2.27% (15.9 mV), 2.01% (14.1 mV)    at most 2.5%
+power, macros scaled to 1.0 GHz        52.33 mW
+drop on VDD and VSS, macros scaled     2.31% (16.1 mV), 2.05%              at most 2.5%
+=====================================  ==================================  =================
+
+At the macros' power scaled to 1.0 GHz (3.11 mW for each bank and 1.22 mW for each position macro, specification,
+Timing budget at 1.0 GHz), your grid may drop at most 0.19% on VDD and 0.45% on VSS up to the feed points.
