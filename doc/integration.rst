@@ -3,10 +3,10 @@ Integration notes
 
 ``vcache`` is the post-transform vertex cache of one geometry front end. It is a flat hard block on ASAP7 with metal
 layers M1 to M7, a long strip whose west edge faces index fetch, whose north edge faces the shader-array crossbar and
-whose south edge faces primitive setup. Scan test reaches it on the east edge. It runs at 900 MHz at the SS corner, and its speed grade
-``vcache_1ghz`` at 1.0 GHz (section Speed grade vcache_1ghz). The
-ports and their protocol are given in the interface specification (Vertex cache interface), and the design behind them
-in the specification (Vertex cache specification).
+whose south edge faces primitive setup. Scan test reaches it on the east edge. It runs at 900 MHz at the SS corner,
+and its speed grade ``vcache_1ghz`` at 1.0 GHz (section Speed grade vcache_1ghz). The ports and their protocol are
+given in the interface specification (Vertex cache interface), and the design behind them in the specification
+(Vertex cache specification).
 
 The figures in these notes come from run N12, the ``make signoff`` from a clean checkout of commit 22e6e36 (release
 1.1) that ended in SIGNOFF PASS, and on whose build the release run then passed. Its routed block is byte for byte that
