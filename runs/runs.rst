@@ -588,3 +588,13 @@ area without fill, taps or macros.
      - n/a
      - as N21
      - SIGNOFF PASS vcache, 31 checks, 23 of 23 faults (36 min); SIGNOFF PASS vcache_eco1, 31 checks, 1 of 1 fault (32 min); SIGNOFF PASS vcache_1ghz, 31 checks, 3 of 3 faults (43 min); side by side at -j 4, 4 and 3 (release 1.3)
+   * - N22
+     - routed
+     - 547df15 (release 1.2), its own make signoff from a clean checkout on this machine, after N21
+     - frozen +47.1 (sign-off, SS)
+     - 0.0
+     - +6.5 frozen
+     - 0
+     - 0
+     - 10,018 frozen; 10,019 ECO
+     - frozen SIGNOFF PASS, 30 checks; frozen and ECO final DEF files byte for byte N21's (sha256 cda0b22b... and f5264e1d...), so release 1.3's make signoff builds both as release 1.2's commit does

@@ -11,14 +11,14 @@ at the smallest window depth gave the figure that the limits now hold (run recor
 **Release 1.3 is commit a315d86.** It adds the speed grade `vcache_1ghz`, release 1.2's function at 1.0 GHz
 (section Speed grade vcache_1ghz), beside the 900 MHz part, which stays release 1.2's ECO database. Run N21 was `make
 signoff` from a clean checkout of the release commit beside the locked limits (`NUM_THREADS=8`, the grade side by side
-on 7 threads, 2 h 31 min). It built the frozen design, whose final DEF is byte for byte that of run N19's rebuild of
-release 1.2 on this machine (sha256 `cda0b22b...`), the ECO `vcache_eco1` on it, whose final DEF is byte for byte the
-one that release 1.2's own ECO stage (commit 547df15) wrote from run N20's frozen database (sha256 `f5264e1d...`), and
-the grade from synthesis to GDS. It ended `SIGNOFF PASS vcache: 30 passed`, `SIGNOFF PASS vcache_eco1: 30 passed` and
+on 7 threads, 2 h 31 min). It built the frozen design and the ECO `vcache_eco1` on it, whose final DEF files are byte for
+byte those of run N22, release 1.2's own `make signoff` from a clean checkout of 547df15 on this machine (sha256
+`cda0b22b...` and `f5264e1d...`), and the grade from synthesis to GDS. It ended `SIGNOFF PASS vcache: 30 passed`, `SIGNOFF PASS vcache_eco1: 30 passed` and
 `SIGNOFF PASS vcache_1ghz: 30 passed`, each with `lock` and `record` compared and `signoff/pending` empty (the grade's
 record is its first one, from trial G2), and every own check and every read-back of the three designs' views passed.
 Run N18's build of release 1.2 was on a machine that has since been replaced, and no copy of its final DEF files was
-kept, so the comparison with release 1.2 is with its flow rerun here, not with its own files. The release runs on
+kept, so the comparison is with release 1.2's commit rebuilt here (N22), not with N18's own files; N22's frozen
+sign-off ended `SIGNOFF PASS vcache: 30 passed`, as N18's did. The release runs on
 N21's build: `signoff run --release` on each configuration, side by side (`-j 4`, `-j 4` and `-j 3`), ended
 `SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels` with 23 of 23 faults caught (36 min),
 `SIGNOFF PASS vcache_eco1: 31 passed; not applicable: antenna, rebuilt, levels` with 1 of 1 fault caught (32 min), and
