@@ -597,4 +597,4 @@ area without fill, taps or macros.
      - 0
      - 0
      - 10,018 frozen; 10,019 ECO
-     - frozen SIGNOFF PASS, 30 checks; frozen and ECO final DEF files byte for byte N21's (sha256 cda0b22b... and f5264e1d...), so release 1.3's make signoff builds both as release 1.2's commit does
+     - frozen SIGNOFF PASS, 30 checks; ECO SIGNOFF PASS, 30 checks; frozen and ECO final DEF files byte for byte N21's (sha256 cda0b22b... and f5264e1d...), so release 1.3's make signoff builds both as release 1.2's commit does

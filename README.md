@@ -17,8 +17,8 @@ byte those of run N22, release 1.2's own `make signoff` from a clean checkout of
 `SIGNOFF PASS vcache_1ghz: 30 passed`, each with `lock` and `record` compared and `signoff/pending` empty (the grade's
 record is its first one, from trial G2), and every own check and every read-back of the three designs' views passed.
 Run N18's build of release 1.2 was on a machine that has since been replaced, and no copy of its final DEF files was
-kept, so the comparison is with release 1.2's commit rebuilt here (N22), not with N18's own files; N22's frozen
-sign-off ended `SIGNOFF PASS vcache: 30 passed`, as N18's did. The release runs on
+kept, so the comparison is with release 1.2's commit rebuilt here (N22), not with N18's own files; N22's
+sign-offs ended `SIGNOFF PASS vcache: 30 passed` and `SIGNOFF PASS vcache_eco1: 30 passed`, as N18's did. The release runs on
 N21's build: `signoff run --release` on each configuration, side by side (`-j 4`, `-j 4` and `-j 3`), ended
 `SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels` with 23 of 23 faults caught (36 min),
 `SIGNOFF PASS vcache_eco1: 31 passed; not applicable: antenna, rebuilt, levels` with 1 of 1 fault caught (32 min), and
