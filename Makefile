@@ -333,107 +333,9 @@ bench:
 	tb/run_bench.sh
 	tb/run_depths.sh
 
-# Functional ECO vcache_eco1, applied to a copy of the frozen sources
-ECO1 := build/eco1
-ECO1_SOURCES := rtl tb models model design.json
-
-.PHONY: eco-source eco-bench
-
-eco-source:
-	rm -rf $(ECO1)/src
-	mkdir -p $(ECO1)/src/tests
-	cp -r $(ECO1_SOURCES) $(ECO1)/src/
-	cp -r tests/cases $(ECO1)/src/tests/
-	patch -d $(ECO1)/src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/vcache_eco1.patch \
-	  || { rm -rf $(ECO1)/src; echo "eco-source: eco/vcache_eco1.patch does not apply cleanly"; exit 1; }
-
-# Stop on a patched case, because sign-off runs the copy's bench from the root, where it reads the frozen cases.
-	diff -r tests/cases $(ECO1)/src/tests/cases
-	python3 scripts/eco_design.py $(ECO1)/src $(ECO1)/design.json $(ECO_DESIGN_ARGS)
-
-eco-bench:
-	cd $(ECO1)/src && BENCH_BUILD=../tb tb/run_bench.sh
-	cd $(ECO1)/src && BENCH_BUILD=../tb tb/run_depths.sh
-
-# Synthesis of the patched copy, for equivalence and as the source of the new logic
-ECO1_NETLIST := $(ECO1)/synth/vcache.v
-ECO1_FLOW := $(ECO1)/flow
-ECO1_PATCH := $(ECO1)/patch.tcl
-ECO1_RUN := ECO_DIR=$(ECO1_FLOW) ECO_PLAN=$(ECO1_PATCH) ECO_SETTINGS=flow/eco1_settings.tcl
-
-.PHONY: eco-synth eco1-groute eco1 eco1-signoff eco1-checks eco1-views signoff-frozen
-
-eco-synth: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): eco/vcache_eco1.patch scripts/eco_design.py $(SYNTH_INPUTS)
-	$(MAKE) eco-source
-	@mkdir -p $(ECO1)/synth
-	DESIGN_JSON=$(ECO1)/design.json SYNTH_DIR=$(ECO1)/synth yosys -c flow/synth.tcl > $(ECO1)/synth/synth.log 2>&1 \
-	  || (tail -20 $(ECO1)/synth/synth.log; exit 1)
-	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(ECO1)/synth/stat.txt
-
-# Functional patch: the endpoints whose logic changed and the cells that the change needs
-$(ECO1_PATCH): $(ECO1_NETLIST) $(FLOW_DIR)/6_final.odb scripts/eco_patch.py
-	python3 scripts/eco_patch.py --routed $(FLOW_DIR)/6_final.v --new $(ECO1_NETLIST) --inserted 'scan_out*' \
-	  --liberty $(LIB_SS) --out $@ | tee $(ECO1)/patch.log
-
-# The ECO stage on the frozen routed database, judged first at incremental global route
-ECO1_INPUTS := $(FLOW_DIR)/6_final.odb $(ECO1_PATCH) flow/eco1.tcl flow/eco1_hold.tcl flow/eco1_round.tcl \
-  flow/eco1_check.tcl flow/eco1_settings.tcl flow/load.tcl flow/corners.tcl flow/extract.tcl $(SETTINGS)
-
-eco1-groute: $(ECO1_INPUTS)
-	@mkdir -p $(ECO1_FLOW)/logs
-	ECO_STOP=groute $(ECO1_RUN) $(OPENROAD) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1_groute.log 2>&1 \
-	  || (grep -v '^\[INFO' $(ECO1_FLOW)/logs/eco1_groute.log | tail -20; exit 1)
-	@grep '^eco1:' $(ECO1_FLOW)/logs/eco1_groute.log
-
-$(ECO1_FLOW)/6_final.odb: $(ECO1_INPUTS)
-	@mkdir -p $(ECO1_FLOW)/logs
-	ECO_STOP=none $(ECO1_RUN) $(OPENROAD) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1.log 2>&1 \
-	  || (grep -v '^\[INFO' $(ECO1_FLOW)/logs/eco1.log | tail -20; exit 1)
-	@grep '^eco1:' $(ECO1_FLOW)/logs/eco1.log
-
-$(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/6_final.odb scripts/stream_gds.py
-	klayout -zz -r scripts/stream_gds.py -rd def=$(ECO1_FLOW)/6_final.def -rd out=$@ -rd lyt=$(LYT) \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" > $(ECO1_FLOW)/logs/6_gds.log 2>&1 \
-	  || (tail -20 $(ECO1_FLOW)/logs/6_gds.log; exit 1)
-	@tail -3 $(ECO1_FLOW)/logs/6_gds.log
-
-eco1: $(ECO1_FLOW)/6_final.gds
-
-# Sign-off of the ECO, its own checks on the ECO's database and the hand-off views from it
-# Make is told (-o) to take the ECO's database as built, since the frozen stage rules would rebuild it.
-ECO1_AS_BUILT := -o $(ECO1_FLOW)/6_final.odb -o $(ECO1_FLOW)/6_final.gds
-
-eco1-signoff: eco1
-	signoff run signoff/vcache_eco1.toml --out $(CI_OUT)/vcache_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-eco1-checks: eco1
-	python3 scripts/check_vt_mix.py $(ECO1_FLOW)/6_final.v
-	scripts/xprop_reset.sh $(ECO1_FLOW)/6_final.v
-	scripts/scan_shift.sh $(ECO1_FLOW)/6_final.v --report $(LOGS)/3_gplace.log
-	CHECK_REPORT=$(ECO1_FLOW)/reports/check_floorplan_6_final.txt $(CHECK) -db $(ECO1_FLOW)/6_final.odb scripts/check_floorplan.tcl \
-	  2>&1 | grep -v '^\[INFO ODB'
-	STRAP_REPORT=$(ECO1_FLOW)/reports/strap_tracks_6_final.txt $(CHECK) -db $(ECO1_FLOW)/6_final.odb scripts/strap_tracks.tcl \
-	  2>&1 | grep -v '^\[INFO ODB'
-	LAYER_REPORT=$(ECO1_FLOW)/reports/layer_tracks_6_final.txt $(CHECK) -db $(ECO1_FLOW)/6_final.odb scripts/layer_tracks.tcl \
-	  2>&1 | grep -v '^\[INFO ODB'
-	python3 scripts/track_ir_report.py --straps $(ECO1_FLOW)/reports/strap_tracks_6_final.txt \
-	  --layers $(ECO1_FLOW)/reports/layer_tracks_6_final.txt --signoff $(CI_OUT)/vcache_eco1/report.json \
-	  --limits signoff/vcache.limits.toml --run $(RUN) --commit $(COMMIT) --out $(ECO1_FLOW)/reports/track_ir.txt
-	$(MAKE) $(ECO1_AS_BUILT) clock-insertion FLOW_DIR=$(ECO1_FLOW) CLOCK_SPEF_SS=$(CI_OUT)/vcache_eco1/parasitics/SS.spef \
-	  CLOCK_SPEF_TT=$(CI_OUT)/vcache_eco1/parasitics/TT.spef CLOCK_SPEF_FF=$(CI_OUT)/vcache_eco1/parasitics/FF.spef
-
-# The ECO's views go to a folder of their own, since the frozen design's release faults read the frozen views' SPEF.
-ECO1_VIEWS := VIEWS=$(ECO1)/views VIEWS_BAD=$(ECO1)/views_bad
-
-eco1-views: eco1
-	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) view-files FLOW_DIR=$(ECO1_FLOW) $(ECO1_VIEWS)
-	$(MAKE) $(ECO1_AS_BUILT) -j$(VIEW_JOBS) check-views FLOW_DIR=$(ECO1_FLOW) $(ECO1_VIEWS)
-
-# Speed grade vcache_1ghz: release 1.2's function, the frozen RTL with the ECO's patch, built through the whole flow
-# at 1.000 ns in a folder of its own. Its sources are a copy patched as the ECO's, its constraints the frozen ones
-# with the clock at 1.000 ns, and its settings those of flow/settings.tcl with the overrides of flow/grade_1ghz.tcl.
+# Speed grade vcache_1ghz: the same RTL built through the whole flow at 1.000 ns in a folder of its own. Its design
+# description is design.json with the clock at 1.000 ns, its constraints the 900 MHz part's with the functional clock
+# at 1.000 ns, and its settings those of flow/settings.tcl with the overrides of flow/grade_1ghz.tcl.
 GRADE := build/1ghz
 GRADE_SDC := constraints/1ghz/vcache_func.sdc
 GRADE_THREADS ?= 7
@@ -445,7 +347,8 @@ GRADE_STAGES := grade-synth grade-floorplan grade-ci-flow grade-place grade-cts 
 .PHONY: grade-source check-grade-sdc check-grade-sdc-bad $(GRADE_STAGES)
 
 grade-source:
-	$(MAKE) --no-print-directory eco-source ECO1=$(GRADE) ECO_DESIGN_ARGS="--period-ns 1.0 --sdc $(GRADE_SDC)"
+	@mkdir -p $(GRADE)
+	python3 scripts/eco_design.py . $(GRADE)/design.json --period-ns 1.0 --sdc $(GRADE_SDC)
 	$(MAKE) --no-print-directory check-grade-sdc
 
 $(GRADE_STAGES): grade-%: grade-source
@@ -485,16 +388,16 @@ signoff-1ghz: grade-gds
 	$(GRADE_MAKE) check-views-bad || status=1; \
 	exit $$status
 
-# The grade's constraints are the frozen design's with the functional clock at 1.000 ns, and nothing else changed
+# The grade's constraints are the 900 MHz part's with the functional clock at 1.000 ns, and nothing else changed
 GRADE_SDC_DIR ?= constraints/1ghz
 
 check-grade-sdc:
 	@diff <(sed 's/^create_clock -name clk -period 1111 /create_clock -name clk -period 1000 /' constraints/vcache_func.sdc \
 	  | grep -v '^#') <(grep -v '^#' $(GRADE_SDC_DIR)/vcache_func.sdc) \
-	  || { echo "check-grade-sdc: FAIL: $(GRADE_SDC_DIR)/vcache_func.sdc differs from the frozen one in more than the period"; exit 1; }
+	  || { echo "check-grade-sdc: FAIL: $(GRADE_SDC_DIR)/vcache_func.sdc differs from the 900 MHz one in more than the period"; exit 1; }
 	@diff <(grep -v '^#' constraints/vcache_shift.sdc) <(grep -v '^#' $(GRADE_SDC_DIR)/vcache_shift.sdc) \
-	  || { echo "check-grade-sdc: FAIL: $(GRADE_SDC_DIR)/vcache_shift.sdc differs from the frozen one"; exit 1; }
-	@echo "check-grade-sdc: the grade's constraints are the frozen ones with the functional clock at 1.000 ns"
+	  || { echo "check-grade-sdc: FAIL: $(GRADE_SDC_DIR)/vcache_shift.sdc differs from the 900 MHz one"; exit 1; }
+	@echo "check-grade-sdc: the grade's constraints are the 900 MHz ones with the functional clock at 1.000 ns"
 
 check-grade-sdc-bad:
 	@rm -rf $(BAD)/grade_sdc && mkdir -p $(BAD)/grade_sdc
@@ -517,9 +420,8 @@ faults: $(FLOW_DIR)/2_pdn.odb $(NETLIST)
 	scripts/scan_shift.sh tests/cases/scan_clock_skew.v --chains 1
 	$(MAKE) check-floorplan-bad check-straps-bad check-flow-bad check-pin-orders-bad
 
-# Continuous integration: function, the flow through global placement, early sign-off, the own checks, the
-# function checks of the ECO on its patched copy, and the speed grade's flow through global placement with its early
-# sign-off
+# Continuous integration: function, the flow through global placement, early sign-off, the own checks, and the
+# speed grade's flow through global placement with its early sign-off
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_ARGS ?=
 CI_OUT := build/signoff
@@ -530,37 +432,20 @@ ci:
 	$(MAKE) check-pin-orders
 	signoff run signoff/vcache.toml --early $(FLOW_DIR)/3_gplace.odb --out $(CI_OUT)/early -j $(SIGNOFF_JOBS)
 	$(MAKE) checks faults
-	$(MAKE) eco-source
-	signoff run signoff/vcache_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function \
-	  -j $(SIGNOFF_JOBS)
 	$(MAKE) grade-ci-flow
 	$(GRADE_MAKE) check-pin-orders
 	signoff run signoff/vcache_1ghz.toml --early $(GRADE)/flow/3_gplace.odb --out $(CI_OUT)/grade_early -j $(SIGNOFF_JOBS)
 	$(MAKE) check-grade-sdc-bad
 
 # Full sign-off from a clean checkout: the 900 MHz part and the speed grade, built side by side
-# The grade shares nothing with the frozen build but the platform, which both wait for here.
+# The grade shares nothing with the 900 MHz build but the platform, which both wait for here.
 .PHONY: signoff-900
 
 signoff: $(PLATFORM_TCL)
 	$(MAKE) -k -j2 signoff-900 signoff-1ghz
 
-# The 900 MHz part: the frozen design through the whole flow, its sign-off, own checks and views (which its release
-# faults read), then the ECO vcache_eco1 on the frozen database with its own sign-off and checks, and the hand-off
-# views from the ECO's database, under build/eco1/views, with their read-back on bad inputs
+# The 900 MHz part: the whole flow, its sign-off, own checks, hand-off views and their read-back on bad inputs
 signoff-900: gds
-	status=0; \
-	signoff run signoff/vcache.toml --out $(CI_OUT)/vcache -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) eco1-views || status=1; \
-	$(MAKE) $(ECO1_AS_BUILT) check-views-bad FLOW_DIR=$(ECO1_FLOW) $(ECO1_VIEWS) || status=1; \
-	exit $$status
-
-# The frozen design alone: its sign-off, own checks, hand-off views and their read-back on bad inputs
-signoff-frozen: gds
 	status=0; \
 	signoff run signoff/vcache.toml --out $(CI_OUT)/vcache -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \

@@ -27,15 +27,18 @@ proc read_stage_corners {name} {
 # The platform's RC script, which the SDC read ends with, estimates clock wires at 51 ohm/um. The tree runs
 # mainly on M5, at 19 ohm/um, so its wires are estimated on M5 after every read.
 # Reading an SDC again after the tree builder or a repair left the scan enable's case analysis without effect, so
-# the case is set afresh and checked.
+# the case is set afresh and checked. Shift mode leaves the enable free (X), since its tree is timed there.
 proc read_mode_constraints {{mode func}} {
   set ::env(SDC_FILE) [file dirname $::env(SDC_FILE)]/vcache_$mode.sdc
   read_constraints
   set ::env(SDC_FILE) [file dirname $::env(SDC_FILE)]/vcache_func.sdc
   set_wire_rc -clock -layer $::clock_wire_layer
-  set value [expr {$mode eq "shift" ? 1 : 0}]
   unset_case_analysis [get_ports $::scan_enable_port]
-  set_case_analysis $value [get_ports $::scan_enable_port]
+  set value X
+  if {$mode ne "shift"} {
+    set value 0
+    set_case_analysis $value [get_ports $::scan_enable_port]
+  }
   set seen [sta::pin_case_logic_value [sta::find_pin $::scan_enable_port]]
   if {$seen ne $value} {
     error "scan enable case analysis is '$seen' after reading the $mode SDC, not $value"
@@ -126,7 +129,7 @@ proc repair_setup_after_hold {margin} {
 }
 
 # Repair hold in both modes
-# Functional mode checks the data inputs of the scan flops, shift mode the chain through their scan inputs.
+# Functional mode checks the data inputs of the scan flops, shift mode both inputs and the scan enable's tree.
 # The platform bars every *xp* cell, the hold delay cells among them. Hold repair alone may use them, since
 # one delay cell replaces two or three buffers on the short paths between neighbouring scan flops.
 # The repair takes its one hold cell from the least leaky flavour, so the delay cells are freed in RVT. Freed
@@ -187,8 +190,7 @@ proc hold_delay_ranks {} {
 # 219 and 250 ps and broke setup by 106 ps. Each cell is therefore timed where it stands, at both corners: stepped
 # down to the smallest size that the cells' fast delays in the settings say keeps the margin, then up one size at a
 # time until the worst hold slack through it does, or stepped up while it misses. A cell that the mode does not time
-# is left as it is, and in shift mode, which times no data input, only the cells that its own repair added are
-# stepped down.
+# is left as it is, and in shift mode only the cells that its own repair added are stepped down.
 proc size_hold_cells {margin mode earlier} {
   set masters {}
   foreach name $::hold_delay_cells {

@@ -16,6 +16,7 @@ module vc_batch #(
   input  logic [3:0]       miss_attribute_count,
   input  logic [7:0]       miss_draw,
   input  logic             draw_close,
+  input  logic             lookup_stalled,
   output logic             batch_space,
 
   // closing causes
@@ -68,6 +69,7 @@ module vc_batch #(
   logic                         wait_search;
   logic                         blocked_search;
   logic                         wait_hit;
+  logic                         idle_clock;
   logic                         idle_expired;
   logic                         close;
   logic                         mark_newest;
@@ -111,7 +113,10 @@ module vc_batch #(
     end
   end
 
-  assign idle_expired = (push_count == 2'd0) && (idle_count == IDLE_WIDTH'(BATCH_IDLE - 1));
+  // Count a clock as idle when no miss arrives and no lookup was stalled in the clock before
+  // A stall of the index input, by the window, a way, the launch queue or the draw number, leaves the batch open.
+  assign idle_clock = (push_count == 2'd0) && !lookup_stalled;
+  assign idle_expired = idle_clock && (idle_count == IDLE_WIDTH'(BATCH_IDLE - 1));
   assign close = draw_close || wait_hit || idle_expired;
 
   // Close a full batch
@@ -172,7 +177,7 @@ module vc_batch #(
       open_count <= open_next;
       if (push_count != 2'd0 || open_next == '0) begin
         idle_count <= '0;
-      end else begin
+      end else if (idle_clock) begin
         idle_count <= idle_count + IDLE_WIDTH'(1);
       end
     end

@@ -29,7 +29,10 @@ module vc_index_in (
   output logic [1:0]        pair_last,
   output logic [1:0][31:0]  pair_index,
   output logic [1:0][31:0]  pair_set_select,
-  output logic [3:0]        pair_attribute_count
+  output logic [3:0]        pair_attribute_count,
+
+  // stalled head beat
+  output logic              index_stall
 );
 
   localparam int QUEUE_DEPTH = 3;
@@ -160,6 +163,15 @@ module vc_index_in (
   assign pair_free = !pair_valid || pair_ready;
   assign pop = (queue_count != 2'd0) && (head_drop || (pair_free && window_space));
   assign load = pop && !head_drop;
+
+  // Mark a head beat that could not move on
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      index_stall <= 1'b0;
+    end else begin
+      index_stall <= (queue_count != 2'd0) && !pop;
+    end
+  end
 
   // Follow the draw, counting empty beats as index beats
   always_ff @(posedge clk) begin

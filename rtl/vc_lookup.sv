@@ -39,6 +39,7 @@ module vc_lookup (
   output logic [3:0]             miss_attribute_count,
   output logic [7:0]             miss_draw,
   output logic                   draw_close,
+  output logic                   lookup_stall,
 
   // misses waiting for a way
   output logic [1:0]             blocked_valid,
@@ -102,6 +103,9 @@ module vc_lookup (
   logic [1:0]             blocked;
   logic                   no_way;
   logic [7:0]             draw_number;
+  logic [127:0]           draw_half;
+  logic                   other_half_busy;
+  logic                   draw_hold;
   logic                   batch_ok;
   logic                   advance;
   logic [1:0]             tag_write;
@@ -292,7 +296,7 @@ module vc_lookup (
   assign blocked[1] = l2_allocate[1] && (both_in_set ? count_below_two(base[1]) : base[1] == 4'b0000);
   assign no_way = blocked[0] || blocked[1];
   assign batch_ok = batch_space || (l2_allocate == 2'b00);
-  assign advance = l2_valid && !no_way && batch_ok;
+  assign advance = l2_valid && !no_way && batch_ok && !draw_hold;
 
   // Name the slots
   assign final_way[0] = l2_hit[0] ? l2_hit_way[0] : victim[0];
@@ -316,15 +320,18 @@ module vc_lookup (
       assign allocated = (miss_valid[0] && miss_slot[0] == 7'(4 * s + w)) || (miss_valid[1] && miss_slot[1] == 7'(4 * s + w));
 
       // Gate each way, so a tag bit needs only the lane select
+      // The gate opens on every allocation, so that an allocation behind a configuration pair, whose tag stays
+      // invalid, still keeps its draw half.
       vc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (target_0 || target_1),
+        .enable      (allocated),
         .test_enable (scan_en),
         .gated_clk   (gated_clock)
       );
 
       always_ff @(posedge gated_clock) begin
         stored <= target_1 ? miss_index[1][31:5] : miss_index[0][31:5];
+        draw_half[4 * s + w] <= miss_draw[7];
       end
 
       assign tag_store[s][w] = stored;
@@ -376,6 +383,20 @@ module vc_lookup (
     end
   end
 
+  // Find vertices in flight from the other half of the draw number range
+  // A vertex may stay in flight over any number of draws, so the draw end that moves the count into the other
+  // half waits until no vertex launched in that half is awaiting its return. Draws in flight then never share a
+  // number. The search is a clock late, which only delays the draw end, since no vertex joins the other half.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      other_half_busy <= 1'b0;
+    end else begin
+      other_half_busy <= |(awaiting & (draw_half ^ {128{draw_number[7]}}));
+    end
+  end
+
+  assign draw_hold = l2_valid && l2_last != 2'b00 && draw_number[6:0] == 7'h7F && other_half_busy;
+
   // Register the outputs of an advancing pair
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -385,6 +406,7 @@ module vc_lookup (
       tag_write <= 2'b00;
       draw_close <= 1'b0;
       blocked_valid <= 2'b00;
+      lookup_stall <= 1'b0;
     end else begin
       lookup_valid <= advance ? l2_lookup : 2'b00;
       window_write_valid[0] <= advance && (l2_present[0] || l2_config);
@@ -393,6 +415,7 @@ module vc_lookup (
       tag_write <= (advance && !clear_tags) ? l2_allocate : 2'b00;
       draw_close <= advance && (l2_config || l2_last != 2'b00);
       blocked_valid <= blocked;
+      lookup_stall <= l2_valid && !advance;
     end
   end
 

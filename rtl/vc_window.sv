@@ -34,6 +34,10 @@ module vc_window #(
   logic [COUNT_WIDTH-1:0]       held_next;
   logic [1:0]                   retire_register;
   logic [1:0]                   reserve_register;
+  logic [1:0]                   reserve_next;
+  logic                         space_after_none;
+  logic                         space_after_one;
+  logic                         space_after_two;
   logic [1:0]                   write_count;
   logic [9:0]                   first_entry;
   logic [9:0]                   second_entry;
@@ -46,18 +50,25 @@ module vc_window #(
   endfunction
 
   // Register the reservations and retirements, which arrive late in the clock
+  assign reserve_next = reserve_valid ? reserve_count : 2'd0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_register <= 2'd0;
       reserve_register <= 2'd0;
     end else begin
       retire_register <= retire_count;
-      reserve_register <= reserve_valid ? reserve_count : 2'd0;
+      reserve_register <= reserve_next;
     end
   end
 
   // Count held and reserved entries
   assign held_next = held_count + COUNT_WIDTH'(reserve_register) - COUNT_WIDTH'(retire_register);
+
+  // Compare the count with each reservation that this clock can make
+  assign space_after_none = (held_next <= COUNT_WIDTH'(WINDOW_DEPTH - 2));
+  assign space_after_one = (held_next <= COUNT_WIDTH'(WINDOW_DEPTH - 3));
+  assign space_after_two = (held_next <= COUNT_WIDTH'(WINDOW_DEPTH - 4));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -66,8 +77,31 @@ module vc_window #(
     end else begin
       held_count <= held_next;
 
-      // Leave room for the reservation still in its register and the one made in the next clock
-      window_space <= (held_next <= COUNT_WIDTH'(WINDOW_DEPTH - 4));
+      // Keep two places free after this clock's reservation.
+      // The reservation only selects a finished compare, since it arrives late in the clock.
+      case (reserve_next)
+        2'd1: window_space <= space_after_one;
+        2'd2: window_space <= space_after_two;
+        default: window_space <= space_after_none;
+      endcase
+    end
+  end
+
+  // Start checking at the first reset, since simulation may start the flops at random values
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Check that held and reserved entries fit in the ring
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
+      assert ({1'b0, held_count} + (COUNT_WIDTH + 1)'(reserve_register) <= (COUNT_WIDTH + 1)'(WINDOW_DEPTH));
     end
   end
 

@@ -74,6 +74,7 @@ module vcache #(
   logic [1:0][31:0]        pair_index;
   logic [1:0][31:0]        pair_set_select;
   logic [3:0]              pair_attribute_count;
+  logic                    index_stall;
 
   // Lookup outputs
   logic [127:0]            pinned;
@@ -89,6 +90,8 @@ module vcache #(
   logic [3:0]              miss_attribute_count;
   logic [7:0]              miss_draw;
   logic                    draw_close;
+  logic                    lookup_stall;
+  logic                    lookup_stalled;
   logic [1:0]              blocked_valid;
   logic [1:0][4:0]         blocked_set;
 
@@ -145,7 +148,8 @@ module vcache #(
     .pair_last            (pair_last),
     .pair_index           (pair_index),
     .pair_set_select      (pair_set_select),
-    .pair_attribute_count (pair_attribute_count)
+    .pair_attribute_count (pair_attribute_count),
+    .index_stall          (index_stall)
   );
 
   vc_lookup u_lookup (
@@ -177,9 +181,13 @@ module vcache #(
     .miss_attribute_count (miss_attribute_count),
     .miss_draw            (miss_draw),
     .draw_close           (draw_close),
+    .lookup_stall         (lookup_stall),
     .blocked_valid        (blocked_valid),
     .blocked_set          (blocked_set)
   );
+
+  // Stalled lookups keep the launch batch open
+  assign lookup_stalled = index_stall || lookup_stall;
 
   vc_refcount #(
     .WINDOW_DEPTH       (WINDOW_DEPTH),
@@ -229,6 +237,7 @@ module vcache #(
     .miss_attribute_count (miss_attribute_count),
     .miss_draw            (miss_draw),
     .draw_close           (draw_close),
+    .lookup_stalled       (lookup_stalled),
     .batch_space          (batch_space),
     .wait_valid           (wait_valid),
     .wait_slot            (wait_slot),

@@ -19,6 +19,11 @@ gds = "$flow/6_final.gds"
 figure = "hold_slack_ns"
 min = 0.006
 
+# Looked-up entries ahead of a blocked assembly once the window stops the input, 95 or 96 at WINDOW_DEPTH 96
+[[goal]]
+figure = "bench_min_lookahead"
+min = 95
+
 # Modes
 [[mode]]
 name = "func"

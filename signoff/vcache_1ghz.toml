@@ -1,8 +1,8 @@
-# Vertex cache speed grade vcache_1ghz: release 1.2's function at 1.0 GHz
+# Vertex cache speed grade vcache_1ghz
 name = "vcache_1ghz"
 include = "signoff/vcache.limits.toml"
 
-# The patched copy that make grade-source writes: the frozen sources with the ECO's patch, and the clock at 1.0 ns
+# The design description that make grade-source writes: design.json with the clock at 1.0 ns
 design = "build/1ghz/design.json"
 
 # About 70,000 cells after routing, so every tool gets three times its default time
@@ -27,13 +27,12 @@ max = 1.000
 figure = "hold_slack_ns"
 min = 0.006
 
-# Looked-up entries ahead of a blocked assembly once the window stops the input, 95 or 96 at WINDOW_DEPTH 96, as the
-# ECO's
+# Looked-up entries ahead of a blocked assembly once the window stops the input, 95 or 96 at WINDOW_DEPTH 96
 [[goal]]
 figure = "bench_min_lookahead"
 min = 95
 
-# Modes, with the grade's constraints: the frozen ones with the functional clock at 1.000 ns
+# Modes, with the grade's constraints: the 900 MHz ones with the functional clock at 1.000 ns
 [[mode]]
 name = "func"
 sdc = ["constraints/1ghz/vcache_func.sdc"]
@@ -64,13 +63,13 @@ gds = [
 name = "fakeram_256x128"
 lef = "build/platform/lef/fakeram_256x128.lef"
 lib = { typical = "build/platform/analysis/fakeram_256x128.lib" }
-model = ["build/1ghz/src/models/fakeram_256x128.sv"]
+model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/platform/lef/fakeregfile_128x64.lef"
 lib = { typical = "build/platform/analysis/fakeregfile_128x64.lib" }
-model = ["build/1ghz/src/models/fakeregfile_128x64.sv"]
+model = ["models/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]
@@ -93,12 +92,12 @@ sources.VDD = [["M7", 458.232, 0.000], ["M7", 458.232, 92.340], ["M7", 452.472, 
 sources.VSS = [["M7", 457.560, 0.000], ["M7", 457.560, 92.340], ["M7", 451.800, 0.000], ["M7", 451.800, 92.340], ["M7", 446.040, 0.000], ["M7", 446.040, 92.340], ["M7", 440.280, 0.000], ["M7", 440.280, 92.340], ["M7", 434.520, 0.000], ["M7", 434.520, 92.340], ["M7", 428.760, 0.000], ["M7", 428.760, 92.340], ["M7", 423.000, 0.000], ["M7", 423.000, 92.340], ["M7", 417.240, 0.000], ["M7", 417.240, 92.340], ["M7", 411.480, 0.000], ["M7", 411.480, 92.340], ["M7", 405.720, 0.000], ["M7", 405.720, 92.340], ["M7", 399.960, 0.000], ["M7", 399.960, 92.340], ["M7", 394.200, 0.000], ["M7", 394.200, 92.340], ["M7", 388.440, 0.000], ["M7", 388.440, 92.340], ["M7", 382.680, 0.000], ["M7", 382.680, 92.340], ["M7", 376.920, 0.000], ["M7", 376.920, 92.340], ["M7", 371.160, 0.000], ["M7", 371.160, 92.340], ["M7", 365.400, 0.000], ["M7", 365.400, 92.340], ["M7", 359.640, 0.000], ["M7", 359.640, 92.340], ["M7", 353.880, 0.000], ["M7", 353.880, 92.340], ["M7", 348.120, 0.000], ["M7", 348.120, 92.340], ["M7", 342.360, 0.000], ["M7", 342.360, 92.340], ["M7", 336.600, 0.000], ["M7", 336.600, 92.340], ["M7", 330.840, 0.000], ["M7", 330.840, 92.340], ["M7", 325.080, 0.000], ["M7", 325.080, 92.340], ["M7", 319.320, 0.000], ["M7", 319.320, 92.340], ["M7", 313.560, 0.000], ["M7", 313.560, 92.340], ["M7", 307.800, 0.000], ["M7", 307.800, 92.340], ["M7", 302.040, 0.000], ["M7", 302.040, 92.340], ["M7", 296.280, 0.000], ["M7", 296.280, 92.340], ["M7", 290.520, 0.000], ["M7", 290.520, 92.340], ["M7", 284.760, 0.000], ["M7", 284.760, 92.340], ["M7", 279.000, 0.000], ["M7", 279.000, 92.340], ["M7", 273.240, 0.000], ["M7", 273.240, 92.340], ["M7", 267.480, 0.000], ["M7", 267.480, 92.340], ["M7", 261.720, 0.000], ["M7", 261.720, 92.340], ["M7", 255.960, 0.000], ["M7", 255.960, 92.340], ["M7", 250.200, 0.000], ["M7", 250.200, 92.340], ["M7", 244.440, 0.000], ["M7", 244.440, 92.340], ["M7", 238.680, 0.000], ["M7", 238.680, 92.340], ["M7", 232.920, 0.000], ["M7", 232.920, 92.340], ["M7", 227.160, 0.000], ["M7", 227.160, 92.340], ["M7", 221.400, 0.000], ["M7", 221.400, 92.340], ["M7", 215.640, 0.000], ["M7", 215.640, 92.340], ["M7", 209.880, 0.000], ["M7", 209.880, 92.340], ["M7", 204.120, 0.000], ["M7", 204.120, 92.340], ["M7", 198.360, 0.000], ["M7", 198.360, 92.340], ["M7", 192.600, 0.000], ["M7", 192.600, 92.340], ["M7", 186.840, 0.000], ["M7", 186.840, 92.340], ["M7", 181.080, 0.000], ["M7", 181.080, 92.340], ["M7", 175.320, 0.000], ["M7", 175.320, 92.340], ["M7", 169.560, 0.000], ["M7", 169.560, 92.340], ["M7", 163.800, 0.000], ["M7", 163.800, 92.340], ["M7", 158.040, 0.000], ["M7", 158.040, 92.340], ["M7", 152.280, 0.000], ["M7", 152.280, 92.340], ["M7", 146.520, 0.000], ["M7", 146.520, 92.340], ["M7", 140.760, 0.000], ["M7", 140.760, 92.340], ["M7", 135.000, 0.000], ["M7", 135.000, 92.340], ["M7", 129.240, 0.000], ["M7", 129.240, 92.340], ["M7", 123.480, 0.000], ["M7", 123.480, 92.340], ["M7", 117.720, 0.000], ["M7", 117.720, 92.340], ["M7", 111.960, 0.000], ["M7", 111.960, 92.340], ["M7", 106.200, 0.000], ["M7", 106.200, 92.340], ["M7", 100.440, 0.000], ["M7", 100.440, 92.340], ["M7", 94.680, 0.000], ["M7", 94.680, 92.340], ["M7", 88.920, 0.000], ["M7", 88.920, 92.340], ["M7", 83.160, 0.000], ["M7", 83.160, 92.340], ["M7", 77.400, 0.000], ["M7", 77.400, 92.340], ["M7", 71.640, 0.000], ["M7", 71.640, 92.340], ["M7", 65.880, 0.000], ["M7", 65.880, 92.340], ["M7", 60.120, 0.000], ["M7", 60.120, 92.340], ["M7", 54.360, 0.000], ["M7", 54.360, 92.340], ["M7", 48.600, 0.000], ["M7", 48.600, 92.340], ["M7", 42.840, 0.000], ["M7", 42.840, 92.340], ["M7", 37.080, 0.000], ["M7", 37.080, 92.340], ["M7", 31.320, 0.000], ["M7", 31.320, 92.340], ["M7", 25.560, 0.000], ["M7", 25.560, 92.340], ["M7", 19.800, 0.000], ["M7", 19.800, 92.340], ["M7", 14.040, 0.000], ["M7", 14.040, 92.340], ["M7", 8.280, 0.000], ["M7", 8.280, 92.340], ["M7", 2.520, 0.000], ["M7", 2.520, 92.340]]
 
 # Own checks on their bad inputs
-# The grade's constraints may differ from the frozen design's only in the functional period.
+# The grade's constraints may differ from the 900 MHz part's only in the functional period.
 [[fault]]
 name = "grade_sdc_budget_cut"
 build = '''sed -i 's/^set_input_delay {\*}$outside -max 390 $west_inputs$/set_input_delay {*}$outside -max 350 $west_inputs/' constraints/1ghz/vcache_func.sdc'''
 command = "make --no-print-directory check-grade-sdc"
-says = "check-grade-sdc: FAIL: constraints/1ghz/vcache_func.sdc differs from the frozen one in more than the period"
+says = "check-grade-sdc: FAIL: constraints/1ghz/vcache_func.sdc differs from the 900 MHz one in more than the period"
 release = true
 
 # Generated files committed for the neighbours: each edge's pin order equals the one that the grade's floorplan

@@ -11,10 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Mode
-# Hold scan enable high, because shift mode moves the chains and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads (fF)
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -74,6 +70,8 @@ set_output_delay {*}$outside -min 0 $attribute_outputs
 set_output_delay {*}$outside -max 445 $attribute_outputs
 
 # East edge, scan at the tester's shift clock
+# Scan enable has no case analysis here, so that its tree into every scan flop and clock gate is timed for setup
+# and hold at the shift clock, and the shift paths and the capture paths are timed alike.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -min 0 $scan_inputs
