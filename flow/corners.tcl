@@ -148,6 +148,8 @@ proc repair_hold_both_modes {margin} {
     error "shift clock period $shift_period is not above the functional $::clock_period_ps ps"
   }
   repair_hold_off_broadcasts -hold -hold_margin $margin -setup_margin [expr {$shift_period - $::clock_period_ps}]
+  repair_scan_enable_hold $margin
+  read_mode_constraints shift
   size_hold_cells $margin shift [dict get $sized cells]
   read_mode_constraints func
   set floor [hold_setup_floor]
@@ -156,6 +158,23 @@ proc repair_hold_both_modes {margin} {
   read_mode_constraints func
   set_dont_use $delay_cells
   return $values
+}
+
+# Repair hold on the scan enable's paths alone, in shift mode
+# The enable's 3.0 ns budget and its slow broadcast tree (2.2 ns at placement) leave its paths under the setup margin
+# of the shift repair, which therefore skips them: in run N23 the SE pins of lane 3, near the scan_en pin, stayed
+# 9.9 ps short. With every other start point cut for hold, the repair sees only the enable's paths and buffers its
+# tree, which is static in functional mode. The caller reads the mode's constraints again afterwards.
+proc repair_scan_enable_hold {margin} {
+  set others {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni [list clk $::scan_enable_port]} {
+      lappend others $port
+    }
+  }
+  set_false_path -hold -from [all_registers -clock_pins]
+  set_false_path -hold -from $others
+  repair_timing -hold -hold_margin $margin
 }
 
 # Add the worst hold slack at the fast corner to a stage report

@@ -132,7 +132,7 @@ dict for {port entry} $flat {
 set failures [llength $unmatched]
 puts [format "check views model: %s and %s_early against flat timing, slack in ps, flat then model" $name $name]
 foreach port {idx_valid idx_ready rst_n launch_ready launch_valid ret_valid ret_data[0] ret_credit tri_ready tri_valid
-    tri_pos[383] attr_req_valid attr_rsp_valid attr_rsp_data[511] attr_rel_slots[0] scan_in[0] scan_out[15]} {
+    tri_pos[383] attr_req_valid attr_rsp_valid attr_rsp_data[511] attr_rel_slots[0] scan_en scan_in[0] scan_out[15]} {
   if {[dict exists $figures $port setup] && [dict exists $figures $port hold]} {
     puts [format "  %-20s setup %s   hold %s" $port [dict get $figures $port setup] [dict get $figures $port hold]]
   }
