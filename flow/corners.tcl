@@ -164,7 +164,7 @@ proc repair_hold_both_modes {margin} {
 # The enable's 3.0 ns budget and its slow broadcast tree (2.2 ns at placement) leave its paths under the setup margin
 # of the shift repair, which therefore skips them: in run N23 the SE pins of lane 3, near the scan_en pin, stayed
 # 9.9 ps short. With every other start point cut for hold, the repair sees only the enable's paths and buffers its
-# tree, which is static in functional mode. The caller reads the mode's constraints again afterwards.
+# tree, which is static in functional mode. Reading an SDC again keeps such exceptions, so they are removed here.
 proc repair_scan_enable_hold {margin} {
   set others {}
   foreach port [all_inputs] {
@@ -172,9 +172,12 @@ proc repair_scan_enable_hold {margin} {
       lappend others $port
     }
   }
-  set_false_path -hold -from [all_registers -clock_pins]
+  set registers [all_registers -clock_pins]
+  set_false_path -hold -from $registers
   set_false_path -hold -from $others
   repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -from $registers
+  unset_path_exceptions -hold -from $others
 }
 
 # Add the worst hold slack at the fast corner to a stage report
