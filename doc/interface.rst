@@ -20,7 +20,7 @@ Parameter               Value    Meaning
 ``RET_CREDITS``         8        return beats that the crossbar may send without a new credit
 ``MAX_OPEN_TRIANGLES``  64       emitted triangles not yet released, at which ``tri_valid`` waits
 ``BATCH_SIZE``          32       vertices in a full launch batch
-``BATCH_IDLE``          8        clocks without a new miss after which an open batch is closed
+``BATCH_IDLE``          8        idle clocks after which an open batch is closed (see Lookup and launch)
 ======================  =======  ===================================================================
 
 Ports
@@ -86,6 +86,7 @@ Bits           Field
 0              topology, 0 for a triangle list, 1 for a triangle strip
 1              index size, 0 for 32-bit indices, 1 for 16-bit indices
 2              primitive restart enable
+3              reserved, ignored
 7:4            attribute count minus one, so 0 to 15 give 1 to 16 vec4 attributes
 31:8           reserved, ignored
 63:32          restart index (its low 16 bits with 16-bit indices)
@@ -108,14 +109,16 @@ Each index (other than a restart index) is looked up in a 128-slot cache of 32 s
 set holds it since the last configuration packet or reset, whether or not its vertex has been shaded yet. Otherwise it
 misses, takes a free slot of its set, and is launched. A slot is free when no window entry and no open triangle names it
 and it is not waiting for its return. Which free way a miss takes is left to the cache, and you should not depend on it.
+A hit may return a vertex shaded for an earlier draw since the last configuration packet, so send a configuration
+packet between draws whose vertices are shaded differently.
 
 Lookups are in draw order. An index looked up after another sees that one's allocation, including the second lane of the
 same beat, so an index that appears twice in a row is launched once. An index is never launched while it is held in its
 set, so between two launches of one index either a configuration packet or an eviction of that index by a launch into
 the same slot has happened.
 
-A miss that finds no free slot in its set waits, and with it every index behind it. It continues once a slot of that set
-is freed by assembly, a release or a return.
+A miss that finds no free slot in its set other than one that the other index of its beat hits waits, and with it
+every index behind it. It continues once a slot of that set is freed by assembly, a release or a return.
 
 A launch beat carries one vertex. Vertices are launched in the order of their misses.
 
@@ -132,15 +135,21 @@ Bits           Field of ``launch_data``
 
 The draw number is 0 for the first draw after reset and steps by one at each draw's end (see Triangles). The launch
 beat alone tells the shader what to do, so a shader must take the attribute count and the draw from these fields and
-never from the configuration beats it may have seen. Every launched vertex holds its slot until its final beat has
-returned, so at most 128 draws have vertices in flight and 8 bits tell them apart.
+never from the configuration beats it may have seen. A vertex may stay in flight over any number of draws, so the
+cache holds the draw end that takes the draw number from 127 to 128, or from 255 to 0, while a vertex whose draw number
+lies in the half that the count enters (128 to 255, or 0 to 127) has not returned its final beat. Indices behind that
+draw end wait with it. Two vertices in flight therefore carry the same draw number only when they belong to the same
+draw.
 
 ``launch_last`` is high on the last vertex of a batch. A batch holds 1 to ``BATCH_SIZE`` vertices. The open batch is
 closed by a full batch, by ``idx_last``, by a configuration packet, when assembly waits for a vertex of the open
-batch, when a miss waits for a free slot in a set that holds a vertex of the open batch, and after ``BATCH_IDLE``
-clocks with no new miss. Other stalls of the index input, such as a full window, do not close the batch, so a long run
-of misses still fills batches of ``BATCH_SIZE``. A closed batch is never held back for more misses, so a draw with few misses
-makes progress whatever its window depth.
+batch, when a miss waits for a free slot in a set that holds a vertex of the open batch, and after ``BATCH_IDLE`` idle
+clocks. A clock is idle when no new miss joins the batch in it and no lookup was stalled in the clock before, which
+means that no index beat waited for room in the window and no looked-up beat waited for a free slot, for room in the
+launch queue or at a held draw end. The count starts again at each new miss. Stalls of the index input, such as a
+full window, therefore do not close the batch, so a long run of misses still fills batches of ``BATCH_SIZE``, while a
+batch closes ``BATCH_IDLE`` clocks after its last miss when the index input stops or carries only hits. A closed batch
+is never held back for more misses, so a draw with few misses makes progress whatever its window depth.
 
 Return and credits
 ------------------
@@ -199,8 +208,9 @@ beat count, returns undefined data and changes nothing else.
 A return beat and a read request meet when the return beat writes the bank that the read needs. The attribute store
 has two banks in each of four lanes. Attribute ``a`` of slot ``s`` lies in lane ``a mod 4``, in bank ``lane + 4 * h``
 with ``h = (a / 4 + s / 4) mod 2``, at address ``2*s + a / 8``. A return beat writes half ``h`` of all four lanes, and a
-read reads half ``h`` of all four lanes, so the two collide only when their halves are equal. Then the write goes first
-and the read waits one clock. A read that has waited one clock goes first at the next, and a beat that then collides
+read reads half ``h`` of all four lanes, so the two collide only when their halves are equal. A return beat collides
+with a read when it is on ``ret_`` in the cycle in which the read is accepted and writes the read's half. Then the
+write goes first and the read waits one clock. A read that has waited one clock goes first at the next, and a beat that then collides
 with it waits in a one-beat buffer in each lane and is written at the clock after. That buffered beat goes ahead of
 everything else on its half, so a run of return beats that all collide on one half can hold a read for longer. While a
 read waits, the cache holds back its credits, so such a run ends within ``RET_CREDITS`` beats and a read waits at most
@@ -221,6 +231,7 @@ Meeting on one set, slot or bank
 Requests                                                 Outcome
 =======================================================  ======================================================
 two indices of one beat in one set, both missing         two different free ways, two launches in lane order
+a miss and a hit in one beat on the set's one free way   the hit keeps its way, and the miss waits for another
 the same index in both lanes of a beat, missing          one launch, both lanes get its slot
 an index and the index of the beat just before it        as if looked up one after the other
 an index whose way the beat before it evicts             a miss, the evicted index is gone
@@ -238,7 +249,8 @@ Reset
 ``rst_n`` is sampled at the rising edge of ``clk``. Let edge E be the first rising edge at which ``rst_n`` is sampled
 high after it was low, and cycle E the clock period that follows it. While ``rst_n`` is low and through cycle E, the
 cache accepts nothing. ``idx_ready``, ``attr_req_ready``, ``launch_valid``, ``tri_valid``, ``attr_rsp_valid`` and
-``ret_credit`` are low, and return beats and releases are ignored.
+``ret_credit`` are low, and return beats and releases are ignored. A transfer at the edge that first samples ``rst_n``
+low still takes place and is lost with the reset. The outputs are low from the next cycle through cycle E.
 
 A reset empties the cache. Every tag, pin, window entry, batch, open triangle count, pending read and credit is cleared,
 and the configuration returns to its reset value. The attribute and position memories keep their contents, which are

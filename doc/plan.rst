@@ -69,13 +69,15 @@ Parameter               Value    Derivation
 Index input
 -----------
 
-``vc_index_in`` registers each accepted beat (stage I0). A configuration beat loads the configuration registers and
-goes on as a pair of its own. An index beat is masked to 16 bits when the configuration says so, each lane is compared
-with the restart index when restart is enabled, and the pair goes to L1 with a valid bit, the masked index and a restart
-flag per lane, and the draw-end flag. A restart lane is not looked up. It travels to the window as a marker.
+``vc_index_in`` holds up to three accepted beats in a queue (stage I0). A configuration beat loads the configuration
+registers and goes on as a pair of its own. An index beat is masked to 16 bits when the configuration says so, each
+lane is compared with the restart index when restart is enabled, and the pair goes to L1 with a valid bit, the masked
+index and a restart flag per lane, and the draw-end flag. A restart lane is not looked up. It travels to the window as
+a marker.
 
-``idx_ready`` is registered. It is low while L1 cannot take the next pair, which happens when L2 stalls on a miss with no
-free way, when the window has no room for the pair, or when the launch buffer is full.
+``idx_ready`` is registered. It is low while the queue can take no further beat. The head beat leaves the queue for L1
+unless L2 stalls on a miss with no free way, a full launch buffer or a held draw end (see Launch), or the window has
+no room for the pair. A waiting head beat lets the queue fill, so a stopped window still takes three more beats.
 
 Lookup
 ------
@@ -160,86 +162,61 @@ retirement T        ``retire_register``     the entries retired in the clock bef
 The entries held and reserved in a clock are therefore C + R, less the T entries that have just retired. A place that a
 retirement frees reaches the flag two clocks after it.
 
-Two revisions of the stop are built, and they differ only in how the flag is set.
+The flag is set for the next clock while C + R - T + r is at most ``WINDOW_DEPTH - 2``. In the next clock C holds
+C + R - T and R holds r, so the flag is high in a clock exactly when C + R of that clock is at most
+``WINDOW_DEPTH - 2``. The compare must include R. Without it the flag would admit a pair while the pair before still
+sits in R, and the window would reach ``WINDOW_DEPTH + 2`` entries.
 
-=====================================  ======================================  ==========================================
-Revision                               Flag set for the next clock while       Looked-up entries ahead of a blocked
-                                                                               assembly
-=====================================  ======================================  ==========================================
-frozen RTL (``make synth``)            C + R - T is at most                    ``WINDOW_DEPTH - 3`` to ``WINDOW_DEPTH``
-                                       ``WINDOW_DEPTH - 4``
-functional ECO ``vcache_eco1``         C + R - T + r is at most                ``WINDOW_DEPTH - 1`` to ``WINDOW_DEPTH``,
-(``make eco-source``)                  ``WINDOW_DEPTH - 2``                    and ``WINDOW_DEPTH`` when the count is
-                                                                               even as the input stops
-=====================================  ======================================  ==========================================
-
-In the next clock C holds C + R - T and R holds r, so the ECO's flag is high in a clock exactly when C + R of that clock
-is at most ``WINDOW_DEPTH - 2``. The compare must include R. Without it the flag would admit a pair while the pair
-before still sits in R, and the window would reach ``WINDOW_DEPTH + 2`` entries. The frozen flag compares the next count
-alone, so it always keeps room for R and for the beat of the clock in which it is used.
-
-At a depth of 96 a blocked assembly sees 93 to 96 looked-up entries with the frozen RTL. With the ECO it sees 95 or 96
-looked-up entries once the window's stop has halted the index input, and 96 when the count is even as the input stops,
-as it is when only beats of two entries arrive after assembly has stopped retiring at an even count. When index fetch
-leaves a clock idle just as the frozen count passes its mark, the room that it kept stays empty and the window stops
-three entries short. The ECO counts the reservation of the clock exactly and admits a beat whenever two places will be
-free. You apply it to a copy of the sources with ``make eco-source`` (``eco/vcache_eco1.patch``), and ``make
-eco-bench`` runs the testbench on that copy.
+At a depth of 96 a blocked assembly sees 95 or 96 looked-up entries once the window's stop has halted the index input,
+and 96 when the count is even as the input stops, as it is when only beats of two entries arrive after assembly has
+stopped retiring at an even count. The stop counts the reservation of the clock exactly and admits a beat whenever two
+places will be free.
 
 Beats of two entries alone do not keep the count even, because retirements change it too. A triangle retires one entry
 in a strip and three in a list, and a restart marker or a configuration entry retires alone. If assembly retires one
 entry a clock while pairs come in and then blocks with the count odd, the window stops at 95. A pair no longer fits
 there, and only a lone index would. The flag is a single bit for whatever beat comes next, and it is set in the clock
 before, when that beat may not have reached the index input yet, so it must promise two places. Telling a lone index
-from a pair would need a second registered flag, which the ECO cannot add. The empty place is used again once assembly
-retires an entry.
+from a pair would need a second registered flag. The empty place is used again once assembly retires an entry.
 
 These bounds hold when the window's stop halts the index input. A lookup stall can halt it first. While a pair waits in
 L2 for a way, for example because all four ways of its set are pinned by held entries behind a late vertex, it and the
 pair behind it in L1 keep their reservations. A full window then holds as few as 92 looked-up entries, or 91 after an
-odd count, until the late vertex returns and assembly retires the entries that free a way. The frozen RTL behaves the
-same.
+odd count, until the late vertex returns and assembly retires the entries that free a way.
 
-The ECO keeps the late reservation off the long path. The next count C + R - T is compared with ``WINDOW_DEPTH - 2``,
+The late reservation is kept off the long path. The next count C + R - T is compared with ``WINDOW_DEPTH - 2``,
 ``WINDOW_DEPTH - 3`` and ``WINDOW_DEPTH - 4`` ahead of time, one compare for each reservation that the clock can make
-(none, one entry or two), and the reservation only selects one result at the input of the flag. The ECO adds no
-register to the netlist, so the register set, the scan chains and the clock tree of the frozen design stay as they are.
+(none, one entry or two), and the reservation only selects one result at the input of the flag.
 
-The ECO is safe against a full window and against slot reclaim, for these reasons.
+The stop is safe against a full window and against slot reclaim, for these reasons.
 
 - C + R never exceeds ``WINDOW_DEPTH``. The flag is high in a clock only when C + R is at most ``WINDOW_DEPTH - 2``,
   and the beat handed over in that clock reserves at most two places. A clock without a beat leaves C + R as it is or
   lowers it, and retirements that the count has not yet taken in only add free places.
-- The patched ``vc_window.sv`` asserts in every clock after reset that C + R is at most ``WINDOW_DEPTH``, and a failed
-  assertion fails the bench run. Synthesis drops the assertion together with the register that arms it, so the netlist
-  keeps the frozen register set. The frozen ``vc_window.sv`` has no such assertion. Its nearest check is the range of
-  each slot's window pin in ``vc_refcount``.
-- The frozen RTL also fills the window to ``WINDOW_DEPTH`` with beats of two entries, so the ECO reaches no fill level
-  that the frozen design does not. The window pins (8 bits), the ring and the count of written entries that assembly
-  has not yet taken (``head_count``, which ``vc_window`` gives assembly, 7 bits at a depth of 96) already hold
-  ``WINDOW_DEPTH`` entries.
+- ``vc_window`` asserts in every clock after reset that C + R is at most ``WINDOW_DEPTH``, and a failed assertion fails
+  the bench run. Synthesis drops the assertion together with the register that arms it.
+- The window pins (8 bits), the ring and the count of written entries that assembly has not yet taken
+  (``head_count``, which ``vc_window`` gives assembly, 7 bits at a depth of 96) hold ``WINDOW_DEPTH`` entries.
 - A full window cannot hold back slot reclaim. Every held vertex entry names a slot that is shaded, launched or in the
   open batch, and the batch closing rules launch any vertex that assembly waits for, so assembly drains the window
   without the index input. A pair that waits in L2 for a way already holds its reservation, so it waits for a free
   slot and never for window room, and the entries ahead of it retire and lower their pins in turn.
 
 The lookup pipeline model stops the input with a rule of its own, which admits a beat whenever its entries and those of
-the pairs in L1 and L2 fit in the window. Neither revision admits a beat that this rule refuses, so the model's checks
-of window overflow, window pins, ownership and data cover both. ``make model`` also runs it with the ECO's rule of two
-free places for any beat, which passes, and with that rule less the pair in L1, which fails when a fifth entry lifts a
-window pin past the model's depth of four. The model retires entries at any clock without forming triangles and runs
-without deadlock detection, so it checks the liveness of neither stop. The frozen stop could not be modelled at a depth
-of four in any case. Its compare with ``WINDOW_DEPTH - 4`` would admit a beat only into an empty window, and a strip,
-which needs three entries for its first triangle, would stall for good. The liveness of both stops rests on the depth of
-96, at which the stop admits beats until at least 93 entries are held and assembly drains the window without the index
-input. The slot life cycle model takes one index at a time, so it has no pair stop.
+the pairs in L1 and L2 fit in the window. The design's stop admits no beat that this rule refuses, so the model's checks
+of window overflow, window pins, ownership and data cover it. ``make model`` also runs the model with the design's rule
+of two free places for any beat, which passes, and with that rule less the pair in L1, which fails when a fifth entry
+lifts a window pin past the model's depth of four. The model retires entries at any clock without forming triangles
+and runs without deadlock detection, so it does not check the stop's liveness. That rests on the depth of 96, at which
+the stop admits beats until at least 95 entries are held and assembly drains the window without the index input. The
+slot life cycle model takes one index at a time, so it has no pair stop.
 
 Launch
 ------
 
 ``vc_batch`` keeps the misses in order and sends one a clock on ``launch_``. A batch closes when it is full, on
 ``idx_last``, on a configuration beat, when assembly waits for a slot of the open batch, when a miss in L2 waits on a
-full set that holds a slot of the open batch, and after ``BATCH_IDLE`` clocks with no new miss. The unit keeps a bit per
+full set that holds a slot of the open batch, and after ``BATCH_IDLE`` idle clocks. The unit keeps a bit per
 slot for the open batch and checks the up to three vertices of the triangle that assembly is forming, not only the
 oldest entry. A triangle whose oldest vertex is shaded can wait on its newest one, which a rule on the oldest entry
 alone would miss.
@@ -248,12 +225,25 @@ A stall of the index input for any other reason leaves the batch open. In a long
 the slots fill, and the index input then stalls every other clock because assembly retires one entry a clock. A batch
 closed on every stall would hold one or two vertices, and the shaders would run sixteen times as many launches. Such a
 stall either waits on a vertex that is already launched, which will return without help, or on one in the open batch,
-which the assembly and full-set rules close. The idle count closes anything left.
+which the assembly and full-set rules close.
+
+The idle count therefore counts a clock only when no miss arrives in it and no lookup was stalled in the clock before.
+``vc_index_in`` registers whether its head beat stayed in the queue (``index_stall``), and ``vc_lookup`` whether the
+pair in L2 stayed there (``lookup_stall``), for a missing way, a full launch queue or a held draw end. The count starts
+again at each miss and closes the batch at ``BATCH_IDLE``, so it closes a batch behind an index input that stops or
+carries only hits, and never one whose lookups are held up.
 
 The newest vertex of the open batch is held back until the unit knows whether it ends the batch, so that it can carry
 ``launch_last``. Each batch entry holds the index, the slot, the attribute count and the draw number, all captured in
 L2. The draw number counts draw ends since reset, modulo 256, at the same entries that give assembly its end-of-draw
 beats.
+
+A vertex can stay in flight over any number of draws, because a draw without misses holds no slot. So that two draws
+in flight never share a number, each slot keeps the top bit of the draw number it was allocated with (``draw_half``,
+written through the way's tag clock gate, which opens on every allocation). A registered flag says whether any awaiting
+slot belongs to the half of the range that the count is not in. L2 holds a pair that ends a draw while the count's low
+seven bits are all ones and the flag is set, so the count enters a half only once every vertex of that half has
+returned. The flag is a clock late, which only delays such a draw end, since no slot joins the other half meanwhile.
 
 The closing rules remove a deadlock of a plain batch of 32. A list draw with one miss in six fills the window with about
 21 misses (16 at a depth of 96, 29 at 176) spread over different sets. That batch never fills and no set is full, so
@@ -379,7 +369,8 @@ enable on ``clk`` instead.
 
 Scan uses ASAP7's ``SDFHx*`` flops, which the layout flow swaps in after the floorplan, in 16 chains stitched by location.
 The scan ports are declared in the RTL and tied off until stitching. Clock gates are ``vc_clock_gate`` instances, whose
-test enable is ``scan_en``.
+test enable is ``scan_en``. Functional mode holds ``scan_en`` low. Shift mode leaves it free, so that its buffer tree
+into every scan flop and clock gate is timed at the shift clock against the scan ports' budget.
 
 Timing budget
 -------------
@@ -415,7 +406,7 @@ about 500 ps for its wire to the R0 register. The triangle outputs have about 54
 Timing budget at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The speed grade ``vcache_1ghz`` is release 1.2's function at 1.000 ns at SS (0.63 V, 100 C), so that eight front ends
+The speed grade ``vcache_1ghz`` is the same design at 1.000 ns at SS (0.63 V, 100 C), so that eight front ends
 set up 8.0 Gtri/s. It drops into the same chip floorplan as the 900 MHz block. The ports, outline, pin order, clocks,
 modes, 16 scan chains, 14 macros and every limit stay as they are. The port budgets keep their absolute values, and so
 do the 33 ps of setup and 8 ps of hold uncertainty, the 5% derate (0.95 early, 1.05 late) and the 10% derate on the
@@ -560,7 +551,9 @@ flop counted as its scan twin, the macros 12,921.2 um2 and an estimated 5,597 ta
 41,300 um2. The largest 5:1 outline in whole rows that holds this is the one above, at an estimated 53.14% and 53.25% as
 placed. The floorplan stage takes the die and core as fixed settings, so that a later ECO never moves them, and reports
 the utilization at that outline. The floorplan check fails when it strays from 53% by more than half a point, which
-admits the 0.25 points that whole rows and the tap estimate give and about 100 um2 of later netlist change.
+admits the 0.25 points that whole rows and the tap estimate give and about 100 um2 of later netlist change. The present
+netlist of 60,253 cells, which holds the window stop and the draw and batch rules added since the freeze, takes
+9,028 um2 and places at 53.42%.
 
 A bank is 84 um tall, so banks stand upright in full-height columns, which leaves about 1.3 um above and below each
 bank. Those slivers are kept free of cells, since rows that short get no taps.

@@ -153,7 +153,7 @@ variant slot_lifecycle_idle_count slot_lifecycle stuck \
 # Two-stage lookup pipeline
 clean lookup_pipeline off
 
-# Take a beat only with two places free whatever it carries, as the stop of ECO vcache_eco1 does
+# Take a beat only with two places free whatever it carries, as the window's stop does
 two_places=(-e 's/ + beat_lanes(first, second) <= WINDOW_DEPTH$/ + 2 <= WINDOW_DEPTH/')
 variant lookup_pipeline_two_places lookup_pipeline off "${two_places[@]}"
 

@@ -36,8 +36,9 @@ RESET_IN_BURST, RESET_AFTER_REQUEST, RESET_AFTER_RETURN, RESET_AFTER_INDEX, RESE
 PHASE_NAME_BYTES = 14
 
 # Launch batch that a lookup must close, in an exact batch region, or a miss of a steady region
-# A launch batch that holds only misses of a steady region must be full.
-BATCH_FREE, BATCH_INSIDE, BATCH_FULL, BATCH_REGION_END, BATCH_STEADY = 0, 1, 2, 3, 4
+# A launch batch that holds only misses of a steady region must be full. A miss of a stated batch lies in a batch whose
+# size the case gives, and the last miss of that batch must carry launch_last.
+BATCH_FREE, BATCH_INSIDE, BATCH_FULL, BATCH_REGION_END, BATCH_STEADY, BATCH_STATED, BATCH_STATED_END = range(7)
 BATCH_SIZE = 32
 
 # Bench parameters, in the order of their numbers
@@ -87,6 +88,10 @@ PARAMETERS = [
     ("tri_hold_count", 0),
     ("min_long_waits", 0),
     ("min_steady_batches", 0),
+    ("return_from_launch", 0),
+    ("tri_ready_high_max", 0),
+    ("tri_ready_low_max", 0),
+    ("min_inner_batches", 0),
 ]
 
 
@@ -120,6 +125,7 @@ class Beat:
     steady: bool = False
     fill: bool = False
     fill_start: bool = False
+    batch_plan: tuple = ()
 
 
 @dataclasses.dataclass(frozen=True)
@@ -145,6 +151,7 @@ class Lookup:
     segment: int
     draw: int = 0
     batch: int = BATCH_FREE
+    batch_size: int = 0
 
 
 @dataclasses.dataclass(frozen=True)
@@ -185,6 +192,8 @@ class Model:
         self.segment = 0
         self.epoch = 0
         self.exact_misses = []
+        self.batch_plan = []
+        self.batch_filled = 0
         self.reset_state()
 
     def reset_state(self):
@@ -251,6 +260,9 @@ class Model:
         self.draw_open = True
         if beat.exact_start:
             self.exact_misses = []
+        if beat.batch_plan:
+            self.batch_plan = list(beat.batch_plan)
+            self.batch_filled = 0
         for lane in lanes:
             value = beat.data >> 32 * lane & MASK32
             first_use = value not in self.seen
@@ -260,6 +272,8 @@ class Model:
                 self.exact_misses.append(len(self.lookups) - 1)
             if beat.steady and first_use and looked:
                 self.lookups[-1] = dataclasses.replace(self.lookups[-1], batch=BATCH_STEADY)
+            if self.batch_plan and first_use and looked:
+                self.mark_stated_batch()
         if beat.exact and beat.last:
             self.mark_exact_batches()
         if beat.last:
@@ -275,6 +289,17 @@ class Model:
             self.lookups[position] = dataclasses.replace(self.lookups[position], batch=batch)
         self.exact_misses = []
 
+    def mark_stated_batch(self):
+        """Marks the newest miss as a member of the next stated batch, and as its end when it fills that batch."""
+        size = self.batch_plan[0]
+        self.batch_filled += 1
+        batch = BATCH_STATED
+        if self.batch_filled == size:
+            batch = BATCH_STATED_END
+            self.batch_plan.pop(0)
+            self.batch_filled = 0
+        self.lookups[-1] = dataclasses.replace(self.lookups[-1], batch=batch, batch_size=size)
+
 
 class Stream:
     """Index beats of one run, built draw by draw."""
@@ -285,10 +310,10 @@ class Stream:
     def configure(self, config, gap=0):
         self.items.append(Beat(data=config.packet(), config=True, gap=gap))
 
-    def beat(self, first=None, second=None, last=False, gap=0):
+    def beat(self, first=None, second=None, last=False, gap=0, batch_plan=()):
         keep = (first is not None) | (second is not None) << 1
         data = (first or 0) & MASK32 | ((second or 0) & MASK32) << 32
-        self.items.append(Beat(data=data, keep=keep, last=last, gap=gap))
+        self.items.append(Beat(data=data, keep=keep, last=last, gap=gap, batch_plan=tuple(batch_plan)))
 
     def indices(self, values, last=True, gap=0):
         values = list(values)
@@ -383,7 +408,7 @@ def case_text(name, phases):
             lines.append(f"{KIND_BARRIER:02x}{item.gap:04x}{0:010x}{item.kept:08x}{count:08x}")
     for lookup in lookups:
         lines.append(f"{KIND_LOOKUP:02x}{lookup.segment:02x}{lookup.epoch:04x}{int(lookup.first):02x}"
-                     f"{lookup.attributes - 1:02x}{lookup.batch:02x}{0:02x}{lookup.draw & MASK32:08x}"
+                     f"{lookup.attributes - 1:02x}{lookup.batch:02x}{lookup.batch_size:02x}{lookup.draw & MASK32:08x}"
                      f"{lookup.index:08x}")
     for triangle in triangles:
         if triangle.draw_end:
@@ -972,6 +997,62 @@ def phase_batch_sizes(rng):
                         setup_mode=SETUP_RELEASE, min_steady_batches=30)
 
 
+def stalled_strip(seed):
+    """A strip of 1200 new vertices whose shaders return each one 40 clocks after its launch, in launch order, while
+    setup releases each triangle within 4 clocks. Stalls of tri_ready fill the window and stop the index input, and no
+    closing rule but a full batch applies after the first batch, which closes when assembly waits for its vertices. A
+    miss that waits for a way waits in the one set that the up to 31 new indices of the open batch do not hold."""
+    stream = Stream()
+    stream.configure(Configuration(strip=True, attributes=1))
+    stream.indices(range(0x10000000, 0x10000000 + 1200))
+    return stream, dict(seed=seed, max_cycles=8000, shader_delay_min=40, shader_delay_max=40, return_from_launch=1,
+                        return_order=RETURN_IN_ORDER, setup_mode=SETUP_RELEASE, release_delay_max=3,
+                        min_inner_batches=36)
+
+
+def phase_ready_runs(rng):
+    stream, parameters = stalled_strip(29)
+    return stream, parameters | dict(tri_ready_high_max=50, tri_ready_low_max=80)
+
+
+def phase_ready_random(rng):
+    stream, parameters = stalled_strip(34)
+    return stream, parameters | dict(tri_ready_percent=70)
+
+
+# Vertex that the shaders keep back, in set 0, and the base of the new indices behind it, which fall in sets 3 to 31
+KEPT_INDEX = 0x00C00000
+BEHIND_BASE = 0x20000000
+
+
+def kept_batch_draw(launch_ready_percent):
+    """A list draw whose first triangle (K, K, K) waits for a vertex K that a batch of its own has already launched and
+    that the shaders keep back, then 92 new indices at full rate without idx_last. Only a full batch and the idle
+    count may close their batches, so they launch in batches of 32, 32 and 28 whatever the launch port's stalls. The
+    new indices take at most four ways of each of sets 3 to 31, so no miss waits for a way."""
+    stream = Stream()
+    stream.configure(Configuration(attributes=1))
+    stream.beat(KEPT_INDEX, last=True, batch_plan=(1, 32, 32, 28))
+    stream.beat(KEPT_INDEX, KEPT_INDEX)
+    stream.beat(KEPT_INDEX)
+    fresh = [BEHIND_BASE + 3 + step % 29 + 32 * (step // 29) for step in range(92)]
+    stream.indices(fresh, last=False)
+
+    # End the draw once K has returned and its triangles are out
+    stream.barrier()
+    stream.beat(last=True)
+    return stream, dict(seed=30, max_cycles=5000, launch_ready_percent=launch_ready_percent, shader_delay_min=4,
+                        shader_delay_max=20, setup_mode=SETUP_RELEASE, slow_index=KEPT_INDEX, slow_delay=600)
+
+
+def phase_launch_stalls(rng):
+    return kept_batch_draw(30)
+
+
+def phase_launch_free(rng):
+    return kept_batch_draw(100)
+
+
 def phase_slot_hold(rng):
     """A list triangle with one vertex used once, held on tri_ while four misses come in that vertex's set, with the
     single-use vertex in each position of the triangle in turn."""
@@ -1076,6 +1157,38 @@ def phase_draw_ends(rng):
                         hold1_triangle=hold, hold1_cycles=400)
 
 
+# Vertex of draw 0 that the shaders keep back, and the miss of draw 256, whose draw number is also 0
+ALIAS_KEPT = 0x0000ABC0
+ALIAS_MISS = 0x0000DEF1
+
+
+def draw_alias(cut_draw):
+    """A miss of draw 0 that the shaders keep back, 255 empty draws, then a miss of draw 256 and a list triangle on both
+    vertices. The launch of draw 256 must wait until draw 0 has no vertex in flight, or carry another number. Where a
+    draw is given, a configuration packet ends it in place of idx_last."""
+    stream = Stream()
+    stream.beat(ALIAS_KEPT, last=True)
+    for draw in range(1, 256):
+        if draw == cut_draw:
+            stream.beat()
+            stream.configure(Configuration())
+        else:
+            stream.beat(last=True)
+    stream.beat(ALIAS_MISS, last=True)
+    stream.beat(ALIAS_KEPT, ALIAS_MISS)
+    stream.beat(ALIAS_MISS + 1, last=True)
+    return stream, dict(seed=31, max_cycles=4000, shader_delay_min=4, shader_delay_max=20, setup_mode=SETUP_READ_RANDOM,
+                        setup_read_percent=100, slow_index=ALIAS_KEPT, slow_delay=600)
+
+
+def phase_draw_alias(rng):
+    return draw_alias(None)
+
+
+def phase_draw_alias_cut(rng):
+    return draw_alias(100)
+
+
 PHASES = {
     "workload": phase_workload,
     "hit_list": phase_hit_list,
@@ -1095,6 +1208,12 @@ PHASES = {
     "reset_held": phase_reset_held,
     "draw_fields": phase_draw_fields,
     "draw_ends": phase_draw_ends,
+    "draw_alias": phase_draw_alias,
+    "draw_alias_cut": phase_draw_alias_cut,
+    "ready_runs": phase_ready_runs,
+    "ready_random": phase_ready_random,
+    "launch_stalls": phase_launch_stalls,
+    "launch_free": phase_launch_free,
 }
 
 # Phases of each run, in order
@@ -1107,10 +1226,10 @@ RUNS = {
     "restart_tails": ["restart_tails"],
     "degenerate": ["degenerate"],
     "evictions": ["evictions"],
-    "window_hits": ["window_hits", "window_fill"],
-    "config_midway": ["config_midway", "draw_fields", "draw_ends"],
+    "window_hits": ["window_hits", "window_fill", "launch_stalls", "launch_free"],
+    "config_midway": ["config_midway", "draw_fields", "draw_ends", "draw_alias", "draw_alias_cut"],
     "reset_midway": ["reset_midway", "reset_held"],
-    "bank_conflicts": ["bank_conflicts", "batch_sizes"],
+    "bank_conflicts": ["bank_conflicts", "batch_sizes", "ready_runs", "ready_random"],
     "set_pinned": ["set_pinned", "slot_hold"],
 }
 
@@ -1214,6 +1333,18 @@ def self_check():
     batches = [(lookup.index, lookup.batch, lookup.draw) for lookup in expand(stream)[0] if lookup.batch != BATCH_INSIDE]
     expect("exact batch ends", batches, [(1, BATCH_FREE, 0), (2, BATCH_FREE, 0), (3, BATCH_FREE, 0), (131, BATCH_FULL, 1),
                                          (100, BATCH_FREE, 1), (134, BATCH_REGION_END, 1)])
+
+    stream = Stream()
+    stream.beat(1, last=True, batch_plan=(1, 3, 2))
+    stream.indices([1, 2, 3, 2, 4, 5, 6])
+    expect("stated batch ends", [(lookup.index, lookup.batch, lookup.batch_size) for lookup in expand(stream)[0]],
+           [(1, BATCH_STATED_END, 1), (1, BATCH_FREE, 0), (2, BATCH_STATED, 3), (3, BATCH_STATED, 3), (2, BATCH_FREE, 0),
+            (4, BATCH_STATED_END, 3), (5, BATCH_STATED, 2), (6, BATCH_STATED_END, 2)])
+
+    for name, cut_draw in (("aliased draw numbers", None), ("aliased draw numbers with a cut draw", 100)):
+        lookups = expand(draw_alias(cut_draw)[0])[0]
+        expect(name, [(lookup.index, lookup.draw) for lookup in lookups],
+               [(ALIAS_KEPT, 0), (ALIAS_MISS, 256), (ALIAS_KEPT, 257), (ALIAS_MISS, 257), (ALIAS_MISS + 1, 257)])
 
     expect("attribute word", attribute_word(1, 0, 0, 0), mix32(0x9E3779B1 + 0x2545F491))
     expect("attribute word of draw 257", attribute_word(1, 257, 0, 0), mix32(0x9E3779B1 + 0x85EBCA77 + 0x2545F491))
