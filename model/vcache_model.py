@@ -126,6 +126,7 @@ class Beat:
     fill: bool = False
     fill_start: bool = False
     batch_plan: tuple = ()
+    idle_close: bool = False
 
 
 @dataclasses.dataclass(frozen=True)
@@ -152,6 +153,7 @@ class Lookup:
     draw: int = 0
     batch: int = BATCH_FREE
     batch_size: int = 0
+    idle_close: bool = False
 
 
 @dataclasses.dataclass(frozen=True)
@@ -257,6 +259,7 @@ class Model:
             return 0
         lanes = [lane for lane in (0, 1) if beat.keep >> lane & 1]
         looked_up = 0
+        newest_miss = None
         self.draw_open = True
         if beat.exact_start:
             self.exact_misses = []
@@ -274,6 +277,10 @@ class Model:
                 self.lookups[-1] = dataclasses.replace(self.lookups[-1], batch=BATCH_STEADY)
             if self.batch_plan and first_use and looked:
                 self.mark_stated_batch()
+            if first_use and looked:
+                newest_miss = len(self.lookups) - 1
+        if beat.idle_close:
+            self.mark_idle_close(newest_miss)
         if beat.exact and beat.last:
             self.mark_exact_batches()
         if beat.last:
@@ -288,6 +295,12 @@ class Model:
                 batch = BATCH_REGION_END
             self.lookups[position] = dataclasses.replace(self.lookups[position], batch=batch)
         self.exact_misses = []
+
+    def mark_idle_close(self, position):
+        """Marks the newest miss before the index input goes quiet, whose batch only the idle count may close."""
+        if position is None:
+            raise ValueError("a beat marked as the last before the index input goes quiet carries no miss")
+        self.lookups[position] = dataclasses.replace(self.lookups[position], idle_close=True)
 
     def mark_stated_batch(self):
         """Marks the newest miss as a member of the next stated batch, and as its end when it fills that batch."""
@@ -350,6 +363,11 @@ class Stream:
             self.items.append(Beat(data=data, keep=keep, last=position == len(beats) - 1, gap=gap, fill=True,
                                    fill_start=position == 0))
 
+    def idle_close(self):
+        """Marks the newest beat as the last before the index input goes quiet, so that the idle count must close the
+        batch of its newest miss."""
+        self.items[-1] = dataclasses.replace(self.items[-1], idle_close=True)
+
     def reset(self, at_cycle, length, timing=RESET_IN_BURST, offset=0):
         self.items.append(Reset(at_cycle, length, timing, offset))
 
@@ -397,7 +415,8 @@ def case_text(name, phases):
     for item, count in zip(stream.items, counts):
         if isinstance(item, Beat):
             flags = int(item.config) | item.keep << 1 | int(item.last) << 3 | count << 4
-            region = int(item.exact) | int(item.exact_start) << 1 | int(item.fill) << 2 | int(item.fill_start) << 3
+            region = int(item.exact) | int(item.exact_start) << 1 | int(item.fill) << 2 | int(item.fill_start) << 3 \
+                | int(item.idle_close) << 4
             lines.append(f"{KIND_BEAT:02x}{item.gap:04x}{flags:02x}{region:08x}{item.data:016x}")
         elif isinstance(item, Reset):
             if item.timing not in (RESET_IN_BURST, RESET_PHASE_END) and not 1 <= item.offset <= 255:
@@ -407,7 +426,8 @@ def case_text(name, phases):
         else:
             lines.append(f"{KIND_BARRIER:02x}{item.gap:04x}{0:010x}{item.kept:08x}{count:08x}")
     for lookup in lookups:
-        lines.append(f"{KIND_LOOKUP:02x}{lookup.segment:02x}{lookup.epoch:04x}{int(lookup.first):02x}"
+        marks = int(lookup.first) | int(lookup.idle_close) << 1
+        lines.append(f"{KIND_LOOKUP:02x}{lookup.segment:02x}{lookup.epoch:04x}{marks:02x}"
                      f"{lookup.attributes - 1:02x}{lookup.batch:02x}{lookup.batch_size:02x}{lookup.draw & MASK32:08x}"
                      f"{lookup.index:08x}")
     for triangle in triangles:
@@ -1029,7 +1049,8 @@ def kept_batch_draw(launch_ready_percent):
     """A list draw whose first triangle (K, K, K) waits for a vertex K that a batch of its own has already launched and
     that the shaders keep back, then 92 new indices at full rate without idx_last. Only a full batch and the idle
     count may close their batches, so they launch in batches of 32, 32 and 28 whatever the launch port's stalls. The
-    new indices take at most four ways of each of sets 3 to 31, so no miss waits for a way."""
+    index input then waits for K, and the batch of 28 must close by the idle count long before assembly waits on it.
+    The new indices take at most four ways of each of sets 3 to 31, so no miss waits for a way."""
     stream = Stream()
     stream.configure(Configuration(attributes=1))
     stream.beat(KEPT_INDEX, last=True, batch_plan=(1, 32, 32, 28))
@@ -1037,6 +1058,7 @@ def kept_batch_draw(launch_ready_percent):
     stream.beat(KEPT_INDEX)
     fresh = [BEHIND_BASE + 3 + step % 29 + 32 * (step // 29) for step in range(92)]
     stream.indices(fresh, last=False)
+    stream.idle_close()
 
     # End the draw once K has returned and its triangles are out
     stream.barrier()
@@ -1340,6 +1362,14 @@ def self_check():
     expect("stated batch ends", [(lookup.index, lookup.batch, lookup.batch_size) for lookup in expand(stream)[0]],
            [(1, BATCH_STATED_END, 1), (1, BATCH_FREE, 0), (2, BATCH_STATED, 3), (3, BATCH_STATED, 3), (2, BATCH_FREE, 0),
             (4, BATCH_STATED_END, 3), (5, BATCH_STATED, 2), (6, BATCH_STATED_END, 2)])
+
+    stream = Stream()
+    stream.indices([1, 2], last=False)
+    stream.beat(2, 3)
+    stream.idle_close()
+    stream.beat(4, last=True)
+    expect("idle close mark", [(lookup.index, lookup.idle_close) for lookup in expand(stream)[0]],
+           [(1, False), (2, False), (2, False), (3, True), (4, False)])
 
     for name, cut_draw in (("aliased draw numbers", None), ("aliased draw numbers with a cut draw", 100)):
         lookups = expand(draw_alias(cut_draw)[0])[0]
