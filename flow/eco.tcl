@@ -363,6 +363,9 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
   }
 
   # Legalize the new cells alone, leaving every other cell where it is
+  # The new cells keep the placement's padding: in run N25 a delay cell that abutted an SDFHx1 left its SE pin with no
+  # access point, and the router stopped (DRT-1231).
+  set_placement_padding -global -left $legalize_padding_sites -right $legalize_padding_sites
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [string match eco_* [$inst getName]] == 0} {
