@@ -260,6 +260,7 @@ proc insert_delay_cell {cell load} {
     error "eco: the cell inserted before [get_full_name $load] is not on its net"
   }
   lappend ::inserted [$buffer getName]
+  puts "eco: [$buffer getName] ($cell) before [get_full_name $load]"
   return $buffer
 }
 
@@ -276,6 +277,18 @@ proc repair_hold_miss {name budget} {
     lappend slow_delays [expr {$slow * $::eco_slow_delay_factor}]
   }
   set load [endpoint $name]
+
+  # Delay a scan enable pin at the input of the buffer that drives it
+  # In run N25 a delay cell in front of an SDFHx1 SE pin left that pin with no access point once its net was routed
+  # again, and the router stopped (DRT-1231). The buffer's other loads are scan enable pins too, whose setup in shift
+  # mode has nanoseconds to spare and whose hold only gains.
+  if {[string match */SE $name]} {
+    foreach iterm [[[sta::sta_to_db_pin $load] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set load [get_pins [[$iterm getInst] getName]/A]
+      }
+    }
+  }
   set buffer ""
   set rank 0
   while {[hold_slack $name] < $::eco_hold_target_ps} {
@@ -363,8 +376,7 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
   }
 
   # Legalize the new cells alone, leaving every other cell where it is
-  # The new cells keep the placement's padding: in run N25 a delay cell that abutted an SDFHx1 left its SE pin with no
-  # access point, and the router stopped (DRT-1231).
+  # The new cells keep the placement's padding, as every other cell does
   set_placement_padding -global -left $legalize_padding_sites -right $legalize_padding_sites
   set locked {}
   foreach inst [$block getInsts] {
