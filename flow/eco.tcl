@@ -84,7 +84,9 @@ proc setup_worst {} {
 }
 
 # The cells on the worst hold path into an endpoint that have an RVT twin, nearest the endpoint first, each as
-# {instance twin output-pin}. The twin has the same outline and pins, so a swap needs no new wires.
+# {instance twin output-pin}. The twin has the same outline and pins, so a swap needs no new wires. Scan flops keep
+# their flavour: in run N25 an SDFHx1 swapped to RVT had no access point at its SE pin when the repair's nets were
+# routed again, and the router stopped (DRT-1231).
 proc hold_candidates {name} {
   set path [lindex [find_timing_paths -to [endpoint $name] -path_delay min -scenes fast] 0]
   set cells {}
@@ -95,7 +97,7 @@ proc hold_candidates {name} {
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem] || [string match ICG* $master]} {
+    if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem] || [string match ICG* $master] || [string match SDF* $master]} {
       continue
     }
     set twin [[ord::get_db] findMaster ${stem}R]
@@ -277,18 +279,6 @@ proc repair_hold_miss {name budget} {
     lappend slow_delays [expr {$slow * $::eco_slow_delay_factor}]
   }
   set load [endpoint $name]
-
-  # Delay a scan enable pin at the input of the buffer that drives it
-  # In run N25 a delay cell in front of an SDFHx1 SE pin left that pin with no access point once its net was routed
-  # again, and the router stopped (DRT-1231). The buffer's other loads are scan enable pins too, whose setup in shift
-  # mode has nanoseconds to spare and whose hold only gains.
-  if {[string match */SE $name]} {
-    foreach iterm [[[sta::sta_to_db_pin $load] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set load [get_pins [[$iterm getInst] getName]/A]
-      }
-    }
-  }
   set buffer ""
   set rank 0
   while {[hold_slack $name] < $::eco_hold_target_ps} {
