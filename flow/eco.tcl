@@ -85,8 +85,7 @@ proc setup_worst {} {
 
 # The cells on the worst hold path into an endpoint that have an RVT twin, nearest the endpoint first, each as
 # {instance twin output-pin}. The twin has the same outline and pins, so a swap needs no new wires. Scan flops keep
-# their flavour: in run N25 an SDFHx1 swapped to RVT had no access point at its SE pin when the repair's nets were
-# routed again, and the router stopped (DRT-1231).
+# their flavour, as in the setup swaps.
 proc hold_candidates {name} {
   set path [lindex [find_timing_paths -to [endpoint $name] -path_delay min -scenes fast] 0]
   set cells {}

@@ -1,6 +1,6 @@
 # Speed grade vcache_1ghz: the settings that differ from flow/settings.tcl
 # The flow reads this file after the settings (FLOW_OVERRIDES), and each stage's stamp follows the sections of it
-# that the stage reads. The frozen design and the ECO build without it.
+# that the stage reads. The 900 MHz part builds with flow/part_900.tcl in its place.
 
 # design
 set clock_period_ps 1000
