@@ -8,17 +8,17 @@ and its speed grade ``vcache_1ghz`` at 1.0 GHz (section Speed grade vcache_1ghz)
 given in the interface specification (Vertex cache interface), and the design behind them in the specification
 (Vertex cache specification).
 
-The figures in these notes come from run N12, the ``make signoff`` from a clean checkout of commit 22e6e36 (release
-1.1) that ended in SIGNOFF PASS, and on whose build the release run then passed. Its routed block is byte for byte that
-of run N11 (release 1.0), so the block's figures are N11's as well. Figures that the specification fixes, such as the
-port budgets, name no run.
+The figures in these notes come from the signed-off databases of release 1.3: run N12, the ``make signoff`` from a
+clean checkout of commit 22e6e36 (release 1.1), whose routed block is byte for byte that of runs N11 and N21, for the
+900 MHz part, with release 1.2's ECO ``vcache_eco1`` on it, and run N21 for the grade. Figures that the specification
+fixes, such as the port budgets, name no run.
 
-Release 1.2 (commit 547df15, run N18) is the functional ECO ``vcache_eco1`` on that routed block: 12 cells added and 3
-removed in the window's count, no cell moved, and every register, port, pin and the clock tree unchanged. Its
-hand-off views are built from the ECO's database and read back in run N18 with the least port slack at 82.1 ps of
-setup at SS and 12.1 ps of hold at FF in functional mode, against 82.2 ps and 12.2 ps for release 1.1's database in the
-same run; the other figures below were not measured again on the ECO's database, apart from block timing (+46.4 ps
-setup at SS, +6.5 ps hold at FF) and drop (2.05% on VDD, 2.00% on VSS).
+The present RTL (the draw number hold and the idle count rule, with ``scan_en`` timed in shift mode) was laid out
+again in run N25, and neither design is signed off yet: the 900 MHz part misses hold by 14.0 ps at FF and clock slew
+at TT, and the grade misses clock slew at TT on two pins (see the README). The ports, pins and their order, outline,
+supply straps and feed points, clocks and modes are those below, and each of the 16 scan chains holds 658 or 659 of
+the 10,534 registers. The clock arrivals, chain ends and view figures below are release 1.3's, and N25's will replace
+them once a run is signed off.
 
 Outline
 -------
@@ -194,6 +194,13 @@ scan                                 east   ``scan_en``, ``scan_in``, ``scan_out
 The period is 1.111 ns in ``func`` and 10 ns in ``shift``. The scan ports are idle in functional mode but are still
 timed. The same budgets are the sign-off limits of the block.
 
+Functional mode holds ``scan_en`` low. Shift mode leaves it free and times it like the other scan inputs: it may change
+up to 3.0 ns after an edge and must not change before it, and its tree into every scan flop and clock gate settles
+before the next edge (in run N25 with at least 3.85 ns of setup slack at SS and 24.9 ps of hold slack at FF). The
+tester therefore needs no idle shift clock around a change of ``scan_en``. Change it with the scan inputs after an
+edge, and the next edge, one shift period later, may shift or capture. The functional period is not timed for it, so
+the first edge after a change must not come sooner than one shift period.
+
 Every path that ends at a register or a macro inside the block keeps at least 6 ps of hold slack at every
 corner in both modes, timed alone with its own extracted wires (Vertex cache specification, Timing budget). Flat timing
 of a top with the block's netlist and SPEF reads hold inside a block some 4 to 6 ps worse than the block alone, and this
@@ -226,12 +233,12 @@ A draw cut by reset ends without its end-of-draw beat on ``tri_``.
 Scan
 ----
 
-Hold ``scan_en`` low in functional mode. With ``scan_en`` high, the 16 chains shift from ``scan_in[k]`` to
-``scan_out[k]`` at each rising edge of ``clk``. Every cell of a chain inverts, so a chain with an odd number of cells
-shifts out the complement of what it takes in. The layout flow stitches the chains by place after global placement,
-and the chain report in that stage's log gives each chain's length and its first and last cell. ``make
-signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``), in a
-simulation of the kit's cell models with 10 ps from clock to output at each flop and no other delay; hold on the shift
+Hold ``scan_en`` low in functional mode, and change it as the Port budgets section says. With ``scan_en`` high, the 16
+chains shift from ``scan_in[k]`` to ``scan_out[k]`` at each rising edge of ``clk``. Every cell of a chain inverts, so a
+chain with an odd number of cells shifts out the complement of what it takes in. The layout flow stitches the chains by
+place after global placement, and the chain report in that stage's log gives each chain's length and its first and last
+cell. ``make signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``), in
+a simulation of the kit's cell models with 10 ps from clock to output at each flop and no other delay; hold on the shift
 paths is judged by sign-off's timing in shift mode. The chains of run N12 were these.
 
 ==========  ==========  ================  ==========================================

@@ -598,3 +598,33 @@ area without fill, taps or macros.
      - 0
      - 10,018 frozen; 10,019 ECO
      - frozen SIGNOFF PASS, 30 checks; ECO SIGNOFF PASS, 30 checks; frozen and ECO final DEF files byte for byte N21's (sha256 cda0b22b... and f5264e1d...), so release 1.3's make signoff builds both as release 1.2's commit does
+   * - N23
+     - clock tree
+     - 31884c8, make signoff from a clean checkout, both designs, the draw and batch mend and scan_en free in shift mode
+     - 0.0 (900 MHz, after the tree)
+     - 0.0
+     - -9.9 in shift mode (900 MHz)
+     - n/a
+     - n/a
+     - 9,951 (900 MHz)
+     - stopped: the shift repair's setup margin kept it off the scan enable's paths, SE pins of lane 3 9.9 ps short (Draw numbers, batch idle count and scan enable timing)
+   * - N24
+     - clock tree
+     - 6e92700, as N23 with the scan enable's own hold repair
+     - 0.0 (900 MHz, after the tree)
+     - 0.0
+     - functional hold read infinite, shift hold +15.4 with the exceptions in place
+     - n/a
+     - n/a
+     - n/a
+     - stopped: the repair's false paths stayed after a second read of the SDC (Draw numbers, batch idle count and scan enable timing)
+   * - N25
+     - sign-off
+     - ceafb50 to a4e5417, from a clean checkout; the routed repair run again at 2ac6ade, 6b6ab3e, ec0a02a (grade) and a4e5417 (900 MHz)
+     - 900 MHz +11.8; grade +4.4 (sign-off, SS)
+     - 0.0
+     - 900 MHz -14.0; grade +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - 10,101 (900 MHz); 10,159 (grade)
+     - SIGNOFF FAIL vcache, 26 passed, failed slack, clocks, goals (hold on 5 shift paths, 82.9 ps of clock slew on 136 draw-half pins); SIGNOFF FAIL vcache_1ghz, 28 passed, failed clocks (63.1 ps on 2 pins); the 900 MHz part's routed repair without delay cells after DRT-1231 (Draw numbers, batch idle count and scan enable timing)

@@ -1,38 +1,38 @@
 name,figure,value
 vcache,bench_list_tris_per_kcycle,666.6
 vcache,bench_lookups_per_kcycle,2000
-vcache,bench_min_lookahead,93
+vcache,bench_min_lookahead,95
 vcache,bench_return_to_setup_cycles,5
 vcache,bench_strip_tris_per_kcycle,1000
-vcache,cell_area_um2,10018.1
+vcache,cell_area_um2,10101.2
 vcache,core_area_um2,41441.3
 vcache,die_area_um2,42633.4
 vcache,excepted_endpoints,0
-vcache,exceptions,2
-vcache,hold_slack_ns,0.006544
+vcache,exceptions,1
+vcache,hold_slack_ns,-0.01404
 vcache,period_ns,1.111
-vcache,power_mw,46.8494
-vcache,setup_slack_ns,0.047058
-vcache,synth_cells,59821
-vcache,timed_endpoints,47240
-vcache,wire_length_um,589745
+vcache,power_mw,46.9824
+vcache,setup_slack_ns,0.011823
+vcache,synth_cells,60239
+vcache,timed_endpoints,58536
+vcache,wire_length_um,617683
 vcache_1ghz,bench_list_tris_per_kcycle,666.6
 vcache_1ghz,bench_lookups_per_kcycle,2000
 vcache_1ghz,bench_min_lookahead,95
 vcache_1ghz,bench_return_to_setup_cycles,5
 vcache_1ghz,bench_strip_tris_per_kcycle,1000
-vcache_1ghz,cell_area_um2,10059.8
+vcache_1ghz,cell_area_um2,10159
 vcache_1ghz,core_area_um2,41441.3
 vcache_1ghz,die_area_um2,42633.4
 vcache_1ghz,excepted_endpoints,0
-vcache_1ghz,exceptions,2
-vcache_1ghz,hold_slack_ns,0.006726
+vcache_1ghz,exceptions,1
+vcache_1ghz,hold_slack_ns,0.006501
 vcache_1ghz,period_ns,1
-vcache_1ghz,power_mw,49.0909
-vcache_1ghz,setup_slack_ns,0.010515
-vcache_1ghz,synth_cells,59778
-vcache_1ghz,timed_endpoints,47240
-vcache_1ghz,wire_length_um,589806
+vcache_1ghz,power_mw,49.2217
+vcache_1ghz,setup_slack_ns,0.004419
+vcache_1ghz,synth_cells,60239
+vcache_1ghz,timed_endpoints,58536
+vcache_1ghz,wire_length_um,620174
 vcache_eco1,bench_list_tris_per_kcycle,666.6
 vcache_eco1,bench_lookups_per_kcycle,2000
 vcache_eco1,bench_min_lookahead,95

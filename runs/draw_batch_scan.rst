@@ -1,0 +1,116 @@
+Draw numbers, batch idle count and scan enable timing
+=====================================================
+
+Two faults of the delivered function and one constraint weaker than the limits were mended together, and the block
+was laid out again from synthesis for the 900 MHz part and for the speed grade ``vcache_1ghz``.
+
+Faults
+------
+
+A vertex may stay in flight over any number of draws, since a draw without misses holds no slot. After a miss of
+draw 0 that the shader kept back and 255 empty draws, the miss of draw 256 was launched with draw number 0 beside
+draw 0's vertex. Each slot now keeps the top bit of the draw number it was allocated with, and L2 holds the draw end
+that moves the number into the other half of its range while an awaiting slot belongs to that half (specification,
+Launch). The bit is stored through the way's tag clock gate, which now opens on every allocation, so it needs no
+enable mux.
+
+The batch's idle count counted every clock without a new miss, also while lookups stood still behind a full window,
+a missing way or a full launch queue, so every such stall of 8 clocks closed the open batch. It now counts a clock
+only when no lookup was stalled in the clock before, from a registered flag of the index input's head beat
+(``index_stall``) and of the pair in L2 (``lookup_stall``).
+
+The bench's new phases failed on the RTL before the mend (commit 941d0d1 with the window stop of release 1.2):
+
+::
+
+   config_midway: ERROR cycle 7321: launch of index 0000def1 (lookup 2046) of draw 256 carries draw number 0, which
+     index 0000abc0 of draw 0 also carries and has not returned (slot 0)
+   window_hits: ERROR cycle 18758: launch batch closed after 8 vertices at index 2000000a (lookup 8853), expected a
+     batch of 32
+   bank_conflicts: ERROR cycle 8182: 33 of the 57 launch batches between the first and the last hold fewer than 32
+     vertices, expected all full (sizes 26 14 14 4 16 18 16 20 10 14 24 2 10 24 18 4 ...)
+
+On the mended RTL they passed, and ``window_fill`` failed instead, reading 94 entries ahead of a blocked assembly
+where 96 were required. The design held 96: the bench counted entries up to the newest launched index, and the
+newest vertex of a batch that the window's stall now leaves open is held back for its ``launch_last``. The bench now
+counts the accepted beats less the three that the index input's queue holds once ``idx_ready`` stays low, and checks
+the launches against that count. A window copy that stops one entry early fails it at depths 96, 128 and 176.
+
+=====================================  ==================  ==================
+Figure                                 Before (941d0d1)    After (57f98f2)
+=====================================  ==================  ==================
+synthesized cells                      59,778              60,253
+utilization at the floorplan           53.25%              53.42%
+bench runs passing                     12 of 12            12 of 12
+new phases failing                     5 of 6              0 of 6
+``bench_min_lookahead``                95                  95
+=====================================  ==================  ==================
+
+Scan enable
+-----------
+
+Both modes held ``scan_en`` by case analysis, so no mode timed it. Shift mode now leaves it free, and its tree into
+every scan flop and clock gate is timed at the shift clock with the scan ports' 3.0 ns budget and zero minimum delay.
+
+Run N23 stopped at the clock tree stage with shift hold 9.9 ps short at the SE pins of lane 3, next to the
+``scan_en`` pin::
+
+   [INFO RSZ-0046] Found 122 endpoints with hold violations.
+       final |      16 |       2 |            0 |    +0.0% |  -9.945 | -111.541 | u_lane3.buffer_data[13]$_DFF_P_/SE
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The shift repair keeps the two periods' difference (8.9 ns) as setup margin so that it never slows a functional path,
+and the enable's paths have less: its tree took 2.2 ns at placement, after a 3.0 ns input delay. A second repair now
+cuts every other start point for hold and buffers the enable's tree alone, which is static in functional mode. Run
+N24 stopped at global routing: reading the SDC again had kept those false paths, and the functional hold slack after
+the tree read infinite. They are now removed after the repair, and run N25 went through.
+
+Run N25
+-------
+
+Run N25 built both designs from synthesis in a clean checkout (commit ceafb50, ``NUM_THREADS=8``, the grade on 7
+threads). The routed repair of the 900 MHz part stopped the router::
+
+   [ERROR DRT-1231] Pin u_refcount.g_slot\[91\].triangle_count\[5\]$_SDFF_PP0_/SE does not have access point
+
+Its one delay cell went before ``u_batch.g_queue[6].stored_draw[4]/SI`` at x 230 um, far from that flop at x 91 um,
+whose SE net no edit touched. Padding the new cells, and then keeping scan flops out of the hold swaps (with fourteen
+delay cells in place of one), stopped the same way. A session on the routed database that ran only the incremental
+global route and the detailed router again, with no edit and with the fill left in place, stopped there too, so the
+stop comes from the router and not from the repair's edits. The cause was not found. The 900 MHz part was then built
+with hold swaps alone (``flow/part_900.tcl``, commit a4e5417), and its sign-off runs renewed ``runs/signoff.csv``.
+
+The grade's routed repair ran with commit ec0a02a's ``flow/eco.tcl``, whose code is a4e5417's but for one comment, and
+reached no router stop: it split 35 clock leaves, swapped 107 cells to SLVT and 243 to RVT, and inserted 48 delay cells
+in two rounds.
+
+=============================  ========================  ========================  ========================
+Figure                         900 MHz, release 1.3      900 MHz, N25              grade, N25
+=============================  ========================  ========================  ========================
+setup at SS                    +46.4 ps                  +11.8 ps                  +4.4 ps
+hold at FF, TT                 +6.5 ps, +13.8 ps         -14.0 ps, -6.1 ps         +6.5 ps, +13.9 ps
+clock slew at TT               48.0 ps                   82.9 ps, 136 pins over    63.1 ps, 2 pins over
+``scan_en`` setup, hold        not timed                 3.85 ns, 24.9 ps          3.94 ns, 44.3 ps
+final cells                    69,532                    70,126                    70,555
+power, drop on VDD             47.06 mW, 2.05%           46.98 mW, 2.23%           49.22 mW, 2.27%
+sign-off                       PASS, 30 passed           FAIL: slack, clocks,      FAIL: clocks
+                                                         goals
+=============================  ========================  ========================  ========================
+
+The hold misses are scan shift paths from ungated flops into the clock-gated launch queue, whose capture clock comes
+about 52 ps later. The worst::
+
+   u_lane1.beat_data[16]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)     48.5  234.2 v
+   u_batch.g_queue[6].stored_draw[4]$_DFF_P_/SI                 5.1  239.3 v
+   ...
+   u_batch.g_queue[6].stored_draw[4]$_DFF_P_/CLK               15.9  238.1 ^
+                                                                     -14.0   slack (VIOLATED)
+
+Global routing had repaired hold to 15 ps, and detailed routing took the rest. The slew misses are all on the lookup
+ways' gated clocks, which now also clock the draw-half flops. Placement keeps those flops near the half search, away
+from each way's tag flops, so the leaves are long; the grade's routed repair split them once at 55 ps and left two pins
+at 63.1 ps, and the 900 MHz part, which has no such split, left 136 pins up to 82.9 ps.
+
+Not run: the release runs, since neither design is signed off. The next run should clock the draw-half flops from
+``clk`` with an enable (some 20 um2 more at the floorplan), and give global routing's hold repair more margin on shift
+paths into gated registers, so that the routed block needs neither delay cells nor leaf splits.
