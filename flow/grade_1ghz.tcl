@@ -20,5 +20,6 @@ set port_skew_target_ps 15
 
 # eco
 # A lookup way's clock leaf, routed as one chain on M3, reached 72.8 ps of clock-pin slew at the typical corner in
-# trial G2 (sign-off's limit is 60); its pins read 76.1 ps at SS
-set eco_clock_leaf_slew_ps 55
+# trial G2 (sign-off's limit is 60); its pins read 76.1 ps at SS. In run N25 a leaf that the stage read under 55 ps
+# came out at 63.1 ps at TT in sign-off, so the stage splits from 45 ps.
+set eco_clock_leaf_slew_ps 45
