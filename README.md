@@ -79,6 +79,7 @@ off. The run table (Runs) and the record of each run that decided something are 
 | Power (estimate) | | 46.98 mW (clock 7.13, macros 29.19, leakage 0.10) | 49.22 mW (clock 8.16, macros 29.22, leakage 0.10) |
 | Static IR drop (estimate) | at most 2.5% | 2.23% (15.6 mV) on VDD, 1.77% (12.4 mV) on VSS | 2.27% (15.9 mV) on VDD, 1.93% (13.5 mV) on VSS; 2.31% and 1.97% with the macros' power scaled to 1.0 GHz (sign-off's own check) |
 | DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too (39,599 stock markers), no short, open or missing shape | pass (38,977 stock markers) |
+| Hand-off views | read back | every view reads back, the read-back fails on each bad input; each model at most 1.65 ps better than flat timing; least port slack 75.6 ps setup at SS, 11.5 ps hold at FF; the shift models carry `scan_en`'s arcs (3,863 ps setup, 45.4 ps hold at FF, model equal to flat) | see run N26 in the run record |
 | Own checks | pass | scan shift of 16 chains (658 or 659 flops), unknown outputs after reset, Vt mix, floorplan and strap checks, track and IR report | the same, on the grade's database |
 | Sign-off | SIGNOFF PASS | `SIGNOFF FAIL vcache: 26 passed; failed: slack, clocks, goals` | `SIGNOFF FAIL vcache_1ghz: 28 passed; failed: clocks` |
 
@@ -167,8 +168,8 @@ Open, each a row of `signoff/pending` with its figure and cause:
   stopped with `[ERROR DRT-1231] Pin u_refcount.g_slot\[91\].triangle_count\[5\]$_SDFF_PP0_/SE does not have access
   point`, with the routed repair's edits and with none (a session that only ran the incremental global route and the
   detailed router again). The cause was not found.
-- No release run, no hand-off views read back into these notes' tables for N25, and the integration notes' clock and
-  view figures of release 1.3's databases; see the integration notes' opening.
+- No release run was made, and the integration notes keep the clock and view figures of release 1.3's databases (see
+  their opening); the 900 MHz part's views of run N25 read back (table above).
 
 The cure that the causes point to, not yet run: clock the draw-half flops from `clk` with an enable instead of each
 way's tag clock gate (some 20 um2 more at the floorplan, inside its half point), so that placement and the tree no
