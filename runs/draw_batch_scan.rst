@@ -114,3 +114,25 @@ at 63.1 ps, and the 900 MHz part, which has no such split, left 136 pins up to 8
 Not run: the release runs, since neither design is signed off. The next run should clock the draw-half flops from
 ``clk`` with an enable (some 20 um2 more at the floorplan), and give global routing's hold repair more margin on shift
 paths into gated registers, so that the routed block needs neither delay cells nor leaf splits.
+
+Run N26
+-------
+
+The grade's two slow pins of run N25 lay on ``u_lookup.g_set[13].g_way[1]``'s gated clock leaf, which the routed
+repair had read under its 55 ps mark and left whole. Run N26 (commit 9e59ef4) repeated the grade's routed repair from
+N25's routed database with the mark at 45 ps, in a checkout of its own with N25's stage databases copied in, so that
+only the routed repair and the stages after it ran again.
+
+===========================  ======================  ======================
+Figure                       grade, N25              grade, N26
+===========================  ======================  ======================
+clock leaves split           35                      87
+delay cells, rounds          48, 2                   127, 3
+setup at SS                  +4.4 ps                 +4.4 ps
+hold at FF, TT               +6.5 ps, +13.9 ps       +6.3 ps, +13.7 ps
+clock slew at TT             63.1 ps, 2 pins over    57.5 ps, none over
+final cells                  70,555                  70,686
+===========================  ======================  ======================
+
+Every other check of the grade passed in N26's sign-off run, which failed only on the pending row left for N25's slew,
+since nothing failed under it any more. The row was removed and the grade's sign-off run repeated.

@@ -628,3 +628,13 @@ area without fill, taps or macros.
      - 0
      - 10,101 (900 MHz); 10,159 (grade)
      - SIGNOFF FAIL vcache, 26 passed, failed slack, clocks, goals (hold on 5 shift paths, 82.9 ps of clock slew on 136 draw-half pins); SIGNOFF FAIL vcache_1ghz, 28 passed, failed clocks (63.1 ps on 2 pins); the 900 MHz part's routed repair without delay cells after DRT-1231 (Draw numbers, batch idle count and scan enable timing)
+   * - N26
+     - sign-off
+     - 9e59ef4, the grade's routed repair again from N25's routed database, splitting leaves from 45 ps
+     - grade +4.4 (sign-off, SS)
+     - 0.0
+     - grade +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 10,177 (grade)
+     - 87 leaves split, 127 delay cells in three rounds, clock slew 57.5 ps at TT; SIGNOFF FAIL vcache_1ghz on the pending row left for N25's slew, then the sign-off run again without it (Draw numbers, batch idle count and scan enable timing, run N26)
