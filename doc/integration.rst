@@ -14,11 +14,13 @@ clean checkout of commit 22e6e36 (release 1.1), whose routed block is byte for b
 fixes, such as the port budgets, name no run.
 
 The present RTL (the draw number hold and the idle count rule, with ``scan_en`` timed in shift mode) was laid out
-again in run N25, and neither design is signed off yet: the 900 MHz part misses hold by 14.0 ps at FF and clock slew
-at TT, and the grade misses clock slew at TT on two pins (see the README). The ports, pins and their order, outline,
+again in run N25, and the grade's routed repair in run N26. The grade is signed off at it (``SIGNOFF PASS
+vcache_1ghz``, setup +4.4 ps at SS, hold +6.3 ps at FF, its views read back with the least port slack 31.2 ps of setup
+at SS and 9.7 ps of hold at FF), and the 900 MHz part is not: it misses hold by 14.0 ps at FF and clock slew at TT (see
+the README). The ports, pins and their order, outline,
 supply straps and feed points, clocks and modes are those below, and each of the 16 scan chains holds 658 or 659 of
-the 10,534 registers. The clock arrivals, chain ends and view figures below are release 1.3's, and N25's will replace
-them once a run is signed off.
+the 10,534 registers. The clock arrivals, chain ends and view figures below are release 1.3's. In run N26 the grade's
+1,806 port registers arrived at 333.2 ps on average at SS (312.7 to 365.0 ps).
 
 Outline
 -------

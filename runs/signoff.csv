@@ -21,18 +21,18 @@ vcache_1ghz,bench_lookups_per_kcycle,2000
 vcache_1ghz,bench_min_lookahead,95
 vcache_1ghz,bench_return_to_setup_cycles,5
 vcache_1ghz,bench_strip_tris_per_kcycle,1000
-vcache_1ghz,cell_area_um2,10159
+vcache_1ghz,cell_area_um2,10177.3
 vcache_1ghz,core_area_um2,41441.3
 vcache_1ghz,die_area_um2,42633.4
 vcache_1ghz,excepted_endpoints,0
 vcache_1ghz,exceptions,1
-vcache_1ghz,hold_slack_ns,0.006501
+vcache_1ghz,hold_slack_ns,0.006268
 vcache_1ghz,period_ns,1
-vcache_1ghz,power_mw,49.2217
-vcache_1ghz,setup_slack_ns,0.004419
+vcache_1ghz,power_mw,49.2238
+vcache_1ghz,setup_slack_ns,0.004439
 vcache_1ghz,synth_cells,60239
 vcache_1ghz,timed_endpoints,58536
-vcache_1ghz,wire_length_um,620174
+vcache_1ghz,wire_length_um,622340
 vcache_eco1,bench_list_tris_per_kcycle,666.6
 vcache_eco1,bench_lookups_per_kcycle,2000
 vcache_eco1,bench_min_lookahead,95

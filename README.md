@@ -9,7 +9,7 @@ and 14 macros, and it has a speed grade `vcache_1ghz` at 1.0 GHz. The specificat
 first plan gave about 52,000, and trial synthesis at the smallest window depth gave the figure that the limits now hold
 (run record Window depth from trial synthesis).
 
-**The present commit is not signed off.** It mends two faults of the delivered function and one constraint, and lays
+**The speed grade `vcache_1ghz` is signed off at the present RTL (run N26); the 900 MHz part is not.** This work mends two faults of the delivered function and one constraint, and lays
 the block out again from synthesis for the 900 MHz part and for the grade (run record Draw numbers, batch idle count
 and scan enable timing):
 
@@ -27,8 +27,8 @@ same sources through the whole flow. The ECO's patch, scripts and configuration 
 CI; they run at commit 941d0d1 (`make eco1 eco1-signoff` after `make signoff-frozen`).
 
 Run N25 (commit a4e5417, the flow from a clean checkout, `NUM_THREADS=8`, the grade on 7 threads, with the sign-off
-runs renewing `runs/signoff.csv`) ended as follows. Every check of the function, the layout and the decks passed on
-both designs, and each misses the rest as listed in `signoff/pending`:
+runs renewing `runs/signoff.csv`) and run N26 (commit 9e59ef4, the grade's routed repair again) ended as follows.
+Every check of the function, the layout and the decks passed on both designs:
 
 - The 900 MHz part, `SIGNOFF FAIL vcache: 26 passed; failed: slack, clocks, goals`. Hold misses by 14.0 ps at FF and
   6.1 ps at TT on 5 scan shift paths into the clock-gated launch queue, and 136 clock pins of the lookup ways' draw-half
@@ -36,8 +36,12 @@ both designs, and each misses the rest as listed in `signoff/pending`:
   clock leaf splits stopped the router with DRT-1231 at a pin that no edit touched; the same stop came with no edit at
   all in a second router session on the routed database, so the part is built without that repair
   (`flow/part_900.tcl`).
-- The grade, `SIGNOFF FAIL vcache_1ghz: 28 passed; failed: clocks`: two draw-half clock pins at 63.1 ps of slew at TT.
-  Setup (+4.4 ps at SS), hold (+6.5 ps at FF) and every goal passed.
+- The grade failed clocks in N25 on two draw-half clock pins at 63.1 ps of slew at TT, on a leaf that its routed
+  repair had read under its 55 ps mark. In N26 its routed repair split leaves from 45 ps, and its sign-off ended
+  `SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record` (57.5 ps of clock slew,
+  setup +4.4 ps, hold +6.3 ps), with every own check and every read-back of its views passing. Its first sign-off run
+  failed only on the pending row left for N25's slew, under which nothing failed; the run repeated with the row
+  removed, as at commit 1dd52b7, passed. No release run was made for it.
 
 Release 1.3 (commit a315d86, run N21) remains the last signed-off release: its 900 MHz part is release 1.2's ECO
 database and its grade release 1.2's function, both with the two faults above and `scan_en` untimed. Releases 1.2
@@ -46,18 +50,18 @@ database and its grade release 1.2's function, both with the two faults above an
 
 <img src="runs/layout.png" width="420" alt="vcache layout, 900 MHz"> <img src="runs/layout_1ghz.png" width="420" alt="vcache_1ghz layout">
 
-The pictures are the routed 900 MHz part and the routed grade of run N25 (`scripts/layout_png.tcl` on each final
-database at 1200 pixels, reduced to 256 colours with ImageMagick's `convert`): the control logic at the west end, the
-three position copies, then the four lanes, each with its two banks facing one channel. The wires are densest in the
+The pictures are the routed 900 MHz part of run N25 and the routed grade of run N26 (`scripts/layout_png.tcl` on each
+final database at 1200 pixels, reduced to 256 colours with ImageMagick's `convert`): the control logic at the west end,
+the three position copies, then the four lanes, each with its two banks facing one channel. The wires are densest in the
 west logic and in lane 0's channel, which also holds the window.
 
 ## Targets and results
 
-Each column comes from run N25 at commit a4e5417: the 900 MHz part (`vcache`) and the grade (`vcache_1ghz`), each
-built from synthesis, its sign-off run, own checks and views. No release run was made, since neither design is signed
-off. The run table (Runs) and the record of each run that decided something are in `runs/`.
+The 900 MHz part's column comes from run N25 at commit a4e5417 (`vcache`, built from synthesis), and the grade's from
+run N26 at commit 9e59ef4 (`vcache_1ghz`, N25's build with its routed repair run again): each design's sign-off run, own
+checks and views. No release run was made. The run table (Runs) and the record of each run that decided something are in `runs/`.
 
-| Target | Specification | 900 MHz part, `vcache` (run N25, commit a4e5417) | 1.0 GHz grade, `vcache_1ghz` (run N25, commit a4e5417) |
+| Target | Specification | 900 MHz part, `vcache` (run N25, commit a4e5417) | 1.0 GHz grade, `vcache_1ghz` (run N26, commit 9e59ef4) |
 |---|---|---|---|
 | Lookups per 1000 cycles, hit list | at least 2000 | 2000 | 2000 |
 | List triangles per 1000 cycles | at least 666 | 666.6 | 666.6 |
@@ -66,25 +70,25 @@ off. The run table (Runs) and the record of each run that decided something are 
 | Indices ahead of a blocked assembly (`bench_min_lookahead`) | at least 95 | 95 | 95 |
 | Bench, coverage, mutants | pass | 12 of 12 runs; 99.33% of lines, 99.34% of branches; mutants 30 of 30 and 20 of 20 caught | the same bench on the same RTL |
 | Gate-level bench, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist; 10,534 registers | pass |
-| Cells | 60,000 planned, at most 90,000 | 54,787 logic cells of 60,239 in synthesis; 70,126 in the final netlist | 54,787 of 60,239; 70,555 in the final netlist |
-| Clock, setup at SS | 1.111 ns (900 MHz); 1.000 ns for the grade; slack not negative | +11.8 ps at SS, +173.9 ps at TT, +238.9 ps at FF | +4.4 ps at SS, +115.5 ps at TT, +161.1 ps at FF |
-| Hold at every corner, both modes | slack not negative; at least 6 ps for a top that times the block flat (Timing budget) | **missed**: -14.0 ps at FF, -6.1 ps at TT, +1.6 ps at SS | +6.5 ps at FF, +13.9 ps at TT, +19.7 ps at SS |
-| `scan_en` in shift mode | 3.0 ns budget, minimum 0 | least setup slack 3.85 ns at SS, least hold slack 24.9 ps at FF | 3.94 ns at SS, 44.3 ps at FF |
-| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | **missed**: 82.9 ps on 136 pins; port skew 32.7 ps at SS (at most 55.6) | **missed**: 63.1 ps on 2 pins; port skew 26.0 ps at SS (at most 50.0) |
-| Signal slew, capacitance | at most 0.32 ns; Liberty limits | none over, worst 0.303 ns at SS | none over, worst 0.282 ns at SS |
+| Cells | 60,000 planned, at most 90,000 | 54,787 logic cells of 60,239 in synthesis; 70,126 in the final netlist | 54,787 of 60,239; 70,686 in the final netlist |
+| Clock, setup at SS | 1.111 ns (900 MHz); 1.000 ns for the grade; slack not negative | +11.8 ps at SS, +173.9 ps at TT, +238.9 ps at FF | +4.4 ps at SS, +115.2 ps at TT, +160.5 ps at FF |
+| Hold at every corner, both modes | slack not negative; at least 6 ps for a top that times the block flat (Timing budget) | **missed**: -14.0 ps at FF, -6.1 ps at TT, +1.6 ps at SS | +6.3 ps at FF, +13.7 ps at TT, +19.4 ps at SS |
+| `scan_en` in shift mode | 3.0 ns budget, minimum 0 | least setup slack 3.85 ns at SS, least hold slack 24.9 ps at FF | 3.93 ns at SS, 44.5 ps at FF |
+| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | **missed**: 82.9 ps on 136 pins; port skew 32.7 ps at SS (at most 55.6) | 57.5 ps; port skew 26.6 ps at SS (at most 50.0) |
+| Signal slew, capacitance | at most 0.32 ns; Liberty limits | none over, worst 0.303 ns at SS | none over, worst 0.285 ns at SS |
 | Outline, macro area | 461.700 x 92.340 um at 53%; 12,921.0 to 12,921.5 um2 | unchanged, 53.42% at the floorplan; 12,921.2 um2 | the same |
 | M6 and M7 strap tracks | at most 15% and 25% | 11.50% and 24.40% | 11.50% and 24.40% |
-| SLVT share | at most 35% of cells | 0.3% of 70,126 | 0.5% of 70,555 |
+| SLVT share | at most 35% of cells | 0.3% of 70,126 | 0.5% of 70,686 |
 | Routing layers, detailed routing | M1 to M7 only; no violation | 0 nets above M7; 0 violations | 0 nets above M7; 0 violations |
 | Power (estimate) | | 46.98 mW (clock 7.13, macros 29.19, leakage 0.10) | 49.22 mW (clock 8.16, macros 29.22, leakage 0.10) |
 | Static IR drop (estimate) | at most 2.5% | 2.23% (15.6 mV) on VDD, 1.77% (12.4 mV) on VSS | 2.27% (15.9 mV) on VDD, 1.93% (13.5 mV) on VSS; 2.31% and 1.97% with the macros' power scaled to 1.0 GHz (sign-off's own check) |
-| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too (39,599 stock markers), no short, open or missing shape | pass (38,977 stock markers) |
-| Hand-off views | read back | every view reads back, the read-back fails on each bad input; each model at most 1.65 ps better than flat timing; least port slack 75.6 ps setup at SS, 11.5 ps hold at FF; the shift models carry `scan_en`'s arcs (3,863 ps setup, 45.4 ps hold at FF, model equal to flat) | see run N26 in the run record |
+| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too (39,599 stock markers), no short, open or missing shape | pass (39,158 stock markers) |
+| Hand-off views | read back | every view reads back, the read-back fails on each bad input; each model at most 1.65 ps better than flat timing; least port slack 75.6 ps setup at SS, 11.5 ps hold at FF; the shift models carry `scan_en`'s arcs (3,863 ps setup, 45.4 ps hold at FF, model equal to flat) | every view reads back, the read-back fails on each bad input; each model at most 2.23 ps better than flat timing; least port slack 31.2 ps setup at SS, 9.7 ps hold at FF; `scan_en`'s shift arcs 3,940 ps setup, 66.1 ps hold at FF |
 | Own checks | pass | scan shift of 16 chains (658 or 659 flops), unknown outputs after reset, Vt mix, floorplan and strap checks, track and IR report | the same, on the grade's database |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL vcache: 26 passed; failed: slack, clocks, goals` | `SIGNOFF FAIL vcache_1ghz: 28 passed; failed: clocks` |
+| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL vcache: 26 passed; failed: slack, clocks, goals` | `SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record` |
 
-The track and IR reports of run N25 are `runs/track_ir.txt` (the 900 MHz part) and `runs/track_ir_1ghz.txt` (the
-grade), written by `scripts/track_ir_report.py`.
+The track and IR reports are `runs/track_ir.txt` (the 900 MHz part, run N25) and `runs/track_ir_1ghz.txt` (the grade,
+run N26), written by `scripts/track_ir_report.py`.
 
 ## RTL freeze
 
@@ -129,8 +133,9 @@ a clock leaf whose routed wires pass 55 ps of clock-pin slew in the routed ECO s
 | N20 | 763e4f5 | the grade in `make signoff` from a clean checkout, from synthesis | +0.2 | +3.1, +6.5 | `SIGNOFF PASS vcache_1ghz: 30 passed`; own check `scan_shift` failed on one chain, a fault of the check's simulation |
 | N21 | a315d86 | release 1.3's `make signoff`; the scan shift check's flop models with 10 ps from clock to output | +0.2; register to register, the L2 hit | +3.1, +6.5 | `SIGNOFF PASS vcache_1ghz: 30 passed`; every own check passed; N20 repeated |
 | N25 | a4e5417 | the draw number hold, the idle count rule and `scan_en` timed in shift mode, from synthesis | -9.1; input port, `launch_ready` to `launch_data[44]` through a hold buffer | +4.4, +6.5 | `SIGNOFF FAIL vcache_1ghz: 28 passed; failed: clocks`: 63.1 ps of clock slew at TT on 2 draw-half pins; the routed ECO stage split 35 leaves and swapped 107 cells to SLVT |
+| N26 | 9e59ef4 | N25's routed database, the routed ECO stage splitting leaves from 45 ps | as N25 | +4.4, +6.3 | `SIGNOFF PASS vcache_1ghz: 29 passed`: 87 leaves split, 127 delay cells, clock slew 57.5 ps; every own check and views read-back passed |
 
-Run N25's grade is not signed off (see above). Run N21's, release 1.3's, was signed off at 1.000 ns. Its worst class
+Run N26 signed the grade off at the present RTL. Run N21's, release 1.3's, was signed off at 1.000 ns too. Its worst class
 at global route was register to register (+0.2 ps,
 `pair_set_select[44]` to the L2 hit of the lookup), then input port (+30.6 ps, `ret_valid`), into a macro (+85.6),
 output port (+122.4) and out of a macro (+499.9). Routed, its least setup slack at SS is +3.1 ps, again register to
@@ -162,8 +167,6 @@ Open, each a row of `signoff/pending` with its figure and cause:
 - `vcache:clocks:slew/*/TT`: 136 clock pins at up to 82.9 ps in the 900 MHz part, all on the lookup ways' gated clocks
   that also clock the draw-half flops. Placement keeps those flops near the half search, away from each way's tag
   flops, so the leaves are long. The part has no routed leaf split, which would need the router again.
-- `vcache_1ghz:clocks:slew/*/TT`: 2 such pins at 63.1 ps in the grade, on a leaf that its routed ECO stage had split
-  once.
 - The router fault: in run N25 every detailed routing session after the first on the 900 MHz part's routed database
   stopped with `[ERROR DRT-1231] Pin u_refcount.g_slot\[91\].triangle_count\[5\]$_SDFF_PP0_/SE does not have access
   point`, with the routed repair's edits and with none (a session that only ran the incremental global route and the
