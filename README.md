@@ -210,7 +210,7 @@ the same, with 38,977 stock markers):
 Known weaknesses besides the open items:
 
 - The 900 MHz part's setup margin fell from +46.4 ps (release 1.3's database) to +11.8 ps at SS in run N25, and the
-  grade's is +4.4 ps with +6.5 ps of hold at FF, where the flat-top margin is 6 ps.
+  grade's is +4.4 ps with +6.3 ps of hold at FF, where the flat-top margin is 6 ps.
 - The scan enable's tree takes about 3.1 ns at SS, since the flow buffers it for slew alone; it meets the shift clock
   with 3.85 ns to spare but would not meet a faster one.
 - The bench's `ready_random` phase uses a seed whose `tri_ready` pattern shows the stall-closed batches on the RTL
