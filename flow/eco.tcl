@@ -236,6 +236,24 @@ proc net_pins {block} {
   return $pins
 }
 
+# The net on a pin written "instance/pin" as the router names it, with or without its escapes
+proc pin_net {block name} {
+  set slash [string last / $name]
+  set pin [string range $name [expr {$slash + 1}] end]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set plain [string map {\\ {}} $inst_name]
+  foreach candidate [list $inst_name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  error "eco: no net on pin $name"
+}
+
 # Put a delay cell in front of a load, beside it, and return the new cell
 proc insert_delay_cell {cell load} {
   if {[get_property $load is_port]} {
@@ -392,6 +410,16 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
       }
     }
   }
+  if {$eco_reroute_all} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        lappend touched [$net getName]
+        incr unrouted
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
   puts "eco: round $hold_rounds, $unrouted nets unrouted for rerouting"
   global_route -end_incremental
   set fillers {}
@@ -404,7 +432,18 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
   global_connect
   check_placement -verbose
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    foreach {line pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
+      puts "eco: round $hold_rounds, the router found no access point at $pin, on net [[pin_net $block $pin] getName];\
+        set eco_reroute_all to route the block again"
+    }
+    error "eco: detailed_route stopped in round $hold_rounds: $message"
+  }
 
   # Time the round with its own wires extracted
   write_stage 5_eco

@@ -3,7 +3,11 @@
 # that the stage reads.
 
 # eco
-# The routed repair's rounds of delay cells stopped the router in run N25 with DRT-1231, no access point at the SE
-# pin of u_refcount.g_slot[91].triangle_count[5], a flop on no net that the round had touched, once with one delay
-# cell and once with fourteen. The part keeps the hold swaps to RVT and inserts no delay cell.
-set eco_hold_rounds 0
+# Run N25's sign-off read 82.9 ps of clock-pin slew at TT (at most 60) on 136 pins of the lookup ways' gated leaves,
+# which the routed repair splits from 45 ps, as in the speed grade.
+set eco_clock_leaf_slew_ps 45
+# Every detailed_route session on this routed block stopped with DRT-1231: in run N25 at the SE pin of
+# u_refcount.g_slot[91].triangle_count[5], with the round's edits and with none, and with that pin's net unrouted, at
+# the SI pin of u_lookup.g_set[28].g_way[2].stored[20]. Neither net had been touched. The rounds route the whole block
+# again from its global route.
+set eco_reroute_all 1
