@@ -410,7 +410,7 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
       }
     }
   }
-  if {$eco_reroute_all} {
+  if {$eco_reroute_all && $hold_rounds == 1} {
     foreach net [$block getNets] {
       set wire [$net getWire]
       if {![$net isSpecial] && $wire ne "NULL"} {

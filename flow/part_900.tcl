@@ -8,6 +8,6 @@
 set eco_clock_leaf_slew_ps 45
 # Every detailed_route session on this routed block stopped with DRT-1231: in run N25 at the SE pin of
 # u_refcount.g_slot[91].triangle_count[5], with the round's edits and with none, and with that pin's net unrouted, at
-# the SI pin of u_lookup.g_set[28].g_way[2].stored[20]. Neither net had been touched. The rounds route the whole block
-# again from its global route.
+# the SI pin of u_lookup.g_set[28].g_way[2].stored[20]. Neither net had been touched. The first round routes the whole
+# block again from its global route.
 set eco_reroute_all 1

@@ -120,7 +120,8 @@ set eco_hold_rounds 3
 # Split each clock leaf with a register clock pin over this slew in ps at SS or FF, in the first of those rounds
 # (flow/clock_leaves.tcl); 0 leaves every leaf as the tree built it
 set eco_clock_leaf_slew_ps 0
-# Unroute every signal net in each round and route the block again from its global route (0: only the nets that
-# the round touched). A detailed_route session on a routed block can stop with DRT-1231 (a pin without an access
-# point) on a net that no edit touched, and then on another once that net is unrouted.
+# Unroute every signal net in the first round and route the block again from its global route (0: only the nets
+# that the round touched). A detailed_route session on a block that an earlier session routed can stop with DRT-1231
+# (a pin without an access point) on a net that no edit touched, and then on another once that net is unrouted. Later
+# rounds reroute only the nets that they touch, on wires that the same session routed.
 set eco_reroute_all 0
