@@ -108,36 +108,42 @@ proc hold_candidates {name} {
 }
 
 # Swap cells on the worst setup paths to SLVT, which keeps every pin and the wires
-# The SLVT twin of a cell has the same outline and pins, so the swap needs no new routing.
-set swapped 0
-for {set round 0} {$round < $eco_setup_rounds} {incr round} {
-  set ends [endpoints_below max slow $eco_setup_target_ps]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set progress 0
-  foreach {name slack} [lrange $ends 0 39] {
-    set path [lindex [find_timing_paths -to [endpoint $name] -path_delay max -scenes slow] 0]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-        continue
-      }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem] && ![string match SDF* $master] && ![string match ICG* $master]} {
-        set twin [[ord::get_db] findMaster ${stem}SL]
-        if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-          incr swapped
-          incr progress
+# The SLVT twin of a cell has the same outline and pins, so the swap needs no new routing. Returns each swapped
+# instance with its master before the swap.
+proc setup_swaps {} {
+  set swaps {}
+  for {set round 0} {$round < $::eco_setup_rounds} {incr round} {
+    set ends [endpoints_below max slow $::eco_setup_target_ps]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set progress 0
+    foreach {name slack} [lrange $ends 0 39] {
+      set path [lindex [find_timing_paths -to [endpoint $name] -path_delay max -scenes slow] 0]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> stem] && ![string match SDF* [$master getName]] &&
+            ![string match ICG* [$master getName]]} {
+          set twin [[ord::get_db] findMaster ${stem}SL]
+          if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+            lappend swaps $inst $master
+            incr progress
+          }
         }
       }
     }
+    if {$progress == 0} {
+      break
+    }
   }
-  if {$progress == 0} {
-    break
-  }
+  return $swaps
 }
+set swapped [expr {[llength [setup_swaps]] / 2}]
 puts "eco: $swapped cells swapped to SLVT on setup paths"
 
 # Repair hold by swapping LVT cells on the hold paths to their slower RVT twins, within the functional setup slack
@@ -458,6 +464,44 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
     }
   }
 }
+
+# Setup after the rounds: rerouted wires can slow a path that met the target before them, most of all where the first
+# round routed the whole block again. The same swaps to SLVT follow, and each is undone where hold through the cell's
+# output falls under the target in either mode. The swaps keep every wire, so the extracted wires still hold.
+set late_swaps 0
+set late_undone 0
+read_mode_constraints func
+if {$hold_rounds > 0 && [setup_worst] < $eco_setup_target_ps} {
+  puts [format "eco: setup at %.1f ps after the rounds" [setup_worst]]
+  set late [setup_swaps]
+  set late_swaps [expr {[llength $late] / 2}]
+  foreach mode {func shift} {
+    read_mode_constraints $mode
+    foreach {inst master} $late {
+      if {[[$inst getMaster] getName] eq [$master getName]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          set paths [find_timing_paths -through $pin -path_delay min -scenes fast]
+          if {[llength $paths] && [get_property [lindex $paths 0] slack] < $eco_hold_target_ps} {
+            $inst swapMaster $master
+            incr late_undone
+            puts "eco: SLVT swap of [$inst getName] undone for hold in $mode mode"
+          }
+        }
+      }
+    }
+  }
+  read_mode_constraints func
+  puts [format "eco: %d cells swapped to SLVT after the rounds, %d undone for hold; setup at %.1f ps" \
+    $late_swaps $late_undone [setup_worst]]
+  write_stage 5_eco
+}
+incr swapped [expr {$late_swaps - $late_undone}]
+set misses [hold_misses]
+
 set short [lsort -unique [concat {*}[lmap {name slack} [concat {*}[dict values $misses]] {set name}]]]
 set touched [lsort -unique $touched]
 
@@ -487,6 +531,7 @@ dict set values clock_leaves_split $leaves_split
 dict set values hold_rounds $hold_rounds
 dict set values hold_endpoints_short [llength $short]
 dict set values cells_swapped_to_slvt $swapped
+dict set values cells_swapped_to_slvt_after_rounds [expr {$late_swaps - $late_undone}]
 dict set values nets_rerouted [llength $touched]
 dict set values router_violations $violations
 write_report 5_eco $values
