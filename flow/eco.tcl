@@ -338,7 +338,8 @@ set misses [hold_misses]
 puts "eco: [llength [dict get $misses func]] and [llength [dict get $misses shift]] endpoints (functional, shift)\
   below $eco_hold_target_ps ps of hold slack after the swaps"
 
-# Clock leaves to split in the first round (flow/clock_leaves.tcl), found in functional mode with the routed wires
+# Clock leaves to split in the first round (flow/clock_leaves.tcl), found in functional mode with the routed wires,
+# and again after a first round that routed the whole block
 set leaves [dict create]
 if {$eco_clock_leaf_slew_ps > 0} {
   set leaves [slow_clock_leaves $eco_clock_leaf_slew_ps]
@@ -462,6 +463,15 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
       puts [format "eco: round %d, %s miss at %s, %.1f ps, %s" $hold_rounds $mode $name $slack \
         [expr {[dict exists $timed $name] ? "[format %.1f [dict get $timed $name]] ps timed in place" : "no cell"}]]
     }
+  }
+
+  # A round that routed the whole block again gave every leaf new wires, so the leaves are read again on them and
+  # those over the mark split in the next round. In run N27 a leaf that the first reading left whole reached 63.7 ps
+  # at TT in sign-off once the whole block was routed again.
+  if {$eco_clock_leaf_slew_ps > 0 && $eco_reroute_all && $hold_rounds == 1} {
+    set leaves [slow_clock_leaves $eco_clock_leaf_slew_ps]
+    puts "eco: round $hold_rounds, [dict size $leaves] clock leaves with a register clock pin over\
+      $eco_clock_leaf_slew_ps ps of slew on the rerouted wires"
   }
 }
 

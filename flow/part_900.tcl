@@ -11,3 +11,6 @@ set eco_clock_leaf_slew_ps 45
 # the SI pin of u_lookup.g_set[28].g_way[2].stored[20]. Neither net had been touched. The first round routes the whole
 # block again from its global route.
 set eco_reroute_all 1
+# The leaves are read again on the wires of that first round and split in the second, which then also takes the hold
+# misses that the new wires made (188 endpoints in run N27); a fourth round is allowed for what the split leaves.
+set eco_hold_rounds 4

@@ -117,8 +117,9 @@ set eco_swap_setup_reserve_ps 15
 set eco_insert_delay_cells 1
 # Rounds of delay-cell insertion, rerouting and extraction at most
 set eco_hold_rounds 3
-# Split each clock leaf with a register clock pin over this slew in ps at SS or FF, in the first of those rounds
-# (flow/clock_leaves.tcl); 0 leaves every leaf as the tree built it
+# Split each clock leaf with a register clock pin over this slew in ps at SS or FF, in the first of those rounds, and
+# in the second where the first routed the whole block again (flow/clock_leaves.tcl); 0 leaves every leaf as the tree
+# built it
 set eco_clock_leaf_slew_ps 0
 # Unroute every signal net in the first round and route the block again from its global route (0: only the nets
 # that the round touched). A detailed_route session on a block that an earlier session routed can stop with DRT-1231
