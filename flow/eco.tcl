@@ -466,8 +466,8 @@ while {$eco_insert_delay_cells && ([llength [concat {*}[dict values $misses]]] >
   }
 
   # A round that routed the whole block again gave every leaf new wires, so the leaves are read again on them and
-  # those over the mark split in the next round. In run N27 a leaf that the first reading left whole reached 63.7 ps
-  # at TT in sign-off once the whole block was routed again.
+  # those over the mark split in the next round. In run N27 the leaf of u_lookup.g_set[20].g_way[1], read at 80.4 ps
+  # and split once, kept 63.7 ps at TT in sign-off on its driver's half once the whole block was routed again.
   if {$eco_clock_leaf_slew_ps > 0 && $eco_reroute_all && $hold_rounds == 1} {
     set leaves [slow_clock_leaves $eco_clock_leaf_slew_ps]
     puts "eco: round $hold_rounds, [dict size $leaves] clock leaves with a register clock pin over\
