@@ -136,3 +136,92 @@ final cells                  70,555                  70,686
 
 Every other check of the grade passed in N26's sign-off run, which failed only on the pending row left for N25's slew,
 since nothing failed under it any more. The row was removed and the grade's sign-off run repeated.
+
+Run N27
+-------
+
+Before N27, the 900 MHz part's routed repair was tried again on N25's routed database, in a checkout with N25's stage
+databases copied in. With the net of the pin that had stopped the router unrouted
+(``u_refcount.g_slot[91].triangle_count[5]/SE``), the router stopped the same way at
+``u_lookup.g_set[28].g_way[2].stored[20]/SI``, on another net that no edit had touched, and a second detailed route in
+the same session after the stop left 16 M1 and M2 spacing violations on clock nets with non-default rules. The router
+gives this message when none of a pin's access points lies in a worker's box for a pin that it reaches through wires
+already in place; which wires made it so was not found. The repair's first round now unroutes every signal net and
+routes the block again from its global route (setting ``eco_reroute_all``, on for the 900 MHz part alone), and later
+rounds reroute only the nets that they touch, on wires that the same session routed.
+
+On N25's routed database at commit ce80267 the repair swapped 50 cells to RVT for hold, split 114 clock leaves over
+45 ps and ran three rounds without a router stop:
+
+=====  ===========  ============================  ===================================
+Round  Delay cells  Nets routed again             Hold after the round (FF)
+=====  ===========  ============================  ===================================
+1      7            71,667, the whole block       188 endpoints short, worst -14.5 ps
+2      94           those that the round touched  2 endpoints short
+3      1            those that the round touched  none short
+=====  ===========  ============================  ===================================
+
+The router ended with no violation, and hold at +6.6 ps in both modes, but setup at SS fell to -6.6 ps on
+``pair_set_select[40]`` to ``u_lookup.l2_hit[1]``, whose nets the whole-block route had made longer; the next endpoint
+had +10.9 ps. The stage's setup swaps ran before the rounds, so commit 08509c2 runs them again after the rounds where
+setup is under 3 ps, and undoes each swap that leaves hold through the cell's output under the target in either mode.
+On that database alone the pass swapped 16 cells to SLVT, undid none and left setup at +10.9 ps. A sign-off run of the
+grade on N25's build at commit ce80267 gave a routed repair database byte for byte N26's and ``SIGNOFF PASS
+vcache_1ghz: 29 passed``.
+
+Run N27 built both designs from synthesis in a clean checkout of commit ce2cfe9 (``make signoff``, the 900 MHz part
+on 8 threads and the grade on 7). The 900 MHz part's routed repair repeated the trial above on N25's routed database
+figure for figure: 50 swaps to RVT, 114 leaves split, 7, 94 and 1 delay cells in three rounds, 16 late swaps to SLVT,
+setup +10.9 ps, no router violation. Its sign-off ended::
+
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 63.717 ps (at most 60), u_lookup.draw_half[81]$_DFF_P_/CLK; 2 of 10534 pins over
+   SIGNOFF FAIL vcache (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+with setup +10.9 ps at SS and hold +6.6 ps at FF. The two pins lie on ``u_lookup.g_set[20].g_way[1]``'s leaf, which
+the stage had read at 80.4 ps on the routed wires and split once; the half left on its own buffer kept 63.7 ps on the
+first round's new wires, and nothing read the leaves again. Commit 3c04bfe reads the leaves again after a first
+round that routed the whole block and splits those over the mark in the second round; the 900 MHz part allows a
+fourth round for the hold misses that those splits may leave. The 900 MHz part's own checks passed on N27's database;
+its views were stopped unfinished, since run N28 replaces it. The grade's routed repair database is byte for byte N26's
+(sha256 d3a03166...), and its sign-off run ended ``SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen,
+antenna, levels, faults, record``, with every own check and every read-back of its views passing; ``make signoff``
+took 2 h 54 min to the grade's last check.
+
+Run N28
+-------
+
+Run N28 ran the 900 MHz part's routed repair again at commit 3c04bfe, in a checkout of its own with N27's platform,
+netlist and stage databases up to routing copied in, so that only the routed repair and the stages after it ran
+again (``make signoff-900 SIGNOFF_ARGS=--record RUN=N28``, 8 threads). The first round repeated N27's; reading the
+leaves again on its wires found 28 over 45 ps, which the second round split:
+
+=====  ===========  ===========  ============================  ===================================
+Round  Leaves       Delay cells  Nets routed again             Hold after the round (FF)
+=====  ===========  ===========  ============================  ===================================
+1      114          7            71,667, the whole block       188 endpoints short
+2      28           85           254, those that it touched    56 endpoints short
+3      none         28           56, those that it touched     none short
+=====  ===========  ===========  ============================  ===================================
+
+Setup at SS was -3.5 ps after the rounds; the late pass swapped 31 cells to SLVT, undid none, and left +24.4 ps. The
+router ended with no violation. The sign-off run ended ``SIGNOFF PASS vcache: 29 passed; not applicable: frozen,
+antenna, levels, faults, record``, and renewed the 900 MHz part's rows of ``runs/signoff.csv``.
+
+=============================  ========================  ========================  ========================
+Figure                         900 MHz, N25              900 MHz, N27              900 MHz, N28
+=============================  ========================  ========================  ========================
+clock leaves split             none                      114                       142
+delay cells, rounds            none                      102, 3                    120, 3
+setup at SS                    +11.8 ps                  +10.9 ps                  +24.4 ps
+hold at FF, TT                 -14.0 ps, -6.1 ps         +6.6 ps, +13.4 ps         +6.6 ps, +13.1 ps
+clock slew at TT               82.9 ps, 136 pins over    63.7 ps, 2 pins over      41.4 ps, none over
+``scan_en`` setup, hold        3.85 ns, 24.9 ps          3.85 ns, not read         3.85 ns, 24.3 ps
+final cells                    70,126                    70,342                    70,388
+power, drop on VDD             46.98 mW, 2.23%           46.99 mW, 2.23%           46.99 mW, 2.23%
+sign-off                       FAIL: slack, clocks,      FAIL: clocks              PASS, 29 passed
+                               goals
+=============================  ========================  ========================  ========================
+
+``scan_en``'s figures are the least setup slack at SS and the least hold slack at FF of the paths from that port, read
+with sign-off's shift-mode SPEF and constraints on the final database.

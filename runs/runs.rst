@@ -638,3 +638,23 @@ area without fill, taps or macros.
      - 0
      - 10,177 (grade)
      - 87 leaves split, 127 delay cells in three rounds, clock slew 57.5 ps at TT; SIGNOFF FAIL vcache_1ghz on the pending row left for N25's slew, then the sign-off run again without it (Draw numbers, batch idle count and scan enable timing, run N26)
+   * - N27
+     - sign-off
+     - ce2cfe9, make signoff from a clean checkout, both designs from synthesis (8 and 7 threads)
+     - 900 MHz +10.9; grade +4.4 (sign-off, SS)
+     - 0.0
+     - 900 MHz +6.6; grade +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 10,137 (900 MHz); 10,177 (grade)
+     - SIGNOFF FAIL vcache, 28 passed, failed clocks (63.7 ps at TT on 2 pins of a leaf split once before the first round routed the whole block again); SIGNOFF PASS vcache_1ghz, 29 passed, routed repair database byte for byte N26's, every own check and views read-back passed (Draw numbers, batch idle count and scan enable timing, run N27)
+   * - N28
+     - sign-off
+     - 3c04bfe, the 900 MHz part's routed repair again from N27's routed database, reading the leaves again after the first round
+     - 900 MHz +24.4 (sign-off, SS)
+     - 0.0
+     - 900 MHz +6.6 (sign-off, FF)
+     - 0
+     - 0
+     - 10,146 (900 MHz)
+     - SIGNOFF PASS vcache, 29 passed; 142 leaves split (28 of them in the second round), 120 delay cells in three rounds, 31 late swaps to SLVT, clock slew 41.4 ps at TT (Draw numbers, batch idle count and scan enable timing, run N28)

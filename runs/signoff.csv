@@ -4,18 +4,18 @@ vcache,bench_lookups_per_kcycle,2000
 vcache,bench_min_lookahead,95
 vcache,bench_return_to_setup_cycles,5
 vcache,bench_strip_tris_per_kcycle,1000
-vcache,cell_area_um2,10101.2
+vcache,cell_area_um2,10145.7
 vcache,core_area_um2,41441.3
 vcache,die_area_um2,42633.4
 vcache,excepted_endpoints,0
 vcache,exceptions,1
-vcache,hold_slack_ns,-0.01404
+vcache,hold_slack_ns,0.006596
 vcache,period_ns,1.111
-vcache,power_mw,46.9824
-vcache,setup_slack_ns,0.011823
+vcache,power_mw,46.9894
+vcache,setup_slack_ns,0.024401
 vcache,synth_cells,60239
 vcache,timed_endpoints,58536
-vcache,wire_length_um,617683
+vcache,wire_length_um,621705
 vcache_1ghz,bench_list_tris_per_kcycle,666.6
 vcache_1ghz,bench_lookups_per_kcycle,2000
 vcache_1ghz,bench_min_lookahead,95
