@@ -13,14 +13,15 @@ clean checkout of commit 22e6e36 (release 1.1), whose routed block is byte for b
 900 MHz part, with release 1.2's ECO ``vcache_eco1`` on it, and run N21 for the grade. Figures that the specification
 fixes, such as the port budgets, name no run.
 
-The present RTL (the draw number hold and the idle count rule, with ``scan_en`` timed in shift mode) was laid out
-again in run N25, and the grade's routed repair in run N26. The grade is signed off at it (``SIGNOFF PASS
-vcache_1ghz``, setup +4.4 ps at SS, hold +6.3 ps at FF, its views read back with the least port slack 31.2 ps of setup
-at SS and 9.7 ps of hold at FF), and the 900 MHz part is not: it misses hold by 14.0 ps at FF and clock slew at TT (see
-the README). The ports, pins and their order, outline,
-supply straps and feed points, clocks and modes are those below, and each of the 16 scan chains holds 658 or 659 of
-the 10,534 registers. The clock arrivals, chain ends and view figures below are release 1.3's. In run N26 the grade's
-1,806 port registers arrived at 333.2 ps on average at SS (312.7 to 365.0 ps).
+The present RTL (the draw number hold and the idle count rule, with ``scan_en`` timed in shift mode) is signed off
+on both designs: the 900 MHz part in run N28 (``SIGNOFF PASS vcache``, setup +24.4 ps at SS, hold +6.6 ps at FF, its
+views read back with the least port slack 79.1 ps of setup at SS and 11.3 ps of hold at FF) and the grade in run N27
+(``SIGNOFF PASS vcache_1ghz``, setup +4.4 ps at SS, hold +6.3 ps at FF, least port slack 31.2 ps of setup at SS and
+9.7 ps of hold at FF). No release run was made at it. The ports, pins and their order, outline, supply straps and feed
+points, clocks and modes are those below, and each of the 16 scan chains holds 658 or 659 of the 10,534 registers.
+The clock arrivals, chain ends and view figures below are release 1.3's unless they name a later run. In run N28 the
+900 MHz part's 1,805 port registers arrived at 320.9 ps on average at SS (298.9 to 346.3 ps), and in run N27 the
+grade's 1,806 at 333.2 ps (312.7 to 365.0 ps).
 
 Outline
 -------
@@ -198,7 +199,7 @@ timed. The same budgets are the sign-off limits of the block.
 
 Functional mode holds ``scan_en`` low. Shift mode leaves it free and times it like the other scan inputs: it may change
 up to 3.0 ns after an edge and must not change before it, and its tree into every scan flop and clock gate settles
-before the next edge (in run N25 with at least 3.85 ns of setup slack at SS and 24.9 ps of hold slack at FF). The
+before the next edge (in run N28 with at least 3.85 ns of setup slack at SS and 24.3 ps of hold slack at FF). The
 tester therefore needs no idle shift clock around a change of ``scan_en``. Change it with the scan inputs after an
 edge, and the next edge, one shift period later, may shift or capture. The functional period is not timed for it, so
 the first edge after a change must not come sooner than one shift period.

@@ -9,9 +9,9 @@ and 14 macros, and it has a speed grade `vcache_1ghz` at 1.0 GHz. The specificat
 first plan gave about 52,000, and trial synthesis at the smallest window depth gave the figure that the limits now hold
 (run record Window depth from trial synthesis).
 
-**The speed grade `vcache_1ghz` is signed off at the present RTL (run N26); the 900 MHz part is not.** This work mends two faults of the delivered function and one constraint, and lays
-the block out again from synthesis for the 900 MHz part and for the grade (run record Draw numbers, batch idle count
-and scan enable timing):
+**Both designs are signed off at the present RTL: the 900 MHz part in run N28 and the speed grade `vcache_1ghz` in
+run N27.** This work mends two faults of the delivered function and one constraint, and lays the block out again from
+synthesis for the 900 MHz part and for the grade (run record Draw numbers, batch idle count and scan enable timing):
 
 - A vertex can stay in flight over any number of draws, so a draw end that would move the draw number into a half of
   its range that a vertex in flight still uses now waits in lookup (interface, Lookup and launch). Before, a miss of
@@ -26,22 +26,24 @@ The window stop of release 1.2's ECO `vcache_eco1` is now part of the RTL and be
 same sources through the whole flow. The ECO's patch, scripts and configuration stay in the tree outside the build and
 CI; they run at commit 941d0d1 (`make eco1 eco1-signoff` after `make signoff-frozen`).
 
-Run N25 (commit a4e5417, the flow from a clean checkout, `NUM_THREADS=8`, the grade on 7 threads, with the sign-off
-runs renewing `runs/signoff.csv`) and run N26 (commit 9e59ef4, the grade's routed repair again) ended as follows.
-Every check of the function, the layout and the decks passed on both designs:
+Run N27 built both designs from synthesis in a clean checkout of commit ce2cfe9 (`make signoff SIGNOFF_ARGS=--record
+RUN=N27`, the 900 MHz part on 8 threads and the grade on 7), and run N28 ran the 900 MHz part's routed repair again at
+commit 3c04bfe on N27's routed database:
 
-- The 900 MHz part, `SIGNOFF FAIL vcache: 26 passed; failed: slack, clocks, goals`. Hold misses by 14.0 ps at FF and
-  6.1 ps at TT on 5 scan shift paths into the clock-gated launch queue, and 136 clock pins of the lookup ways' draw-half
-  flops see up to 82.9 ps of slew at TT (at most 60). The routed repair that mends such misses with delay cells and
-  clock leaf splits stopped the router with DRT-1231 at a pin that no edit touched; the same stop came with no edit at
-  all in a second router session on the routed database, so the part is built without that repair
-  (`flow/part_900.tcl`).
-- The grade failed clocks in N25 on two draw-half clock pins at 63.1 ps of slew at TT, on a leaf that its routed
-  repair had read under its 55 ps mark. In N26 its routed repair split leaves from 45 ps, and its sign-off ended
-  `SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record` (57.5 ps of clock slew,
-  setup +4.4 ps, hold +6.3 ps), with every own check and every read-back of its views passing. Its first sign-off run
-  failed only on the pending row left for N25's slew, under which nothing failed; the run repeated with the row
-  removed, as at commit 1dd52b7, passed. No release run was made for it.
+- The 900 MHz part, run N28: `SIGNOFF PASS vcache: 29 passed; not applicable: frozen, antenna, levels, faults,
+  record`, with setup +24.4 ps at SS, hold +6.6 ps at FF in both modes and 41.4 ps of clock slew at TT, and every own
+  check and every read-back of its views passing. Its routed repair splits the lookup ways' clock leaves from 45 ps,
+  routes the whole block again in its first round (`flow/part_900.tcl`; the detailed router, run again on the routed
+  block with only the touched nets unrouted, stopped with DRT-1231 at pins that no edit touched, for a cause not
+  found), reads the leaves again on those wires and splits those still over the mark, inserts delay cells for hold
+  in three rounds, and swaps cells to SLVT where the new wires left setup under 3 ps. In N27 the same part failed only
+  clocks (63.7 ps at TT on 2 pins of a leaf that the stage had split once before the whole-block route), which commit
+  3c04bfe mends by the second reading.
+- The grade, run N27: `SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
+  with every own check and every read-back of its views passing. Its routed repair database is byte for byte that of
+  run N26 (N25's routed database with the repair run again), so a clean build repeats it exactly.
+
+No release run was made at the present RTL.
 
 Release 1.3 (commit a315d86, run N21) remains the last signed-off release: its 900 MHz part is release 1.2's ECO
 database and its grade release 1.2's function, both with the two faults above and `scan_en` untimed. Releases 1.2
@@ -50,18 +52,18 @@ database and its grade release 1.2's function, both with the two faults above an
 
 <img src="runs/layout.png" width="420" alt="vcache layout, 900 MHz"> <img src="runs/layout_1ghz.png" width="420" alt="vcache_1ghz layout">
 
-The pictures are the routed 900 MHz part of run N25 and the routed grade of run N26 (`scripts/layout_png.tcl` on each
+The pictures are the routed 900 MHz part of run N28 and the routed grade of run N27 (`scripts/layout_png.tcl` on each
 final database at 1200 pixels, reduced to 256 colours with ImageMagick's `convert`): the control logic at the west end,
 the three position copies, then the four lanes, each with its two banks facing one channel. The wires are densest in the
 west logic and in lane 0's channel, which also holds the window.
 
 ## Targets and results
 
-The 900 MHz part's column comes from run N25 at commit a4e5417 (`vcache`, built from synthesis), and the grade's from
-run N26 at commit 9e59ef4 (`vcache_1ghz`, N25's build with its routed repair run again): each design's sign-off run, own
-checks and views. No release run was made. The run table (Runs) and the record of each run that decided something are in `runs/`.
+The 900 MHz part's column comes from run N28 at commit 3c04bfe (`vcache`, N27's build with its routed repair run
+again), and the grade's from run N27 at commit ce2cfe9 (`vcache_1ghz`, built from synthesis, its routed repair
+database byte for byte N26's): each design's sign-off run, own checks and views. No release run was made. The run table (Runs) and the record of each run that decided something are in `runs/`.
 
-| Target | Specification | 900 MHz part, `vcache` (run N25, commit a4e5417) | 1.0 GHz grade, `vcache_1ghz` (run N26, commit 9e59ef4) |
+| Target | Specification | 900 MHz part, `vcache` (run N28, commit 3c04bfe) | 1.0 GHz grade, `vcache_1ghz` (run N27, commit ce2cfe9) |
 |---|---|---|---|
 | Lookups per 1000 cycles, hit list | at least 2000 | 2000 | 2000 |
 | List triangles per 1000 cycles | at least 666 | 666.6 | 666.6 |
@@ -70,25 +72,26 @@ checks and views. No release run was made. The run table (Runs) and the record o
 | Indices ahead of a blocked assembly (`bench_min_lookahead`) | at least 95 | 95 | 95 |
 | Bench, coverage, mutants | pass | 12 of 12 runs; 99.33% of lines, 99.34% of branches; mutants 30 of 30 and 20 of 20 caught | the same bench on the same RTL |
 | Gate-level bench, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist; 10,534 registers | pass |
-| Cells | 60,000 planned, at most 90,000 | 54,787 logic cells of 60,239 in synthesis; 70,126 in the final netlist | 54,787 of 60,239; 70,686 in the final netlist |
-| Clock, setup at SS | 1.111 ns (900 MHz); 1.000 ns for the grade; slack not negative | +11.8 ps at SS, +173.9 ps at TT, +238.9 ps at FF | +4.4 ps at SS, +115.2 ps at TT, +160.5 ps at FF |
-| Hold at every corner, both modes | slack not negative; at least 6 ps for a top that times the block flat (Timing budget) | **missed**: -14.0 ps at FF, -6.1 ps at TT, +1.6 ps at SS | +6.3 ps at FF, +13.7 ps at TT, +19.4 ps at SS |
-| `scan_en` in shift mode | 3.0 ns budget, minimum 0 | least setup slack 3.85 ns at SS, least hold slack 24.9 ps at FF | 3.93 ns at SS, 44.5 ps at FF |
-| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | **missed**: 82.9 ps on 136 pins; port skew 32.7 ps at SS (at most 55.6) | 57.5 ps; port skew 26.6 ps at SS (at most 50.0) |
+| Cells | 60,000 planned, at most 90,000 | 54,787 logic cells of 60,239 in synthesis; 70,388 in the final netlist | 54,787 of 60,239; 70,686 in the final netlist |
+| Clock, setup at SS | 1.111 ns (900 MHz); 1.000 ns for the grade; slack not negative | +24.4 ps at SS, +178.9 ps at TT, +244.3 ps at FF | +4.4 ps at SS, +115.2 ps at TT, +160.5 ps at FF |
+| Hold at every corner, both modes | slack not negative; at least 6 ps for a top that times the block flat (Timing budget) | +6.6 ps at FF, +13.1 ps at TT, +21.8 ps at SS | +6.3 ps at FF, +13.7 ps at TT, +19.4 ps at SS |
+| `scan_en` in shift mode | 3.0 ns budget, minimum 0 | least setup slack 3.85 ns at SS, least hold slack 24.3 ps at FF | 3.93 ns at SS, 44.5 ps at FF |
+| Clock slew at TT, port skew | at most 60 ps; at most 5% of the period | 41.4 ps; port skew 33.6 ps at SS (at most 55.6) | 57.5 ps; port skew 26.6 ps at SS (at most 50.0) |
 | Signal slew, capacitance | at most 0.32 ns; Liberty limits | none over, worst 0.303 ns at SS | none over, worst 0.285 ns at SS |
 | Outline, macro area | 461.700 x 92.340 um at 53%; 12,921.0 to 12,921.5 um2 | unchanged, 53.42% at the floorplan; 12,921.2 um2 | the same |
 | M6 and M7 strap tracks | at most 15% and 25% | 11.50% and 24.40% | 11.50% and 24.40% |
-| SLVT share | at most 35% of cells | 0.3% of 70,126 | 0.5% of 70,686 |
+| SLVT share | at most 35% of cells | 0.3% of 70,388 | 0.5% of 70,686 |
 | Routing layers, detailed routing | M1 to M7 only; no violation | 0 nets above M7; 0 violations | 0 nets above M7; 0 violations |
-| Power (estimate) | | 46.98 mW (clock 7.13, macros 29.19, leakage 0.10) | 49.22 mW (clock 8.16, macros 29.22, leakage 0.10) |
+| Power (estimate) | | 46.99 mW (clock 7.13, macros 29.19, leakage 0.10) | 49.22 mW (clock 8.16, macros 29.22, leakage 0.10) |
 | Static IR drop (estimate) | at most 2.5% | 2.23% (15.6 mV) on VDD, 1.77% (12.4 mV) on VSS | 2.27% (15.9 mV) on VDD, 1.93% (13.5 mV) on VSS; 2.31% and 1.97% with the macros' power scaled to 1.0 GHz (sign-off's own check) |
-| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too (39,599 stock markers), no short, open or missing shape | pass (39,158 stock markers) |
-| Hand-off views | read back | every view reads back, the read-back fails on each bad input; each model at most 1.65 ps better than flat timing; least port slack 75.6 ps setup at SS, 11.5 ps hold at FF; the shift models carry `scan_en`'s arcs (3,863 ps setup, 45.4 ps hold at FF, model equal to flat) | every view reads back, the read-back fails on each bad input; each model at most 2.23 ps better than flat timing; least port slack 31.2 ps setup at SS, 9.7 ps hold at FF; `scan_en`'s shift arcs 3,940 ps setup, 66.1 ps hold at FF |
+| DRC, LVS | clean | pass: no marker outside the rules that stock blocks break too (40,073 stock markers), no short, open or missing shape | pass (39,158 stock markers) |
+| Hand-off views | read back | every view reads back, the read-back fails on each bad input; each model at most 1.99 ps better than flat timing; least port slack 79.1 ps setup at SS, 11.3 ps hold at FF; the shift models carry `scan_en`'s arcs (3,857 ps setup at SS, 44.7 ps hold at FF, model equal to flat) | every view reads back, the read-back fails on each bad input; each model at most 2.23 ps better than flat timing; least port slack 31.2 ps setup at SS, 9.7 ps hold at FF; `scan_en`'s shift arcs 3,940 ps setup, 66.1 ps hold at FF |
 | Own checks | pass | scan shift of 16 chains (658 or 659 flops), unknown outputs after reset, Vt mix, floorplan and strap checks, track and IR report | the same, on the grade's database |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL vcache: 26 passed; failed: slack, clocks, goals` | `SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record` |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS vcache: 29 passed; not applicable: frozen, antenna, levels, faults, record` | `SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record` |
 
-The track and IR reports are `runs/track_ir.txt` (the 900 MHz part, run N25) and `runs/track_ir_1ghz.txt` (the grade,
-run N26), written by `scripts/track_ir_report.py`.
+The track and IR reports are `runs/track_ir.txt` (the 900 MHz part, run N28) and `runs/track_ir_1ghz.txt` (the grade,
+run N27), written by `scripts/track_ir_report.py`. Their first lines name the commit with `-modified`, since each run's
+`--record` had renewed `runs/signoff.csv` in the checkout before the report was written.
 
 ## RTL freeze
 
@@ -118,10 +121,13 @@ from a reading of that plan.
 
 The grade builds in `build/1ghz` with a design description that is `design.json` with the clock at 1.000 ns, with
 `constraints/1ghz/` (the 900 MHz constraints with the functional clock at 1.000 ns, which `make check-grade-sdc` holds
-them to) and the settings of `flow/settings.tcl` overridden by `flow/grade_1ghz.tcl`. Each override is a flow
-variable whose default gives the 900 MHz flow: the placement repair's setup margin, hold repair that holds the input broadcasts' buffer trees first,
-setup recovery by sizing after hold repair, a 15 ps lead at which port registers get a later clock, and the split of
-a clock leaf whose routed wires pass 55 ps of clock-pin slew in the routed ECO stage.
+them to) and the settings of `flow/settings.tcl` overridden by `flow/grade_1ghz.tcl`, where the 900 MHz part reads
+`flow/part_900.tcl`. Each of the grade's overrides is a flow variable whose default gives the 900 MHz flow up to
+routing: the placement repair's setup margin, hold repair that holds the input broadcasts' buffer trees first, setup
+recovery by sizing after hold repair, a 15 ps lead at which port registers get a later clock, and the split of a clock
+leaf whose routed wires pass 45 ps of clock-pin slew in the routed ECO stage, which the 900 MHz part's file sets too.
+The grade's routed repair reroutes only the nets that it touches; the 900 MHz part's routes the whole block in its
+first round.
 `signoff/vcache_1ghz.toml` signs it off with the locked limits, goals of at most 1.000 ns on `period_ns` and at least
 6 ps on `hold_slack_ns`, and its own faults. The run record Speed grade vcache_1ghz holds the trials.
 
@@ -134,8 +140,9 @@ a clock leaf whose routed wires pass 55 ps of clock-pin slew in the routed ECO s
 | N21 | a315d86 | release 1.3's `make signoff`; the scan shift check's flop models with 10 ps from clock to output | +0.2; register to register, the L2 hit | +3.1, +6.5 | `SIGNOFF PASS vcache_1ghz: 30 passed`; every own check passed; N20 repeated |
 | N25 | a4e5417 | the draw number hold, the idle count rule and `scan_en` timed in shift mode, from synthesis | -9.1; input port, `launch_ready` to `launch_data[44]` through a hold buffer | +4.4, +6.5 | `SIGNOFF FAIL vcache_1ghz: 28 passed; failed: clocks`: 63.1 ps of clock slew at TT on 2 draw-half pins; the routed ECO stage split 35 leaves and swapped 107 cells to SLVT |
 | N26 | 9e59ef4 | N25's routed database, the routed ECO stage splitting leaves from 45 ps | as N25 | +4.4, +6.3 | `SIGNOFF PASS vcache_1ghz: 29 passed`: 87 leaves split, 127 delay cells, clock slew 57.5 ps; every own check and views read-back passed |
+| N27 | ce2cfe9 | the grade in `make signoff` from a clean checkout, from synthesis | -9.1, as N25 | +4.4, +6.3 | `SIGNOFF PASS vcache_1ghz: 29 passed`; routed repair database byte for byte N26's; every own check and views read-back passed |
 
-Run N26 signed the grade off at the present RTL. Run N21's, release 1.3's, was signed off at 1.000 ns too. Its worst class
+Runs N26 and N27 signed the grade off at the present RTL. Run N21's, release 1.3's, was signed off at 1.000 ns too. Its worst class
 at global route was register to register (+0.2 ps,
 `pair_set_select[44]` to the L2 hit of the lookup), then input port (+30.6 ps, `ret_valid`), into a macro (+85.6),
 output port (+122.4) and out of a macro (+499.9). Routed, its least setup slack at SS is +3.1 ps, again register to
@@ -154,30 +161,20 @@ record Speed grade vcache_1ghz holds each trial's worst paths.
 Closed: the specification and interface, the protocol models, the RTL with the draw number hold and the idle count
 rule, the bench with its tests of both faults (each seen to fail on the RTL before the mend), its figures, coverage
 and mutants, the seven-layer technology set-up and its check, the constraints of both modes with `scan_en` timed in
-shift mode, the flow from RTL to GDS, and the pin order of each edge for its neighbour (`handoff/`, unchanged). In run
-N25 every sign-off check of the function, the layout and the decks passed on both designs, and so did every own check
-that ran. `.ci/run` from a clean checkout of a4e5417, with an empty `HOME` and `NUM_THREADS=4`, passed in 25 minutes
-beside run N25's sign-off runs.
+shift mode, the flow from RTL to GDS, and the pin order of each edge for its neighbour (`handoff/`, unchanged). Both
+designs are signed off at the present RTL (run N28 for the 900 MHz part, run N27 for the grade), with every own check
+and every read-back of their views passing, and `signoff/pending` holds no row. `.ci/run` from a clean checkout of
+10954a9, with an empty `HOME` and `NUM_THREADS=4`, passed in 18 min 36 s beside run N28's routed repair.
 
-Open, each a row of `signoff/pending` with its figure and cause:
+Open:
 
-- `vcache:slack:hold/*` and `vcache:goals:hold_slack_ns`: the 900 MHz part misses hold by 14.0 ps at FF and 6.1 ps at
-  TT on 5 scan shift paths from ungated flops into the clock-gated launch queue. Global routing's repair to 15 ps did
-  not hold through detailed routing there, and the routed repair that would insert delay cells stops the router.
-- `vcache:clocks:slew/*/TT`: 136 clock pins at up to 82.9 ps in the 900 MHz part, all on the lookup ways' gated clocks
-  that also clock the draw-half flops. Placement keeps those flops near the half search, away from each way's tag
-  flops, so the leaves are long. The part has no routed leaf split, which would need the router again.
-- The router fault: in run N25 every detailed routing session after the first on the 900 MHz part's routed database
-  stopped with `[ERROR DRT-1231] Pin u_refcount.g_slot\[91\].triangle_count\[5\]$_SDFF_PP0_/SE does not have access
-  point`, with the routed repair's edits and with none (a session that only ran the incremental global route and the
-  detailed router again). The cause was not found.
-- No release run was made, and the integration notes keep the clock and view figures of release 1.3's databases (see
-  their opening); the 900 MHz part's views of run N25 read back (table above).
-
-The cure that the causes point to, not yet run: clock the draw-half flops from `clk` with an enable instead of each
-way's tag clock gate (some 20 um2 more at the floorplan, inside its half point), so that placement and the tree no
-longer stretch the ways' leaves, and give global routing's hold repair more margin on shift paths into gated
-registers, so that the routed block needs no delay cells.
+- No release run was made at the present RTL, so the `[[fault]]` demonstrations of the release run were not planted
+  on it, and no release is tagged for it. The integration notes keep the clock and view figures of release 1.3's
+  databases where they say so (see their opening).
+- The cause of the router's stop on the 900 MHz part's routed block (DRT-1231 at a pin that no edit touched, in every
+  session after the first that routed only the touched nets) was not found. The part's routed repair works round it
+  by routing the whole block again in its first round, which moves every wire; that round's detailed route took
+  about 23 minutes on 8 threads in run N28.
 
 Flow weak points that earlier runs showed and that are fixed at their cause (sign-off record, trials E12 and E13, runs
 N10 to N12; the speed grade's record, trials G1 to G3 and run N20):
@@ -185,32 +182,40 @@ N10 to N12; the speed grade's record, trials G1 to G3 and run N20):
 - Every hold delay cell is sized where it stands, at its own load, after each mode's repair, after the tree and again
   at global route, and none may leave under 20 ps of setup slack through it. Global routing repairs hold to 15 ps.
 - The routed repair times each delay cell in place after insertion, and repeats insertion, rerouting and extraction
-  for up to three rounds until the target holds.
+  for up to three rounds (four in the 900 MHz part) until the target holds. Where the rounds' wires leave setup under
+  3 ps, it swaps cells to SLVT again and undoes each swap that leaves hold short (runs N27 and N28).
 - The specification (Timing budget) gives a top that times the block flat a hold margin of 6 ps, a sign-off goal holds
   `hold_slack_ns` to it, and the routed repair aims half a picosecond above it.
-- A clock leaf whose register clock pins see more than 55 ps of slew in the routed block is split in the grade's
-  routed ECO stage (trial G3); the global router routes leaves on the signal layers, where one of G2's leaves lost its
-  edge in the wire.
+- A clock leaf whose register clock pins see more than 45 ps of slew in the routed block is split in the routed ECO
+  stage of both designs (trial G3, runs N26 and N28); the global router routes leaves on the signal layers, where one
+  of G2's leaves lost its edge in the wire. Where the first round routes the whole block again, the leaves are read
+  again on its wires and split in the second round (run N28).
 - The scan shift check's simulation gives each flop 10 ps from clock to output, since a flop far deeper in the clock
   tree than its predecessor read the predecessor's new value in a simulation without delays (run N20).
 
-What sign-off's own notes in run N25 say it left out or estimated, in the 900 MHz part's run (the grade's notes say
-the same, with 38,977 stock markers):
+What sign-off's own notes in run N28 say it left out or estimated, in the 900 MHz part's run (the grade's notes in
+run N27 say the same, with 39,158 stock markers):
 
 - The SRAM macros have typical-only timing views, so paths through them are estimates, and their power (29.19 mW of
-  46.98 mW) is the specification's analysis power, so power and IR drop are estimates.
+  46.99 mW) is the specification's analysis power, so power and IR drop are estimates.
 - The kit has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted. The
   macros have no layout and are taken as their LEF pins.
-- The DRC deck ran on a sampled draw of the die's windows; 39,599 markers lie in rules that stock blocks break too
-  and are not judged. The kit has no antenna rules.
+- The DRC deck ran on a sampled draw of the die's windows (94 of 470); 40,073 markers lie in rules that stock blocks
+  break too and are not judged. The kit has no antenna rules.
 - Equivalence was proved with `scan_en` low only; the scan outputs were not compared. Scan shift is checked by the own
   `scan_shift` script on the final netlist instead.
 - Power activity comes from a simulation without cell delays, so glitch power is left out.
 
 Known weaknesses besides the open items:
 
-- The 900 MHz part's setup margin fell from +46.4 ps (release 1.3's database) to +11.8 ps at SS in run N25, and the
-  grade's is +4.4 ps with +6.3 ps of hold at FF, where the flat-top margin is 6 ps.
+- The 900 MHz part's setup margin is +24.4 ps at SS (run N28), against +46.4 ps on release 1.3's database, and its
+  hold +6.6 ps at FF; the grade's setup is +4.4 ps with +6.3 ps of hold at FF, where the flat-top margin is 6 ps.
+- The 900 MHz part's clean routed block needs 120 delay cells and 142 leaf splits from its routed repair (run N28).
+  Placement keeps the draw-half flops near the half search, away from each way's tag flops that share their gated
+  clock, so the ways' leaves are long; clocking the draw-half flops from `clk` with an enable, and giving global
+  routing's hold repair more margin on shift paths into gated registers, would treat the cause and were not tried.
+- The 900 MHz part's first repair round routes the whole block again, so its routed wires are not those that the
+  routing stage judged, and a change anywhere upstream that alters that route moves every net's wires.
 - The scan enable's tree takes about 3.1 ns at SS, since the flow buffers it for slew alone; it meets the shift clock
   with 3.85 ns to spare but would not meet a faster one.
 - The bench's `ready_random` phase uses a seed whose `tri_ready` pattern shows the stall-closed batches on the RTL
@@ -284,15 +289,15 @@ coverage, mutants), the flow through global placement, a comparison of the commi
 floorplan stage's, the early sign-off run on the placed database, the own checks and their bad-input demonstrations,
 and the speed grade's flow through global placement with its early sign-off run, its pin orders compared and its
 constraints held to the 900 MHz part's.
-`.ci/run` from a clean checkout of a4e5417, with an empty `HOME` and `NUM_THREADS=4`, passed in 25 minutes on this
-machine beside run N25's sign-off runs.
+`.ci/run` from a clean checkout of 10954a9, with an empty `HOME` and `NUM_THREADS=4`, passed in 18 min 36 s on this
+machine beside run N28's routed repair.
 
 | Command | What it does |
 |---|---|
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | `make signoff-900` and `make signoff-1ghz` side by side (8 and 7 threads) from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N25` names the run in the track and IR reports); about 3 h for both designs on 8 and 7 threads in run N25, with its restarts of the routed repair |
+| `make signoff` | `make signoff-900` and `make signoff-1ghz` side by side (8 and 7 threads) from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N27` names the run in the track and IR reports); about 3 h for both designs on 8 and 7 threads in run N27 |
 | `make signoff-900` | the 900 MHz part alone: the whole flow, its sign-off (`signoff/vcache.toml`), own checks, and hand-off views under `build/views` with their read-back on bad inputs |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
@@ -329,7 +334,7 @@ time. Signoff copies only `report.json` out of a sign-off run's folder, so no fa
 | `flow/` | one Tcl script per stage, and the settings |
 | `handoff/` | the pin order of each edge for its neighbouring block, generated at the floorplan stage by `handoff/pin_order.tcl` |
 | `scripts/` | the own checks and flow helpers |
-| `signoff/` | the sign-off configurations of the block and of the speed grade `vcache_1ghz`, the locked limits, the open items, and the configuration of release 1.2's ECO `vcache_eco1`, which the present build no longer uses |
+| `signoff/` | the sign-off configurations of the block and of the speed grade `vcache_1ghz`, the locked limits, the open items (`signoff/pending`, absent while no item is open), and the configuration of release 1.2's ECO `vcache_eco1`, which the present build no longer uses |
 | `doc/` | the specification, the interface, integration notes and the design review |
 | `eco/` | the RTL and bench changes of release 1.2's ECO `vcache_eco1`, as the patch that make applied to a copy at commit 941d0d1; the RTL and bench now hold them |
-| `runs/` | the run table, run records, the layout pictures, and the track and IR reports of run N25: the 900 MHz part's (`runs/track_ir.txt`) and the grade's (`runs/track_ir_1ghz.txt`) |
+| `runs/` | the run table, run records, the layout pictures, and the track and IR reports of the 900 MHz part, run N28 (`runs/track_ir.txt`), and of the grade, run N27 (`runs/track_ir_1ghz.txt`) |
