@@ -225,3 +225,15 @@ sign-off                       FAIL: slack, clocks,      FAIL: clocks           
 
 ``scan_en``'s figures are the least setup slack at SS and the least hold slack at FF of the paths from that port, read
 with sign-off's shift-mode SPEF and constraints on the final database.
+
+In a checkout of commit 44911cb (release 1.4), whose flow differs from 3c04bfe's in one comment, with N28's build of
+the 900 MHz part and N27's of the grade, the release runs ended::
+
+   PASS  faults       23 of 23 items passed
+   SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  faults       3 of 3 items passed
+   SIGNOFF PASS vcache_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+Each took about 21 minutes at ``-j 7``, the two side by side. Sign-off's note on the 900 MHz part's run says that the
+copies of the project lacked 126 built files of over 1 MB, since the project with its build is over 3 GB.

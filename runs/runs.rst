@@ -658,3 +658,13 @@ area without fill, taps or macros.
      - 0
      - 10,146 (900 MHz)
      - SIGNOFF PASS vcache, 29 passed; 142 leaves split (28 of them in the second round), 120 delay cells in three rounds, 31 late swaps to SLVT, clock slew 41.4 ps at TT (Draw numbers, batch idle count and scan enable timing, run N28)
+   * - N28 release
+     - release run
+     - 44911cb (release 1.4), on N28's build of the 900 MHz part and N27's of the grade
+     - 900 MHz +24.4; grade +4.4 (as N28, N27)
+     - 0.0
+     - 900 MHz +6.6; grade +6.3 (as N28, N27)
+     - 0
+     - 0
+     - 10,146 (900 MHz); 10,177 (grade)
+     - SIGNOFF PASS vcache, 31 passed, 23 of 23 faults caught; SIGNOFF PASS vcache_1ghz, 31 passed, 3 of 3 faults caught; about 21 min each at -j 7, side by side (Draw numbers, batch idle count and scan enable timing, run N28)

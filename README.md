@@ -43,11 +43,13 @@ commit 3c04bfe on N27's routed database:
   with every own check and every read-back of its views passing. Its routed repair database is byte for byte that of
   run N26 (N25's routed database with the repair run again), so a clean build repeats it exactly.
 
-No release run was made at the present RTL.
-
-Release 1.3 (commit a315d86, run N21) remains the last signed-off release: its 900 MHz part is release 1.2's ECO
-database and its grade release 1.2's function, both with the two faults above and `scan_en` untimed. Releases 1.2
-(547df15), 1.1 (22e6e36) and 1.0 (513a082) came before it. Tags are local: `git tag -a v1.3 a315d86` (and `v1.2
+Release 1.4 is commit 44911cb: in a checkout of it, with N28's build of the 900 MHz part and N27's of the grade,
+`signoff run signoff/vcache.toml --release` ended `SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna,
+levels` (23 of 23 faults caught) and `signoff run signoff/vcache_1ghz.toml --release` ended `SIGNOFF PASS vcache_1ghz:
+31 passed; not applicable: frozen, antenna, levels` (3 of 3), about 21 minutes each at `-j 7`, side by side. Its flow
+differs from N28's commit 3c04bfe in one comment of `flow/eco.tcl`, and no `make signoff` from a clean checkout was run
+at 44911cb itself. Releases 1.3 (a315d86, run N21, with the two faults above and `scan_en` untimed), 1.2 (547df15), 1.1
+(22e6e36) and 1.0 (513a082) came before it. Tags are local: `git tag -a v1.4 44911cb` (and `v1.3 a315d86`, `v1.2
 547df15`, `v1.1 22e6e36`, `v1.0 513a082`) marks the releases where they are lost.
 
 <img src="runs/layout.png" width="420" alt="vcache layout, 900 MHz"> <img src="runs/layout_1ghz.png" width="420" alt="vcache_1ghz layout">
@@ -61,7 +63,8 @@ west logic and in lane 0's channel, which also holds the window.
 
 The 900 MHz part's column comes from run N28 at commit 3c04bfe (`vcache`, N27's build with its routed repair run
 again), and the grade's from run N27 at commit ce2cfe9 (`vcache_1ghz`, built from synthesis, its routed repair
-database byte for byte N26's): each design's sign-off run, own checks and views. No release run was made. The run table (Runs) and the record of each run that decided something are in `runs/`.
+database byte for byte N26's): each design's sign-off run, own checks and views, and release 1.4's release runs on
+those databases passed. The run table (Runs) and the record of each run that decided something are in `runs/`.
 
 | Target | Specification | 900 MHz part, `vcache` (run N28, commit 3c04bfe) | 1.0 GHz grade, `vcache_1ghz` (run N27, commit ce2cfe9) |
 |---|---|---|---|
@@ -168,9 +171,8 @@ and every read-back of their views passing, and `signoff/pending` holds no row. 
 
 Open:
 
-- No release run was made at the present RTL, so the `[[fault]]` demonstrations of the release run were not planted
-  on it, and no release is tagged for it. The integration notes keep the clock and view figures of release 1.3's
-  databases where they say so (see their opening).
+- The integration notes keep the clock and view figures of release 1.3's databases where they say so (see their
+  opening); they were not read again on release 1.4's.
 - The cause of the router's stop on the 900 MHz part's routed block (DRT-1231 at a pin that no edit touched, in every
   session after the first that routed only the touched nets) was not found. The part's routed repair works round it
   by routing the whole block again in its first round, which moves every wire; that round's detailed route took
