@@ -33,12 +33,9 @@ commit 3c04bfe on N27's routed database:
 - The 900 MHz part, run N28: `SIGNOFF PASS vcache: 29 passed; not applicable: frozen, antenna, levels, faults,
   record`, with setup +24.4 ps at SS, hold +6.6 ps at FF in both modes and 41.4 ps of clock slew at TT, and every own
   check and every read-back of its views passing. Its routed repair splits the lookup ways' clock leaves from 45 ps,
-  routes the whole block again in its first round (`flow/part_900.tcl`; the detailed router, run again on the routed
-  block with only the touched nets unrouted, stopped with DRT-1231 at pins that no edit touched, for a cause not
-  found), reads the leaves again on those wires and splits those still over the mark, inserts delay cells for hold
-  in three rounds, and swaps cells to SLVT where the new wires left setup under 3 ps. In N27 the same part failed only
-  clocks (63.7 ps at TT on 2 pins of a leaf that the stage had split once before the whole-block route), which commit
-  3c04bfe mends by the second reading.
+  routes the whole block again in its first round (`flow/part_900.tcl`, for the router stop under Open below), reads
+  the leaves again on those wires and splits those still over the mark, inserts delay cells for hold in three rounds,
+  and swaps cells to SLVT where the new wires left setup under 3 ps.
 - The grade, run N27: `SIGNOFF PASS vcache_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
   with every own check and every read-back of its views passing. Its routed repair database is byte for byte that of
   run N26 (N25's routed database with the repair run again), so a clean build repeats it exactly.
