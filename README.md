@@ -163,8 +163,9 @@ rule, the bench with its tests of both faults (each seen to fail on the RTL befo
 and mutants, the seven-layer technology set-up and its check, the constraints of both modes with `scan_en` timed in
 shift mode, the flow from RTL to GDS, and the pin order of each edge for its neighbour (`handoff/`, unchanged). Both
 designs are signed off at the present RTL (run N28 for the 900 MHz part, run N27 for the grade), with every own check
-and every read-back of their views passing, and `signoff/pending` holds no row. `.ci/run` from a clean checkout of
-10954a9, with an empty `HOME` and `NUM_THREADS=4`, passed in 18 min 36 s beside run N28's routed repair.
+and every read-back of their views passing, and `signoff/pending` is absent, since no item is pending. `.ci/run` from
+a clean checkout of e865af5, with an empty `HOME` and `NUM_THREADS=4`, passed in 14 min 0 s on an otherwise idle
+machine (18 min 36 s at 10954a9 beside run N28's routed repair).
 
 Open:
 
@@ -288,8 +289,8 @@ coverage, mutants), the flow through global placement, a comparison of the commi
 floorplan stage's, the early sign-off run on the placed database, the own checks and their bad-input demonstrations,
 and the speed grade's flow through global placement with its early sign-off run, its pin orders compared and its
 constraints held to the 900 MHz part's.
-`.ci/run` from a clean checkout of 10954a9, with an empty `HOME` and `NUM_THREADS=4`, passed in 18 min 36 s on this
-machine beside run N28's routed repair.
+`.ci/run` from a clean checkout of e865af5, with an empty `HOME` and `NUM_THREADS=4`, passed in 14 min 0 s on this
+machine with nothing else running.
 
 | Command | What it does |
 |---|---|
