@@ -237,3 +237,26 @@ the 900 MHz part and N27's of the grade, the release runs ended::
 
 Each took about 21 minutes at ``-j 7``, the two side by side. Sign-off's note on the 900 MHz part's run says that the
 copies of the project lacked 126 built files of over 1 MB, since the project with its build is over 3 GB.
+
+Run N29
+-------
+
+Run N29 built both designs from synthesis in a clean checkout of commit 65a76aa (``make signoff RUN=N29``, the
+900 MHz part on 8 threads and the grade on 7, without ``--record``), on a new machine with an empty build folder. Its
+build inputs are release 1.4's: commit 65a76aa differs from 44911cb only in the README, the integration notes and these
+records. The 900 MHz part's routed repair repeated N28's figure for figure (50 swaps to RVT, 142 leaves split, 120
+delay cells in three rounds, 31 late swaps to SLVT, setup +24.4 ps at SS, hold +6.6 ps at FF, no router violation), and
+its sign-off compared its figures with N28's rows of ``runs/signoff.csv``::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS vcache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The grade's routed repair database is byte for byte N26's and N27's (sha256 d3a03166...), and its sign-off ended
+``SIGNOFF PASS vcache_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults``. The 900 MHz part's routed
+repair database has sha256 eab5d629d515110d0af5e528a6c2269126f75fe38dd35dbe2998182dc814a58e; N28's was not kept, so
+the two were compared by their figures and reports alone. Both track and IR reports equal N28's and N27's
+(``runs/track_ir.txt``, ``runs/track_ir_1ghz.txt``) in every line but the first, which names the run. Every own
+check passed on both databases, the scan shift check read the chain lengths of the placement logs (16 chains, 658 or
+659 flops, those of 659 inverting), and every read-back of the views and of their bad inputs passed; the 900 MHz part's
+least port slack in functional mode at SS is 79.1 ps (``launch_ready``), as in N28. ``make signoff`` took 4 h 18 min
+to its last check.

@@ -668,3 +668,13 @@ area without fill, taps or macros.
      - 0
      - 10,146 (900 MHz); 10,177 (grade)
      - SIGNOFF PASS vcache, 31 passed, 23 of 23 faults caught; SIGNOFF PASS vcache_1ghz, 31 passed, 3 of 3 faults caught; about 21 min each at -j 7, side by side (Draw numbers, batch idle count and scan enable timing, run N28)
+   * - N29
+     - sign-off
+     - 65a76aa, make signoff from a clean checkout, both designs from synthesis (8 and 7 threads); its build inputs are release 1.4's (44911cb)
+     - 900 MHz +24.4; grade +4.4 (sign-off, SS)
+     - 0.0
+     - 900 MHz +6.6; grade +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 10,146 (900 MHz); 10,177 (grade)
+     - SIGNOFF PASS vcache, 30 passed (record compared with N28's rows); SIGNOFF PASS vcache_1ghz, 30 passed; 142 leaves split, 120 delay cells in three rounds, 31 late swaps to SLVT, as N28; the grade's routed repair database byte for byte N26's; track and IR reports equal to N28's and N27's but for their first line; every own check and views read-back passed; 4 h 18 min (Draw numbers, batch idle count and scan enable timing, run N29)

@@ -44,10 +44,13 @@ Release 1.4 is commit 44911cb: in a checkout of it, with N28's build of the 900 
 `signoff run signoff/vcache.toml --release` ended `SIGNOFF PASS vcache: 31 passed; not applicable: frozen, antenna,
 levels` (23 of 23 faults caught) and `signoff run signoff/vcache_1ghz.toml --release` ended `SIGNOFF PASS vcache_1ghz:
 31 passed; not applicable: frozen, antenna, levels` (3 of 3), about 21 minutes each at `-j 7`, side by side. Its flow
-differs from N28's commit 3c04bfe in one comment of `flow/eco.tcl`, and no `make signoff` from a clean checkout was run
-at 44911cb itself. Releases 1.3 (a315d86, run N21, with the two faults above and `scan_en` untimed), 1.2 (547df15), 1.1
-(22e6e36) and 1.0 (513a082) came before it. Tags are local: `git tag -a v1.4 44911cb` (and `v1.3 a315d86`, `v1.2
-547df15`, `v1.1 22e6e36`, `v1.0 513a082`) marks the releases where they are lost.
+differs from N28's commit 3c04bfe in one comment of `flow/eco.tcl`. Run N29, `make signoff` from a clean checkout of
+65a76aa (whose build inputs are 44911cb's) on a new machine, rebuilt both designs in 4 h 18 min: `SIGNOFF PASS vcache:
+30 passed`, its record check passing on N28's rows of `runs/signoff.csv`, and `SIGNOFF PASS vcache_1ghz: 30 passed`, its
+routed repair database byte for byte N27's; every own check and views read-back passed. Releases 1.3 (a315d86, run N21,
+with the two faults above and `scan_en` untimed), 1.2 (547df15), 1.1 (22e6e36) and 1.0 (513a082) came before it. Tags
+are local: `git tag -a v1.4 44911cb` (and `v1.3 a315d86`, `v1.2 547df15`, `v1.1 22e6e36`, `v1.0 513a082`) marks the
+releases where they are lost.
 
 <img src="runs/layout.png" width="420" alt="vcache layout, 900 MHz"> <img src="runs/layout_1ghz.png" width="420" alt="vcache_1ghz layout">
 
@@ -297,7 +300,7 @@ machine with nothing else running.
 | `make platform` | writes the seven-layer platform under `build/platform` and checks it against the kit |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each stage redone only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make gds` | the clock tree, routing, the routed timing repair, and the final database with its GDS |
-| `make signoff` | `make signoff-900` and `make signoff-1ghz` side by side (8 and 7 threads) from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N27` names the run in the track and IR reports); about 3 h for both designs on 8 and 7 threads in run N27 |
+| `make signoff` | `make signoff-900` and `make signoff-1ghz` side by side (8 and 7 threads) from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `RUN=N27` names the run in the track and IR reports); about 3 h for both designs on 8 and 7 threads in run N27, 4 h 18 min in run N29 |
 | `make signoff-900` | the 900 MHz part alone: the whole flow, its sign-off (`signoff/vcache.toml`), own checks, and hand-off views under `build/views` with their read-back on bad inputs |
 | `make check-pin-orders` | compares `handoff/pin_order_EDGE.txt` with the floorplan stage's and prints any difference |
 | `make pin-orders` | copies the floorplan stage's pin orders into `handoff/`, after a change that moves pins |
