@@ -14,14 +14,13 @@ clean checkout of commit 22e6e36 (release 1.1), whose routed block is byte for b
 fixes, such as the port budgets, name no run.
 
 The present RTL (the draw number hold and the idle count rule, with ``scan_en`` timed in shift mode) is signed off on
-both designs: the 900 MHz part in run N28 (``SIGNOFF PASS vcache``, setup +24.4 ps at SS, hold +6.6 ps at FF, its
-views read back with the least port slack 79.1 ps of setup at SS and 11.3 ps of hold at FF) and the grade in run N27
-(``SIGNOFF PASS vcache_1ghz``, setup +4.4 ps at SS, hold +6.3 ps at FF, least port slack 31.2 ps of setup at SS and
-9.7 ps of hold at FF), and both passed release 1.4's release runs. The ports, pins and their order, outline, supply
-straps and feed points, clocks and modes are those below, and each of the 16 scan chains holds 658 or 659 of the
-10,534 registers. The clock arrivals, chain ends and view figures below are release 1.3's unless they name a later
-run. In run N28 the 900 MHz part's 1,805 port registers arrived at 320.9 ps on average at SS (298.9 to 346.3 ps), and
-in run N27 the grade's 1,806 at 333.2 ps (312.7 to 365.0 ps).
+both designs: the 900 MHz part in run N28 (``SIGNOFF PASS vcache``, setup +24.4 ps at SS, hold +6.6 ps at FF, its views
+read back with the least port slack 79.1 ps of setup at SS and 11.3 ps of hold at FF) and the grade in run N27
+(``SIGNOFF PASS vcache_1ghz``, setup +4.4 ps at SS, hold +6.3 ps at FF, least port slack 31.2 ps of setup at SS and 9.7
+ps of hold at FF), and both passed release 1.4's release runs. The ports, pins and their order, outline, supply straps
+and feed points, clocks, modes and the 16 scan chains are those below. The clock arrivals and view figures below are
+release 1.3's unless they name a later run. In run N28 the 900 MHz part's 1,805 port registers arrived at 320.9 ps on
+average at SS (298.9 to 346.3 ps), and in run N27 the grade's 1,806 at 333.2 ps (312.7 to 365.0 ps).
 
 Outline
 -------
@@ -242,21 +241,31 @@ chain with an odd number of cells shifts out the complement of what it takes in.
 place after global placement, and the chain report in that stage's log gives each chain's length and its first and last
 cell. ``make signoff-checks`` shifts a pattern through every chain of the final netlist (``scripts/scan_shift.sh``), in
 a simulation of the kit's cell models with 10 ps from clock to output at each flop and no other delay; hold on the shift
-paths is judged by sign-off's timing in shift mode. The chains of run N12 were these.
+paths is judged by sign-off's timing in shift mode. The chains of release 1.4's 900 MHz part are these, from the
+placement log of run N29, whose scan shift check on the final netlist read the same lengths and polarity.
 
-==========  ==========  ================  ==========================================
-Chains      Cells       Output            First and last cells
-==========  ==========  ================  ==========================================
-0 to 4      650 each    not inverted      ``attr_rsp_data`` output registers
-5           651         inverted          ``attr_rsp_data`` output registers
-6 to 9      650 each    not inverted      lane 3 ``buffer_data`` registers
-10          651         inverted          lane 3 ``buffer_data`` registers
-11 and 12   650 each    not inverted      lane 3 ``buffer_data`` registers
-13 and 14   650 each    not inverted      lane 3 ``beat_data`` registers
-15          651         inverted          lane 3 ``beat_data`` registers
-==========  ==========  ================  ==========================================
+=======  ======  ==============  ==============================  ==============================
+Chain    Cells   Output          First cell (at scan_in)         Last cell (at scan_out)
+=======  ======  ==============  ==============================  ==============================
+0        658     not inverted    ``attr_rsp_data[502]``          ``attr_rsp_data[507]``
+1        658     not inverted    ``attr_rsp_data[509]``          ``attr_rsp_data[510]``
+2        659     inverted        ``attr_rsp_data[496]``          ``attr_rsp_data[486]``
+3        658     not inverted    ``attr_rsp_data[382]``          ``attr_rsp_data[375]``
+4        658     not inverted    ``attr_rsp_data[366]``          ``attr_rsp_data[369]``
+5        659     inverted        ``u_window.head_pointer[7]``    ``u_window.entry[134]``
+6        658     not inverted    ``u_lane3.buffer_data[15]``     ``u_lane3.buffer_data[1]``
+7        659     inverted        ``u_lane3.buffer_data[27]``     ``u_lane3.buffer_data[22]``
+8        658     not inverted    ``u_lane3.buffer_data[46]``     ``u_lane3.buffer_data[35]``
+9        658     not inverted    ``u_lane3.buffer_data[60]``     ``u_lane3.buffer_data[53]``
+10       659     inverted        ``u_lane3.buffer_data[82]``     ``u_lane3.buffer_data[67]``
+11       658     not inverted    ``u_lane3.buffer_data[99]``     ``u_lane3.buffer_data[89]``
+12       658     not inverted    ``u_lane3.buffer_data[111]``    ``u_lane3.buffer_data[108]``
+13       659     inverted        ``u_lane3.beat_data[115]``      ``u_lane3.beat_data[55]``
+14       658     not inverted    ``u_lane3.beat_data[110]``      ``u_lane3.beat_data[108]``
+15       659     inverted        ``u_lane3.beat_data[126]``      ``u_lane3.beat_data[124]``
+=======  ======  ==============  ==============================  ==============================
 
-A full load therefore takes 651 shift clocks, 6.51 us at 100 MHz. The chains hold all 10,403 registers of the block.
+A full load therefore takes 659 shift clocks, 6.59 us at 100 MHz. The chains hold all 10,534 registers of the block.
 
 Power
 -----
@@ -287,16 +296,18 @@ points. A feed at fewer points, or at one long edge only, raises the block's own
 Speed grade vcache_1ghz
 -----------------------
 
-Release 1.3 (commit a315d86, run N21) adds ``vcache_1ghz``, release 1.2's function built from synthesis to GDS for
-1.0 GHz (1.000 ns) at SS. It drops into the same place: the die, the core, every pin and its order on each edge
-(``handoff/`` holds for it too, and sign-off compared the grade's floorplan with it), the supply straps and feed points,
-the 16 scan chains and the 14 macros are those above. The port budgets outside the block keep their absolute values
-(390, 555 and 445 ps), so the neighbours' paths do not change. Drive ``clk`` at 1.0 GHz in functional mode and at
-100 MHz in scan shift. The grade's hand-off views have the same files as the 900 MHz part's and lie under
-``build/1ghz/views``.
+``vcache_1ghz`` is release 1.4's function, that of the 900 MHz part, built from synthesis to GDS for 1.0 GHz (1.000 ns)
+at SS; run N27 built its signed-off database. It drops into the same place: the die, the core, every pin and its order
+on each edge (``handoff/`` holds for it too, and sign-off compared the grade's floorplan with it), the supply straps and
+feed points, the 16 scan chains' lengths and output polarity, and the 14 macros are those above. The grade's own
+placement stitches its chains, so their first and last cells differ from the 900 MHz part's; its placement log gives
+them. The port budgets outside the block keep their absolute values (390, 555 and 445 ps), so the neighbours' paths do
+not change. Drive ``clk`` at 1.0 GHz in functional mode and at 100 MHz in scan shift. The grade's hand-off views have
+the same files as the 900 MHz part's and lie under ``build/1ghz/views``.
 
 The grade has its own clock tree, so use its standalone SDC files, whose first lines give its mean clock arrival at
-the registers. Its tree arrives about 11 ps earlier than the 900 MHz part's at SS, and about 7 ps earlier at FF.
+the registers. In run N21 its tree arrived about 11 ps earlier than the 900 MHz part's at SS, and about 7 ps earlier
+at FF.
 
 ==========  ==============================  ==============================  ================================
 Corner      ``func`` mean arrival (ps)      ``shift`` mean arrival (ps)     Port registers, mean (ps)
@@ -306,12 +317,12 @@ TT          255.6                           252.7                           250.
 FF          208.0                           206.0                           204.6 (189.8 to 223.2)
 ==========  ==============================  ==============================  ================================
 
-The 1,805 port registers (1,286 fed from inputs, 983 driving outputs, some both) lie within 27.8 ps of their mean at
-SS, against 50 ps allowed at 1.0 GHz. In run N21 the read-back gave the least port slack against each corner's own
-file as 48.4 ps of setup at SS (``ret_valid``) and 9.7 ps of hold at FF (``attr_rsp_data[258]``) in functional mode,
-and each timing model was at most 1.45 ps better than flat timing. Inside the block the least slack is +3.1 ps of setup
-at SS and +6.5 ps of hold at FF, so a top that times the grade flat keeps the specification's 6 ps hold margin with
-half a picosecond to spare.
+In run N21 the 1,805 port registers (1,286 fed from inputs, 983 driving outputs, some both) lay within 27.8 ps of their
+mean at SS, against 50 ps allowed at 1.0 GHz, and the read-back gave the least port slack against each corner's own file
+as 48.4 ps of setup at SS (``ret_valid``) and 9.7 ps of hold at FF (``attr_rsp_data[258]``) in functional mode, and each
+timing model was at most 1.45 ps better than flat timing. In run N27 the least slack inside the block is +4.4 ps of
+setup at SS and +6.3 ps of hold at FF, so a top that times the grade flat keeps the specification's 6 ps hold margin
+with 0.3 ps to spare.
 
 =====================================  ==================================  =================
 Figure                                 Run N21 (estimate)                  Specification
