@@ -168,7 +168,8 @@ shift mode, the flow from RTL to GDS, and the pin order of each edge for its nei
 designs are signed off at the present RTL (run N28 for the 900 MHz part, run N27 for the grade), with every own check
 and every read-back of their views passing, and `signoff/pending` is absent, since no item is pending. `.ci/run` from
 a clean checkout of e865af5, with an empty `HOME` and `NUM_THREADS=4`, passed in 14 min 0 s on an otherwise idle
-machine (18 min 36 s at 10954a9 beside run N28's routed repair).
+machine (18 min 36 s at 10954a9 beside run N28's routed repair), and from a clean checkout of 56ae32d with
+`NUM_THREADS=8` in 24 min 40 s on the machine of run N29, with nothing else running.
 
 Open:
 
@@ -292,8 +293,9 @@ coverage, mutants), the flow through global placement, a comparison of the commi
 floorplan stage's, the early sign-off run on the placed database, the own checks and their bad-input demonstrations,
 and the speed grade's flow through global placement with its early sign-off run, its pin orders compared and its
 constraints held to the 900 MHz part's.
-`.ci/run` from a clean checkout of e865af5, with an empty `HOME` and `NUM_THREADS=4`, passed in 14 min 0 s on this
-machine with nothing else running.
+`.ci/run` from a clean checkout of e865af5, with an empty `HOME` and `NUM_THREADS=4`, passed in 14 min 0 s with
+nothing else running; from a clean checkout of 56ae32d, with `NUM_THREADS=8`, it took 24 min 40 s on the machine of
+run N29, whose `make signoff` also took longer there (4 h 18 min against N27's 2 h 54 min).
 
 | Command | What it does |
 |---|---|
